@@ -1,0 +1,76 @@
+.. ============================================================================
+.. design_review.rst    Pitcairn-SSR plan review findings
+.. ============================================================================
+
+=========================
+Pitcairn-SSR Design Review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it and recomputing its budgets. A second reading of the
+plan added cases 14 to 17. Each finding below gives the failing case, its
+severity, the fix that the specification now carries, and the test or run that
+covers it. Test names are the testbench runs (``+test=NAME``) of the
+Pitcairn-SSR Interface Specification's bench.
+
+The findings are listed in the table below.
+
+====  ==================================================  ========  ==================================================  ===============================
+No.   Failing case                                        Severity  Fix                                                 Covered by
+====  ==================================================  ========  ==================================================  ===============================
+1     L = 2, back-to-back screen tiles: flush reads       serious   Commands travel the lane pipeline and read and      ``back_to_back``; tile
+      issued one cycle after the command overtake the               clear in the update stage, after the last slot.     assertion on reads against
+      last pass-2 surfel's updates on pixels 0 to 3.                TREADY returns P + 64 cycles after the last beat.   pending updates
+2     Cold boot with the rail on: ISO at 1 gates the      serious   Tile clock follows power-good only. Tile reset is   ``power``; top assertion on
+      tile clock, so synchronously reset tile flops                 held 8 enabled edges after rail good and core       the reset length
+      never see a reset edge.                                       reset release. Clamps hold until ready.
+3     A one-beat broadcast needs about 410 spine wires,   serious   Two-beat broadcast, geometry then attributes, of    trial top global route
+      94% of the M4 and M6 tracks of a 12 um channel.               120 bits, about 300 wires.                          (spine use of M4 and M6)
+4     IR: 10 VDD_SPLAT bumps for 8 tiles give about 3.9%  serious   Drop split 0.4% tile and 2.0% top, 14 VDD_SPLAT     top and tile ``ir`` checks at
+      with one source point a bump.                                 bumps, sources at points under each pad.            sign-off
+5     Separate input and spine registers give 17          moderate  The input register is the trunk register, with the  ``back_to_back`` latency check;
+      cycles to the last update at L = 1.                           beat and command mux in front of it.                tile latency assertion
+6     A clear that zeros the nearest depth makes pass 2   moderate  Clear and reset load the far code. The band test    ``edges`` (two identical
+      reject every surfel.                                          is two-sided.                                       screen tiles after reset)
+7     A band write during pass 2 applies two bands to     moderate  The band is latched at each screen tile's first     ``registers`` (band writes at
+      one screen tile.                                              beat.                                               random cycles)
+8     An empty screen tile has no pass-2 beat to start    moderate  The empty beat starts a 64-cycle flush. A zero      ``edges`` (empty screen tile
+      its flush, and a zero weight has no reciprocal.               weight gives an all-zero pixel.                     between populated ones)
+9     An unexpected power-good fall lets tile outputs     moderate  Output valid comes from the sequencer only. Sticky  ``rail``
+      reach the pixel port during the synchronizer                  RAIL_LOST holds clamps, tile reset and TREADY.
+      delay, and a short dip leaves no trace.
+10    cfg_rst_n alone mid-flush resets ISO to 1 and       moderate  ISO resets to 0. The band in use is latched in the  ``resets``
+      clamps the rest of the screen tile.                           core domain.
+11    The surfel input register never loads while         moderate  Every top flop resets synchronously or loads every  isolation simulation from boot
+      TREADY is low, so the isolation simulation sees               cycle.                                              and after traffic
+      an unknown.
+12    The east block at 14 um is 69% full.                moderate  West block 6 um, east block 19 um, sized from the   floorplan check script
+                                                                    synthesized area at 54%.
+13    AXI4-Lite pins over the west half of the south      moderate  The pins lie at the west end of the south edge.     floorplan check script, placed
+      edge reach the control only over the tiles.                                                                       timing of ``s_axil_*``
+14    The surfel input accepts beats while the clamps     serious   TREADY is 0 while the clamp enable register is 1,   ``rail``, ``power``
+      are engaged after power-up, so screen tiles leave             which covers ISO, RAIL_LOST and tiles not ready.
+      as valid zeros.
+15    A screen tile interrupted by rail loss resumes on   serious   An abort clears the sequencer and output valid      ``rail``
+      cleared accumulators and sends a wrong surface.               pipeline. The input discards beats until one
+                                                                    marked first or empty.
+16    With a 16-bit weight sum, 500 in-band surfels       moderate  At most 512 surfels a pass. Sums sized for it (W    ``edges`` (512 surfels on one
+      wrap the sums and give wrong colors.                          17, D 21, N and C 17 bits each).                    pixel band)
+17    Asynchronous reset assertion reaches synchronously  moderate  Each reset synchronizer is followed by two plain     ``resets`` (resets at random
+      reset flops at different times, so a register can             flip-flops, so logic sees assertion on an edge.     sub-cycle times)
+      be captured half reset.
+====  ==================================================  ========  ==================================================  ===============================
+
+2 Cases That Held
+=================
+
+The following cases were worked through the plan and held: the pass-1 to
+pass-2 boundary on one pixel, back-to-back surfels on one pixel, lane
+ownership at L = 1 and L = 2, both latency budgets as counted, single-cycle
+broadcast and return at SS (about 0.46 ns and 0.64 ns), the clk_cfg transfers,
+shift-mode chains and clamps, port budgets against registered ports, pin
+counts on every edge, the tile outline at 58%, the spread of the clock trunk
+between port registers (about 20 ps), and the cell ceilings.

@@ -1,0 +1,208 @@
+.. ============================================================================
+.. spec.rst    Pitcairn-SSR implementation plan and derived sizes
+.. ============================================================================
+
+==========================
+Pitcairn-SSR Specification
+==========================
+
+1 Design
+========
+
+Pitcairn-SSR is the surfel splat renderer partition of a 3D-mapping SoC, built
+in ASAP7 at 1.0 GHz. It renders 8x8-pixel screen tiles in two passes over a
+surfel list that the upstream binner replays. Pass 1 keeps the nearest covered
+depth of each pixel. Pass 2 adds confidence-weighted depth, normal and color
+terms from the surfels that lie in a depth band behind that nearest depth. A
+flush then reads each pixel, normalizes it by the reciprocal of its weight sum
+and streams it east.
+
+The partition has two levels and no memory macros. The top, ``ssr_top``, runs
+on the always-on supply VDD. Eight copies of the hardened tile ``ssr_tile``
+(``u_tile0`` to ``u_tile7``) run on the switched supply VDD_SPLAT. Tile ``r``
+owns pixel row ``r`` of the screen tile and its accumulators. Data flows west
+to east: surfels enter at the west edge, are broadcast along the spine to all
+eight tiles, are accumulated in flip-flops, and at flush return through clamps
+to the east block, which normalizes them and drives them out of the east edge.
+
+Ports, formats, registers and behaviour are given in the Pitcairn-SSR
+Interface Specification. This document gives the implementation: units,
+pipeline, clocks, power, floorplan, test and the derived sizes and margins.
+
+2 Units
+=======
+
+The units and their share of the cells are listed below. The cell figures are
+those of the first synthesis at full size (run record ``runs/synth-first``).
+
+=======  ===================  ================================================
+Level    Module               Function
+=======  ===================  ================================================
+top      ssr_surfel_input     AXI4-Stream slave, TREADY slot timer, marker
+                              decode, band latch, trunk register with the beat
+                              and command mux in front
+top      ssr_spine            SPINE_STAGES mid-spine registers (0 in use)
+top      ssr_flush_seq        64 read-and-clear commands, valid, TUSER and
+                              TLAST delay line, TILE_COUNT
+top      ssr_clamp            clamp-low AND gates at the tile pins
+top      ssr_return_merge     OR of the clamped tile outputs, east register
+top      ssr_normalizer       reciprocal by table and Newton step, seven
+                              products, clamps and pack
+top      ssr_pixel_output     AXI4-Stream master register
+top      ssr_control          AXI4-Lite slave, power-good synchronizer,
+                              RAIL_LOST, tile reset and clamp enable
+top      wrappers             clock mux, clock gate, synchronizer, reset
+                              synchronizer
+tile     ssr_tile_lane        offsets, quadratic form, exponential table,
+                              depth plane, band test, weight and term products
+tile     ssr_tile_accum       8 pixels of 156-bit accumulators, one update
+                              port per lane, one read-and-clear port
+=======  ===================  ================================================
+
+3 Pipeline and Latency
+======================
+
+A surfel occupies a lane for P = 8 / L cycles, one pixel a cycle, so the input
+accepts one surfel every P cycles. The trunk register is the input register.
+The geometry beat (120 bits) goes first and the attributes (56 bits) follow
+one cycle later, since no lane stage needs them before the weight stage. This
+halves the broadcast width against a single 176-bit beat.
+
+The latency of a surfel from its accepting edge to its last update is counted
+below. The specification's limit is 16 cycles.
+
+==================================  ======  ====================
+Stage                               L = 1   L = 2
+==================================  ======  ====================
+Trunk register                      1       1
+Tile input register                 1       1 (2 with S = 1)
+Lane stages before the update       6       6
+Accumulator update                  1       1
+Stepping to the lane's last pixel   7       3
+Total                               16      12 (13 with S = 1)
+==================================  ======  ====================
+
+The latency of a pixel from the tile output register to the pixel port is
+counted below. The specification's limit is 14 cycles.
+
+=========================================  ======  ====================
+Stage                                      L = 1   L = 2
+=========================================  ======  ====================
+Tile output register to east register      1       1 (2 with S = 1)
+Mantissa and table                         1       1
+Newton step                                2       2
+Products                                   2       2
+Clamp, pack and port register              2       2
+Total                                      8       8 (9 with S = 1)
+=========================================  ======  ====================
+
+At L = 1 the first budget has no spare cycle, so a mid-spine register is
+allowed only at L = 2.
+
+The band test of pass 2 and the depth offset need the stored nearest depth.
+Pass 2 never writes it, and the previous update of a pixel in the same lane
+lies at least P cycles earlier, so the lane reads it two stages ahead of its
+update stage. This keeps the subtract, the compare and the weight-offset
+product out of the one-cycle accumulator loop, which then holds only the adder
+and the write-back mux.
+
+4 Clocks and Resets
+===================
+
+The clocks are listed below. clk_cfg arrives on its own port with its rising
+edges aligned to every other clk_core edge. The constraints define it as a
+generated clock of clk_core at that port, so paths between the two domains are
+timed as synchronous.
+
+=========  ========  ==========================================================
+Clock      Period    Use
+=========  ========  ==========================================================
+clk_core   1000 ps   datapath, control, tiles (through one clock gate)
+clk_cfg    2000 ps   AXI4-Lite registers
+test_clk   10 ns     scan shift, replaces both clocks at the roots by muxes
+=========  ========  ==========================================================
+
+Uncertainty is 30 ps for setup and 8 ps for hold, with 5% derates early and
+late on cells and nets. Setup is closed at SS (0.63 V, 100 C) and hold at SS
+and FF, in the modes func_on, func_off and shift at the top and func and shift
+in the tile. A tile that is off is not timed.
+
+Every functional flip-flop resets synchronously or loads in every cycle,
+because ASAP7 scan flip-flops have no asynchronous reset and the isolation
+simulation needs every top flop to become known. The reset synchronizers are
+the only flip-flops with an asynchronous clear, and they stay out of the scan
+chains.
+
+5 Power Intent
+==============
+
+Two power domains share VSS. PD_TOP holds the top on VDD. PD_SPLAT holds the
+eight tiles on VDD_SPLAT, which the SoC's PMIC switches off while mapping is
+idle. ASAP7 has no isolation cells, so every tile output bit, scan outputs
+included, passes a clamp-low AND gate in the top, placed at the tile pin.
+Inputs into the tiles need no clamp. No top control signal is taken from a
+tile output, so an unknown at a clamp input can reach only pixel data, and
+that only while the clamps are open.
+
+6 Floorplan
+===========
+
+6.1 Derivation
+--------------
+
+The outline follows from the synthesized area. The tile core is the tile cell
+area after scan over 0.58. The top's two logic regions, the west block and
+the east block, are their cell area over 0.54. The spine channel and the
+column channels are at most 12 um wide. The top's cells in the channels
+(spine taps, clamps, return merge) are counted apart from the logic regions.
+
+The spine carries the broadcast (138 wires with the band, reset and scan
+enable) and the return (156 wires), about 300 in all. A 12 um channel offers
+250 M4 tracks at 48 nm and 187 M6 tracks at 64 nm, 437 in all, so the spine
+uses about 68% of them. M2 is left to the channel's cells.
+
+6.2 Placement
+-------------
+
+The tiles form two rows of four along the horizontal spine. Tile rows 0 to 7
+go west to east by column, even rows south and odd rows north, so each column
+holds one pair. The south row is placed R0 with its pin edge facing north.
+The north row is mirrored (MX) so that its pin edge faces south. The surfel
+input and control sit in the west block beside the west-edge pins, and the
+normalizer and pixel output in the east block beside the east-edge pins. The
+AXI4-Lite and rail pins lie at the west end of the south edge, next to the
+control logic.
+
+6.3 Layers and Bumps
+--------------------
+
+The tiles route signals on M1 to M5 and keep M6 for their grid, with their
+supply pins on M6. The top routes signals on M1 to M7, and over the tiles on
+M7 only. M8 and M9 carry VDD, VDD_SPLAT and VSS. Bumps lie on a 40 um grid
+over the whole die. The rows over the tiles carry about two VDD_SPLAT bumps
+for each VSS bump, and the row over the spine carries VDD at both ends and the
+centre and VSS elsewhere. Each bump feeds the grid at points on the straps
+under its pad, and the IR analysis takes those points as its sources.
+
+7 Test
+======
+
+Each tile has four scan chains and the top has four, 36 in all. Tile row
+``r``'s chain ``c`` uses ``scan_in[4r+c]`` and ``scan_out[4r+c]``, and the top
+uses 32 to 35. The top keeps clk_core and clk_cfg flip-flops on separate
+chains. Chains never cross a power domain. Flip-flops are swapped to scan
+flip-flops after the floorplan and stitched by location after the first global
+placement. ASAP7's scan flip-flop has only an inverted output, so the chains
+invert at every stage, which the shift simulation allows for.
+
+8 Budgets
+=========
+
+The static IR target is 3% at 1.25 times the power of the sustained pass-2
+workload. Static drop scales with current, so the drop at the workload power
+is held to 3% / 1.25 = 2.4%. The drops of the two levels add, so the tile
+keeps 0.4% (its grid from the M6 pins down) and the top 2.0% (bumps to the
+tile pins and to its own cells).
+
+The cell ceilings are twice the estimates: 46,000 a tile and 30,000 at the
+top. The SLVT share is at most 32% of cells at each level.

@@ -1,0 +1,50 @@
+# ==============================================================================
+# tools.mk    Tool commands and options
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH         := gatesyn
+SYNTH_THREADS := 8
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_FLAGS   := -threads $(SYNTH_THREADS)
+SYNTH_VERSION  = $(shell $(SYNTH) --version)
+
+# synthesize(top, sdc, out, files, extra) and its summary of out/synth.log
+synthesize    = $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_FLAGS) -top $(1) -sdc $(2) -out $(3) -files "$(4)" $(5)
+synth_summary = grep -h 'FLOW-040' $(1)/synth.log; cat $(1)/synth_flavours.txt
+
+# ------------------------------------------------------------------------------
+# Place and route
+# ------------------------------------------------------------------------------
+
+PNR         := laypnr
+PNR_THREADS := 4
+PNR_FLAGS   := -exit -no_splash -threads $(PNR_THREADS)
+PNR_VERSION  = $(shell $(PNR) --version)
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+SIM         := poppy
+SIM_FLAGS   := sim
+SIM_VERSION  = $(shell $(SIM) --version)
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+EQUIV         := eqcheck
+EQUIV_THREADS := 4
+EQUIV_SCRIPT  := tools/equiv.tcl
+EQUIV_JOB     := tools/equiv.yaml
+EQUIV_FLAGS   := --config
+EQUIV_VERSION  = $(shell $(EQUIV) --version)
+
+# prove(top, netlist, work, clocks, files, extra) and its summary of log
+prove = SYNTH="$(SYNTH)" EQUIV="$(EQUIV) $(EQUIV_FLAGS)" tclsh $(EQUIV_SCRIPT) -top $(1) -netlist $(2) -work $(3) \
+        -clocks "$(4)" -files "$(5)" -threads $(EQUIV_THREADS) $(6)
+equiv_summary = grep -h 'Verdict' $(1)

@@ -1,0 +1,127 @@
+# ==============================================================================
+# Makefile    Pitcairn-SSR build targets
+# ==============================================================================
+
+BUILD := build
+
+include tools/tools.mk
+
+.PHONY: all synth-tile synth-top equiv-tile equiv-top layout-tile layout-top clean FORCE
+.DELETE_ON_ERROR:
+.PRECIOUS: $(BUILD)/%/synth.hash $(BUILD)/%/equiv.hash
+
+all: synth-tile synth-top
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+# The design descriptions give the file lists. Until they exist, the package
+# comes first and every module of the level follows.
+design_files = $(if $(wildcard designs/$(1).json),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json))
+
+ssr_tile_RTL := $(or $(call design_files,ssr_tile),rtl/ssr_pkg.sv $(filter-out rtl/ssr_pkg.sv,$(sort $(wildcard rtl/ssr_tile*.sv))))
+ssr_top_RTL  := $(or $(call design_files,ssr_top),rtl/ssr_pkg.sv $(filter-out rtl/ssr_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+ssr_tile_SDC       := constraints/ssr_tile_func.sdc constraints/ssr_tile_shift.sdc
+ssr_top_SDC        := constraints/ssr_top_func_on.sdc constraints/ssr_top_func_off.sdc constraints/ssr_top_shift.sdc
+ssr_tile_SYNTH_SDC := constraints/ssr_tile_func.sdc
+ssr_top_SYNTH_SDC  := constraints/ssr_top_func_on.sdc
+ssr_tile_SDC_FILES := $(sort $(wildcard constraints/ssr_tile_*.sdc))
+ssr_top_SDC_FILES  := $(sort $(wildcard constraints/ssr_top_*.sdc))
+
+ssr_tile_CLOCKS := clk
+ssr_top_CLOCKS  := clk_core clk_cfg test_clk
+
+ssr_tile_RESETS := rst_n
+ssr_top_RESETS  := core_rst_n cfg_rst_n
+
+# ------------------------------------------------------------------------------
+# Tile views at the top
+# ------------------------------------------------------------------------------
+
+# The tile layout writes these. Until then the tile is a black box by its RTL.
+TILE_LIB := $(BUILD)/ssr_tile/ssr_tile.lib
+TILE_LEF := $(BUILD)/ssr_tile/ssr_tile.lef
+
+ssr_tile_SYNTH_EXTRA := -resets "$(ssr_tile_RESETS)"
+ssr_top_SYNTH_EXTRA  := -resets "$(ssr_top_RESETS)" -blackbox ssr_tile \
+                        $(if $(wildcard $(TILE_LIB)),-macro_lib $(TILE_LIB)) \
+                        $(if $(wildcard $(TILE_LEF)),-macro_lef $(TILE_LEF))
+ssr_tile_VIEWS :=
+ssr_top_VIEWS  := $(wildcard $(TILE_LIB) $(TILE_LEF))
+
+ssr_tile_EQUIV_EXTRA := -stages $(BUILD)/ssr_tile/stages
+ssr_top_EQUIV_EXTRA  := -stages $(BUILD)/ssr_top/stages -blackbox ssr_tile \
+                        $(if $(wildcard $(TILE_LIB)),-macro_lib $(TILE_LIB))
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# stamp(words, files): rewrite the target only when the hash of the command
+# words and of the files' contents changes. A stage that depends on its stamp
+# is then redone when its inputs change, whatever their dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; sha256sum $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth-tile: $(BUILD)/ssr_tile/synth.v
+synth-top:  $(BUILD)/ssr_top/synth.v
+
+synth_command = $(call synthesize,$(1),$($(1)_SYNTH_SDC),$(BUILD)/$(1),$($(1)_RTL),$($(1)_SYNTH_EXTRA))
+
+$(BUILD)/%/synth.hash: FORCE
+	$(call stamp,$(call synth_command,$*) $(SYNTH_VERSION),$($*_RTL) $($*_SDC_FILES) $($*_VIEWS) $(SYNTH_SCRIPT) tools/tools.mk)
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
+	$(call synth_command,$*) > $(BUILD)/$*/synth.log 2>&1 || { tail -20 $(BUILD)/$*/synth.log; exit 1; }
+	@$(call synth_summary,$(BUILD)/$*)
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+equiv-tile: $(BUILD)/ssr_tile/equiv.pass
+equiv-top:  $(BUILD)/ssr_top/equiv.pass
+
+equiv_command = $(call prove,$(1),$(BUILD)/$(1)/synth.v,$(BUILD)/$(1)/equiv,$($(1)_CLOCKS),$($(1)_RTL),$($(1)_EQUIV_EXTRA))
+
+$(BUILD)/%/equiv.hash: $(BUILD)/%/synth.v FORCE
+	$(call stamp,$(call equiv_command,$*) $(EQUIV_VERSION),$(BUILD)/$*/synth.v $($*_RTL) $($*_VIEWS) $(EQUIV_SCRIPT) $(EQUIV_JOB))
+
+$(BUILD)/%/equiv.pass: $(BUILD)/%/equiv.hash
+	@rm -f $@
+	$(call equiv_command,$*) > $(BUILD)/$*/equiv.log 2>&1 || { tail -5 $(BUILD)/$*/equiv.log; exit 1; }
+	@$(call equiv_summary,$(BUILD)/$*/equiv.log) | tee $@
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# The layout flow reads the netlists as $(BUILD)/NAME/synth.v and the mode
+# files in NAME_SDC, writes into $(BUILD)/NAME, and sets NAME_LAYOUT to its
+# final files. The tile views it writes are TILE_LIB and TILE_LEF.
+-include flow/flow.mk
+
+layout-tile: $(ssr_tile_LAYOUT)
+layout-top:  $(ssr_top_LAYOUT)
+
+# ------------------------------------------------------------------------------
+# Housekeeping
+# ------------------------------------------------------------------------------
+
+clean:
+	rm -rf $(BUILD)/ssr_tile $(BUILD)/ssr_top
+
+FORCE:

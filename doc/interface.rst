@@ -125,12 +125,13 @@ cfg_rst_n   4 clk_cfg cycles (8 ns)         CTRL and BAND return to their defaul
                                             returns to 0.
 ==========  ==============================  ==================================================
 
-A port accepts no transfer while the logic behind it is in reset.
-``s_axis_surfel_tready`` is 0 from the first clk_core edge at which
-core_rst_n is seen low until at least 4 edges after it is released, and then
-until the tiles are ready (section 3.3). The AXI4-Lite ready signals are 0
-from the first clk_cfg edge at which cfg_rst_n is seen low until 4 clk_cfg
-edges after its release. A request presented in the first cycle in which a
+A port accepts no transfer while the logic behind it is in reset. The logic
+of a domain sees its reset from the second edge after the port reset falls
+and leaves it at the fourth edge after the port reset rises. The port's ready
+signals fall one edge earlier than the logic enters reset, so that they are 0
+in every cycle in which it is in reset. A transfer at the edge before that is
+dropped by the reset. ``s_axis_surfel_tready`` then stays 0 until the tiles
+are ready (section 3.3). A request presented in the first cycle in which a
 ready signal is 1 again is served normally.
 
 After the release of core_rst_n, the surfel input discards beats until it
@@ -258,7 +259,8 @@ waits for TREADY cannot break the schedule.
 The input is either in step or discarding. It starts discarding after
 core_rst_n and after every abort (section 5.5). While discarding, each
 accepted beat is dropped, but it still takes its slot and, if marked pass-2
-last, its flush window, so that TREADY behaves as for a beat in step. A beat
+last, its flush window, so that TREADY behaves as for a beat in step. Such a
+window sends no command and no pixel. A beat
 marked ``first`` or ``empty`` puts the input back in step and is processed.
 
 5 Processing
@@ -442,7 +444,9 @@ response is pending. BVALID follows one cycle later. The read channel sets
 ARREADY when no read response is pending and RVALID one cycle later. A read
 and a write accepted in the same cycle on the same register return the value
 before the write. A write lands at the clk_cfg edge of its transfer, and the
-core domain sees it at that edge and after.
+core domain acts on it from the next clk_core edge, so a first beat
+transferred at the write's edge latches the old BAND. A write to TILE_COUNT
+or to a read-only bit of STATUS returns OKAY and changes nothing.
 
 8 Tile Ports
 ============
@@ -456,7 +460,7 @@ through a clamp.
 Port        Dir    Width  Function
 ==========  =====  =====  ===================================================
 clk         in     1      tile clock (gated clk_core)
-rst_n       in     1      synchronous reset, active low, from a top register
+rst_n       in     1      synchronous reset, active low, registered once
 in_valid    in     1      broadcast beat valid
 in_type     in     2      0 geometry, 1 attributes, 2 read-and-clear command
 in_pass2    in     1      pass of the surfel, with the geometry beat
@@ -475,6 +479,12 @@ zeros above. A command carries the pixel index ``8*row + column`` in
 ``in_data[5:0]``, and only the tile whose ``row_id`` matches acts on it. The
 tile registers its inputs, so its first lane stage sees a beat one edge after
 it arrives at its pins.
+
+The top guarantees two rules that the tile relies on, and the tile checks
+them by assertion: geometry beats are at least P cycles apart, and each
+attribute beat follows its geometry beat in the next cycle. The tile registers
+``rst_n`` once before distributing it, so the tile logic enters and leaves
+reset one edge after its pin.
 
 ``out_pixel`` is the tile output register. It holds the fields of
 section 5.3, packed from bit 0 upward as NEAR (16), W (17), D (21), N0, N1,

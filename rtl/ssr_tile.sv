@@ -25,6 +25,18 @@ module ssr_tile
   assign scan_out = 4'b0000;
 
   // --------------------------------------------------------------------------
+  // Reset register
+  // --------------------------------------------------------------------------
+
+  // The reset arrives across the spine and fans out to every flop, so it is
+  // registered once here to give its buffer tree a whole cycle.
+  logic reset_n_q;
+
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
   // Input register and surfel holds
   // --------------------------------------------------------------------------
 
@@ -53,7 +65,7 @@ module ssr_tile
 
   ssr_tile_input u_input (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n_q),
     .in_valid    (in_valid),
     .in_type     (in_type),
     .in_pass2    (in_pass2),
@@ -101,7 +113,7 @@ module ssr_tile
       .LANE (j)
     ) u_lane (
       .clk         (clk),
-      .rst_n       (rst_n),
+      .rst_n       (reset_n_q),
       .geom_valid  (geom_valid),
       .geom_cx     (geom_cx),
       .step_valid       (step_valid),
@@ -138,7 +150,7 @@ module ssr_tile
 
   ssr_tile_accum u_accum (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n_q),
     .upd_near    (upd_near),
     .upd_sum     (upd_sum),
     .upd_pixel   (update_pixel),
@@ -158,15 +170,15 @@ module ssr_tile
   // --------------------------------------------------------------------------
 
   // Beat types
-  beat_type_defined: assert property (@(posedge clk) disable iff (!rst_n)
+  beat_type_defined: assert property (@(posedge clk) disable iff (!reset_n_q)
     !(in_valid && (in_type == 2'd3)));
 
   // Surfel spacing and beat order
-  attr_follows_geom: assert property (@(posedge clk) disable iff (!rst_n)
+  attr_follows_geom: assert property (@(posedge clk) disable iff (!reset_n_q)
     attr_valid == $past(geom_valid));
 
   for (genvar d = 1; d < SLOT; d++) begin : g_spacing
-    geom_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+    geom_spacing: assert property (@(posedge clk) disable iff (!reset_n_q)
       !(geom_valid && $past(geom_valid, d)));
   end
 
@@ -174,7 +186,7 @@ module ssr_tile
   // geometry beat was captured, and the last one must land within 14 - S.
   for (genvar j = 0; j < LANES; j++) begin : g_latency
     for (genvar p = 0; p < SLOT; p++) begin : g_pixel
-      update_latency: assert property (@(posedge clk) disable iff (!rst_n)
+      update_latency: assert property (@(posedge clk) disable iff (!reset_n_q)
         ((upd_near[j] || upd_sum[j]) && (update_pixel == PIX_W'(p)))
           |-> ($past(geom_valid, 6 + p) && (7 + p <= 14 - SPINE_STAGES)));
     end
@@ -189,12 +201,12 @@ module ssr_tile
   assign clear_index = clear_pixel[PIX_W-1:0];
 
   for (genvar d = 7; d <= SLOT + 5; d++) begin : g_overtake
-    clear_after_update: assert property (@(posedge clk) disable iff (!rst_n)
+    clear_after_update: assert property (@(posedge clk) disable iff (!reset_n_q)
       !(clear_valid && (32'(clear_index) >= d - 6) && $past(geom_valid, d)));
   end
 
   for (genvar d = 3; d <= 5; d++) begin : g_read
-    clear_before_read: assert property (@(posedge clk) disable iff (!rst_n)
+    clear_before_read: assert property (@(posedge clk) disable iff (!reset_n_q)
       !(clear_valid && (32'(clear_index) <= d - 3) && $past(geom_valid, d)));
   end
 

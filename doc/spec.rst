@@ -41,11 +41,13 @@ Level    Module               Function
 top      ssr_surfel_input     AXI4-Stream slave, TREADY slot timer, marker
                               decode, band latch, trunk register with the beat
                               and command mux in front
-top      ssr_spine            SPINE_STAGES mid-spine registers (0 in use)
+top      ssr_spine            mid-spine broadcast registers, one copy a half
 top      ssr_flush_seq        64 read-and-clear commands, valid, TUSER and
                               TLAST delay line, TILE_COUNT
 top      ssr_clamp            clamp-low AND gates at the tile pins
-top      ssr_return_merge     OR of the clamped tile outputs, east register
+top      ssr_merge_column     OR of one column's two clamped tile outputs and
+                              the return from the west, kit cells
+top      ssr_return_merge     column chain, mid-spine registers, east register
 top      ssr_normalizer       reciprocal by table and Newton step, seven
                               products, clamps and pack
 top      ssr_pixel_output     AXI4-Stream master register
@@ -97,7 +99,7 @@ Total                                      8       8 (9 with S = 1)
 =========================================  ======  ====================
 
 At L = 1 the first budget has no spare cycle, so a mid-spine register is
-allowed only at L = 2.
+allowed only at L = 2. The design uses L = 2 with S = 1 (section 9).
 
 The band test of pass 2 and the depth offset need the stored nearest depth.
 Pass 2 never writes it, and the previous update of a pixel in the same lane
@@ -206,3 +208,20 @@ tile pins and to its own cells).
 
 The cell ceilings are twice the estimates: 46,000 a tile and 30,000 at the
 top. The SLVT share is at most 32% of cells at each level.
+
+9 Sizing Decisions
+==================
+
+The first synthesis at full size gave 17,978 cells a tile at L = 2 and 13,433
+at L = 1 (run record ``runs/synth-first``). L = 2 comes nearer the 23,000-cell
+estimate and halves the slot, so LANES is 2.
+
+The first top placement showed the broadcast to the far tiles, about 330 um
+from the trunk, repaired with long buffer chains at about 1.5 ns, and the
+return, synthesized as one flat OR of eight buses, crowding the east half of
+the spine to 100 to 150% of its M4 and M6 tracks (run record
+``runs/top-place-first``). SPINE_STAGES is therefore 1: the broadcast is
+registered once in each half of the spine and the return once at the end of
+each half, which L = 2 allows within both latency limits (13 and 9 cycles).
+The return OR is built from kit cells, one stage at each column, so that a
+single 156-bit bus runs along the spine.

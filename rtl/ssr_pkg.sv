@@ -6,7 +6,7 @@ package ssr_pkg;
 
   // Sizing
   localparam int LANES        = 2;
-  localparam int SPINE_STAGES = 0;
+  localparam int SPINE_STAGES = 1;
   localparam int SLOT         = 8 / LANES;
   localparam int TILES        = 8;
   localparam int PIXELS       = 8;

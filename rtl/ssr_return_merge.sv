@@ -13,54 +13,60 @@ module ssr_return_merge
 );
 
   // Only the addressed tile drives a nonzero pixel, so an OR merges the rows.
-  // Every register here loads in every cycle and needs no reset, because the
-  // clamps hold its inputs at 0 whenever the tiles are not ready.
+  // Tile row r sits in column r / 2. Every register here loads in every cycle
+  // and needs no reset, because the clamps hold its inputs at 0 whenever the
+  // tiles are not ready.
+
+  localparam int COLUMNS = TILES / 2;
+
+  logic [COLUMNS-1:0][ACC_W-1:0] column_in;
+  logic [COLUMNS-1:0][ACC_W-1:0] column_out;
 
   // --------------------------------------------------------------------------
-  // Direct return
+  // Column chain
+  // --------------------------------------------------------------------------
+
+  // With a mid-spine stage the chain restarts at the east half, and the west
+  // half's register takes the place of its western input.
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    localparam bit FIRST = (c == 0) || (STAGES != 0 && c == COLUMNS / 2);
+
+    if (FIRST) begin : g_start
+      assign column_in[c] = '0;
+    end else begin : g_link
+      assign column_in[c] = column_out[c-1];
+    end
+
+    ssr_merge_column #(
+      .WIDTH (ACC_W),
+      .FIRST (FIRST)
+    ) u_merge (
+      .south_bits  (tile_pixel[2*c]),
+      .north_bits  (tile_pixel[2*c+1]),
+      .west_bits   (column_in[c]),
+      .merged_bits (column_out[c])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // East register
   // --------------------------------------------------------------------------
 
   if (STAGES == 0) begin : g_direct
 
-    logic [ACC_W-1:0] merged;
-
-    always_comb begin
-      merged = '0;
-      for (int t = 0; t < TILES; t++) begin
-        merged = merged | tile_pixel[t];
-      end
-    end
-
     always_ff @(posedge clk) begin
-      east_pixel <= merged;
+      east_pixel <= column_out[COLUMNS-1];
     end
 
-  // --------------------------------------------------------------------------
-  // Mid-spine register
-  // --------------------------------------------------------------------------
-
-  // Both halves are registered so that every row keeps the same latency. The
-  // west register is placed at the middle of the spine and the east one
-  // beside the east block.
   end else begin : g_staged
 
-    logic [ACC_W-1:0] west_merged;
-    logic [ACC_W-1:0] east_merged;
     logic [ACC_W-1:0] spine_west_q;
     logic [ACC_W-1:0] spine_east_q;
 
-    always_comb begin
-      west_merged = '0;
-      east_merged = '0;
-      for (int t = 0; t < TILES / 2; t++) begin
-        west_merged = west_merged | tile_pixel[t];
-        east_merged = east_merged | tile_pixel[t + TILES / 2];
-      end
-    end
-
+    // Both halves are registered so that every row keeps the same latency.
     always_ff @(posedge clk) begin
-      spine_west_q <= west_merged;
-      spine_east_q <= east_merged;
+      spine_west_q <= column_out[COLUMNS/2-1];
+      spine_east_q <= column_out[COLUMNS-1];
       east_pixel   <= spine_west_q | spine_east_q;
     end
 

@@ -7,38 +7,44 @@ module ssr_spine
 #(
   parameter int STAGES = SPINE_STAGES
 ) (
-  input  logic              clk,
+  input  logic                         clk,
 
-  input  logic              trunk_valid,
-  input  logic [1:0]        trunk_type,
-  input  logic              trunk_pass2,
-  input  logic [GEOM_W-1:0] trunk_data,
-  input  logic [BAND_W-1:0] trunk_band,
+  input  logic                         trunk_valid,
+  input  logic [1:0]                   trunk_type,
+  input  logic                         trunk_pass2,
+  input  logic [GEOM_W-1:0]            trunk_data,
+  input  logic [BAND_W-1:0]            trunk_band,
 
-  output logic              tile_valid,
-  output logic [1:0]        tile_type,
-  output logic              tile_pass2,
-  output logic [GEOM_W-1:0] tile_data,
-  output logic [BAND_W-1:0] tile_band
+  // Index 0 feeds tile rows 0 to 3 (west half), index 1 rows 4 to 7
+  output logic [1:0]                   tile_valid,
+  output logic [1:0][1:0]              tile_type,
+  output logic [1:0]                   tile_pass2,
+  output logic [1:0][GEOM_W-1:0]       tile_data,
+  output logic [1:0][BAND_W-1:0]       tile_band
 );
 
-  if (STAGES == 0) begin : g_direct
+  for (genvar h = 0; h < 2; h++) begin : g_half
 
-    assign tile_valid = trunk_valid;
-    assign tile_type  = trunk_type;
-    assign tile_pass2 = trunk_pass2;
-    assign tile_data  = trunk_data;
-    assign tile_band  = trunk_band;
+    if (STAGES == 0) begin : g_direct
 
-  end else begin : g_staged
+      assign tile_valid[h] = trunk_valid;
+      assign tile_type[h]  = trunk_type;
+      assign tile_pass2[h] = trunk_pass2;
+      assign tile_data[h]  = trunk_data;
+      assign tile_band[h]  = trunk_band;
 
-    // No reset, because the trunk and the band latch it copies are reset.
-    always_ff @(posedge clk) begin
-      tile_valid <= trunk_valid;
-      tile_type  <= trunk_type;
-      tile_pass2 <= trunk_pass2;
-      tile_data  <= trunk_data;
-      tile_band  <= trunk_band;
+    end else begin : g_staged
+
+      // One copy a half, each placed among its four tiles. No reset, because
+      // the trunk and the band latch that it copies are reset.
+      always_ff @(posedge clk) begin
+        tile_valid[h] <= trunk_valid;
+        tile_type[h]  <= trunk_type;
+        tile_pass2[h] <= trunk_pass2;
+        tile_data[h]  <= trunk_data;
+        tile_band[h]  <= trunk_band;
+      end
+
     end
 
   end

@@ -198,11 +198,11 @@ module ssr_top
   // Spine
   // ==========================================================================
 
-  logic              spine_valid;
-  logic [1:0]        spine_type;
-  logic              spine_pass2;
-  logic [GEOM_W-1:0] spine_data;
-  logic [BAND_W-1:0] spine_band;
+  logic [1:0]              spine_valid;
+  logic [1:0][1:0]         spine_type;
+  logic [1:0]              spine_pass2;
+  logic [1:0][GEOM_W-1:0]  spine_data;
+  logic [1:0][BAND_W-1:0]  spine_band;
 
   ssr_spine u_spine (
     .clk         (clk_core_root),
@@ -230,11 +230,11 @@ module ssr_top
   ssr_tile u_tile0 (
     .clk       (clk_tile),
     .rst_n     (tile_rst_n),
-    .in_valid  (spine_valid),
-    .in_type   (spine_type),
-    .in_pass2  (spine_pass2),
-    .in_data   (spine_data),
-    .cfg_band  (spine_band),
+    .in_valid  (spine_valid[0]),
+    .in_type   (spine_type[0]),
+    .in_pass2  (spine_pass2[0]),
+    .in_data   (spine_data[0]),
+    .cfg_band  (spine_band[0]),
     .row_id    (3'd0),
     .out_pixel (tile_pixel[0]),
     .scan_en   (scan_en),
@@ -252,11 +252,11 @@ module ssr_top
   ssr_tile u_tile1 (
     .clk       (clk_tile),
     .rst_n     (tile_rst_n),
-    .in_valid  (spine_valid),
-    .in_type   (spine_type),
-    .in_pass2  (spine_pass2),
-    .in_data   (spine_data),
-    .cfg_band  (spine_band),
+    .in_valid  (spine_valid[0]),
+    .in_type   (spine_type[0]),
+    .in_pass2  (spine_pass2[0]),
+    .in_data   (spine_data[0]),
+    .cfg_band  (spine_band[0]),
     .row_id    (3'd1),
     .out_pixel (tile_pixel[1]),
     .scan_en   (scan_en),
@@ -274,11 +274,11 @@ module ssr_top
   ssr_tile u_tile2 (
     .clk       (clk_tile),
     .rst_n     (tile_rst_n),
-    .in_valid  (spine_valid),
-    .in_type   (spine_type),
-    .in_pass2  (spine_pass2),
-    .in_data   (spine_data),
-    .cfg_band  (spine_band),
+    .in_valid  (spine_valid[0]),
+    .in_type   (spine_type[0]),
+    .in_pass2  (spine_pass2[0]),
+    .in_data   (spine_data[0]),
+    .cfg_band  (spine_band[0]),
     .row_id    (3'd2),
     .out_pixel (tile_pixel[2]),
     .scan_en   (scan_en),
@@ -296,11 +296,11 @@ module ssr_top
   ssr_tile u_tile3 (
     .clk       (clk_tile),
     .rst_n     (tile_rst_n),
-    .in_valid  (spine_valid),
-    .in_type   (spine_type),
-    .in_pass2  (spine_pass2),
-    .in_data   (spine_data),
-    .cfg_band  (spine_band),
+    .in_valid  (spine_valid[0]),
+    .in_type   (spine_type[0]),
+    .in_pass2  (spine_pass2[0]),
+    .in_data   (spine_data[0]),
+    .cfg_band  (spine_band[0]),
     .row_id    (3'd3),
     .out_pixel (tile_pixel[3]),
     .scan_en   (scan_en),
@@ -318,11 +318,11 @@ module ssr_top
   ssr_tile u_tile4 (
     .clk       (clk_tile),
     .rst_n     (tile_rst_n),
-    .in_valid  (spine_valid),
-    .in_type   (spine_type),
-    .in_pass2  (spine_pass2),
-    .in_data   (spine_data),
-    .cfg_band  (spine_band),
+    .in_valid  (spine_valid[1]),
+    .in_type   (spine_type[1]),
+    .in_pass2  (spine_pass2[1]),
+    .in_data   (spine_data[1]),
+    .cfg_band  (spine_band[1]),
     .row_id    (3'd4),
     .out_pixel (tile_pixel[4]),
     .scan_en   (scan_en),
@@ -340,11 +340,11 @@ module ssr_top
   ssr_tile u_tile5 (
     .clk       (clk_tile),
     .rst_n     (tile_rst_n),
-    .in_valid  (spine_valid),
-    .in_type   (spine_type),
-    .in_pass2  (spine_pass2),
-    .in_data   (spine_data),
-    .cfg_band  (spine_band),
+    .in_valid  (spine_valid[1]),
+    .in_type   (spine_type[1]),
+    .in_pass2  (spine_pass2[1]),
+    .in_data   (spine_data[1]),
+    .cfg_band  (spine_band[1]),
     .row_id    (3'd5),
     .out_pixel (tile_pixel[5]),
     .scan_en   (scan_en),
@@ -362,11 +362,11 @@ module ssr_top
   ssr_tile u_tile6 (
     .clk       (clk_tile),
     .rst_n     (tile_rst_n),
-    .in_valid  (spine_valid),
-    .in_type   (spine_type),
-    .in_pass2  (spine_pass2),
-    .in_data   (spine_data),
-    .cfg_band  (spine_band),
+    .in_valid  (spine_valid[1]),
+    .in_type   (spine_type[1]),
+    .in_pass2  (spine_pass2[1]),
+    .in_data   (spine_data[1]),
+    .cfg_band  (spine_band[1]),
     .row_id    (3'd6),
     .out_pixel (tile_pixel[6]),
     .scan_en   (scan_en),
@@ -384,11 +384,11 @@ module ssr_top
   ssr_tile u_tile7 (
     .clk       (clk_tile),
     .rst_n     (tile_rst_n),
-    .in_valid  (spine_valid),
-    .in_type   (spine_type),
-    .in_pass2  (spine_pass2),
-    .in_data   (spine_data),
-    .cfg_band  (spine_band),
+    .in_valid  (spine_valid[1]),
+    .in_type   (spine_type[1]),
+    .in_pass2  (spine_pass2[1]),
+    .in_data   (spine_data[1]),
+    .cfg_band  (spine_band[1]),
     .row_id    (3'd7),
     .out_pixel (tile_pixel[7]),
     .scan_en   (scan_en),

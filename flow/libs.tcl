@@ -1,0 +1,40 @@
+# ============================================================================
+# libs.tcl    Technology, cells and settings of one level
+# ============================================================================
+
+set level     $::env(LEVEL)
+set results   $::env(RESULTS)
+set platform  $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $::env(THREADS)
+source $::env(FLOW_DIR)/$level.cfg.tcl
+
+# ----------------------------------------------------------------------------
+# LEF
+# ----------------------------------------------------------------------------
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $block_lefs {
+    read_lef $lef
+}
+
+# ----------------------------------------------------------------------------
+# Liberty, slow corner
+# ----------------------------------------------------------------------------
+
+foreach vt {RVT LVT SLVT} {
+    foreach {group stamp suffix} {
+        SEQ    220123 lib
+        INVBUF 220122 lib.gz
+        SIMPLE 211120 lib.gz
+        AO     211120 lib.gz
+        OA     211120 lib.gz
+    } {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_${stamp}.${suffix}
+    }
+}
+foreach lib $block_libs {
+    read_liberty $lib
+}

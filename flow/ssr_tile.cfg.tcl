@@ -1,0 +1,63 @@
+# ============================================================================
+# ssr_tile.cfg.tcl    Tile layout settings by stage
+# ============================================================================
+
+set top_module          ssr_tile
+set block_lefs          {}
+set block_libs          {}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Taps and endcaps take about 0.4% of the rows, so the cells are sized to
+# 57.5% of the core to leave the floorplan at the 58% target.
+set fp_cell_density     0.575
+set fp_aspect           [expr {50.0 / 91.0}]
+set fp_core_margin      0.54
+
+# Every port lies on the spine edge, which is north in the tile's own frame.
+# Groups are listed west to east as fractions of the edge.
+set pin_edge            top
+set pin_layer           M5
+set pin_groups {
+    {scan_in*}                  0.01 0.04
+    {in_valid in_type* in_pass2 in_data*}  0.05 0.44
+    {cfg_band* row_id*}         0.44 0.48
+    {clk rst_n scan_en}         0.48 0.52
+    {out_pixel*}                0.52 0.95
+    {scan_out*}                 0.96 0.99
+}
+
+set tap_master          TAPCELL_ASAP7_75t_R
+set tap_distance        25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set grid_pin_layer      M6
+set grid_m5_pitch       5.4
+set grid_m6_pitch       5.4
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains are shared out among the clock ports in proportion to their flops.
+set scan_chains         4
+set scan_first_chain    0
+set scan_clock_ports    {clk}
+set scan_exclude        {}
+set scan_never_last     {}
+
+# ----------------------------------------------------------------------------
+# Placement and routing layers
+# ----------------------------------------------------------------------------
+
+set signal_layers       M2-M5
+set clock_layers        M4-M5
+set place_density       0.66
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
+set place_buffer_ports  1
+set test_control_ports {scan_en}

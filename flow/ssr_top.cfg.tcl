@@ -1,0 +1,86 @@
+# ============================================================================
+# ssr_top.cfg.tcl    Top layout settings by stage
+# ============================================================================
+
+set top_module          ssr_top
+set block_lefs          [list $::env(TILE_LEF)]
+set block_libs          [list $::env(TILE_LIB)]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set tile_master         ssr_tile
+set tile_columns        4
+set column_channel      4.0
+set fp_core_margin      0.54
+set macro_halo          0.54
+
+# The spine carries the broadcast, the merged return and the tile controls
+# on M4 and M6, at most spine_track_use of their tracks, and is at most
+# spine_height_max high.
+set spine_layers        {M4 M6}
+set spine_track_use     0.70
+set spine_height_max    12.0
+set spine_pins          {in_* cfg_* out_* rst_n scan_en}
+
+# Logic regions are fences sized from the cells that they hold. Registers
+# are named by their module, and every other cell joins the region of the
+# nearest named cell that drives it.
+set fp_cell_density     0.535
+set regions {
+    west {u_input.* u_control.* u_flush.* u_core_reset_sync.* u_cfg_reset_sync.*
+          u_clock_mux_* u_tile_clock_gate*}
+    east {u_normalizer.* u_pixel_output.*}
+}
+set channel_cells       {u_spine.* u_clamp* u_return_merge.*}
+
+# Ports by die edge. Each tile's chains leave on the die edge beyond it, so
+# south row tiles use the south edge and north row tiles the north edge.
+set pin_hor_layers      {M4 M6}
+set pin_ver_layers      {M5 M7}
+set pin_west            {s_axis_surfel_*}
+set pin_west_spine      {clk_core clk_cfg test_clk core_rst_n cfg_rst_n}
+set pin_east            {m_axis_pix_*}
+set pin_south_west      {s_axil_* rail_pgood}
+set pin_south_east      {test_mode scan_en}
+set top_scan_first      32
+
+set tap_master          TAPCELL_ASAP7_75t_R
+set tap_distance        25
+set tap_row_min_width   $column_channel
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set grid_bumps          $::env(FLOW_DIR)/bumps_ssr_top.csv
+set bump_pitch          40.0
+set grid_m5_pitch       5.4
+set grid_m6_pitch       5.4
+set grid_m7_pitch       5.4
+set grid_m8_pitch       5.4
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Reset synchronizers have asynchronous resets and stay out of the chains.
+# The power-good synchronizer's first stage may sit in a chain but never
+# at its end.
+set scan_chains         4
+set scan_first_chain    32
+set scan_clock_ports    {clk_core clk_cfg}
+set scan_exclude        {u_core_reset_sync.* u_cfg_reset_sync.*}
+set scan_never_last     {u_control.u_pgood_sync.meta_q*}
+
+# ----------------------------------------------------------------------------
+# Placement and routing layers
+# ----------------------------------------------------------------------------
+
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+set place_density       0.60
+set place_buffer_ports  1
+set test_control_ports {scan_en test_mode}
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}

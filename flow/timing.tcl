@@ -1,0 +1,17 @@
+# ============================================================================
+# timing.tcl    Constraints and wire values for placement
+# ============================================================================
+
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+
+# The platform estimates clock wires at 51 ohm/um, while the trees run on
+# M5 at 19, so clock nets take M5's values.
+set_wire_rc -clock -layer M5
+
+# M8 and M9 have no resistance in the platform, which stops grid analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers

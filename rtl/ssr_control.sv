@@ -73,9 +73,9 @@ module ssr_control
   assign write_mapped = write_addr_q[7:4] == 4'd0 && write_addr_q[1:0] == 2'd0;
   assign write_index  = write_addr_q[3:2];
 
-  // The payload is captured with the ready decision. AXI keeps VALID and the
-  // payload stable until READY, so the ready register alone marks the
-  // transfer, and no port input reaches the clk_core logic.
+  // The payload is captured with the ready decision, and the transfer still
+  // needs VALID in the ready cycle, because a master drops VALID when
+  // cfg_rst_n is asserted between the two.
   always_ff @(posedge clk_cfg) begin
     if (!cfg_early_rst_n) begin
       write_ready_q <= 1'b0;
@@ -99,12 +99,16 @@ module ssr_control
   assign s_axil_awready = write_ready_q;
   assign s_axil_wready  = write_ready_q;
 
+  logic write_fire;
+
+  assign write_fire = write_ready_q && s_axil_awvalid && s_axil_wvalid;
+
   // Write response
   always_ff @(posedge clk_cfg) begin
     if (!cfg_rst_n) begin
       s_axil_bvalid <= 1'b0;
       s_axil_bresp  <= RESP_OKAY;
-    end else if (write_ready_q) begin
+    end else if (write_fire) begin
       s_axil_bvalid <= 1'b1;
       s_axil_bresp  <= write_mapped ? RESP_OKAY : RESP_SLVERR;
     end else if (s_axil_bready) begin
@@ -117,9 +121,9 @@ module ssr_control
   logic write_band;
   logic status_clear_request;
 
-  assign write_ctrl           = write_ready_q && write_mapped && write_index == REG_CTRL;
-  assign write_band           = write_ready_q && write_mapped && write_index == REG_BAND;
-  assign status_clear_request = write_ready_q && write_mapped && write_index == REG_STATUS
+  assign write_ctrl           = write_fire && write_mapped && write_index == REG_CTRL;
+  assign write_band           = write_fire && write_mapped && write_index == REG_BAND;
+  assign status_clear_request = write_fire && write_mapped && write_index == REG_STATUS
                                 && write_strb_q[0] && write_data_q[2];
 
   always_ff @(posedge clk_cfg) begin
@@ -159,6 +163,10 @@ module ssr_control
 
   assign s_axil_arready = read_ready_q;
 
+  logic read_fire;
+
+  assign read_fire = read_ready_q && s_axil_arvalid;
+
   always_comb begin
     read_value = '0;
     if (read_mapped) begin
@@ -178,7 +186,7 @@ module ssr_control
       s_axil_rvalid <= 1'b0;
       s_axil_rdata  <= '0;
       s_axil_rresp  <= RESP_OKAY;
-    end else if (read_ready_q) begin
+    end else if (read_fire) begin
       s_axil_rvalid <= 1'b1;
       s_axil_rdata  <= read_value;
       s_axil_rresp  <= read_mapped ? RESP_OKAY : RESP_SLVERR;
@@ -275,7 +283,7 @@ module ssr_control
   assign release_held = core_rst_n && pgood && !iso && !rail_lost && !tile_rst_n;
 
   for (genvar i = 1; i <= TILE_RESET_EDGES; i++) begin : g_reset_length
-    assert property (@(posedge clk_core) $rose(tile_rst_n) |-> $past(release_held, i));
+    assert property (@(posedge clk_core) !(tile_rst_n && !$past(tile_rst_n) && !$past(release_held, i)));
   end
 
 endmodule

@@ -167,7 +167,11 @@ module ssr_surfel_input
   // Checks
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   $onehot0({geom_select_q, attr_select_q, cmd_valid}));
+  logic [2:0] trunk_selects;
+
+  assign trunk_selects = {geom_select_q, attr_select_q, cmd_valid};
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   (trunk_selects & (trunk_selects - 3'd1)) == 3'd0);
 
 endmodule

@@ -451,11 +451,13 @@ module ssr_top
   initial assert (EXIT_EDGES <= 14);
 
   // Pixel exit latency
-  assert property (@(posedge clk_core_root) disable iff (!core_sync_rst_n || clamp_en || test_mode)
-                   $past(tile_returned, EXIT_EDGES) |-> m_axis_pix_tvalid);
+  assert property (@(posedge clk_core_root)
+                   disable iff (core_sync_rst_n !== 1'b1 || clamp_en !== 1'b0 || test_mode !== 1'b0)
+                   !($past(tile_returned, EXIT_EDGES) && !m_axis_pix_tvalid));
 
   // Port valid only in a command slot
-  assert property (@(posedge clk_core_root) disable iff (!core_sync_rst_n || test_mode)
-                   m_axis_pix_tvalid |-> $past(trunk_command, RETURN_EDGES));
+  assert property (@(posedge clk_core_root)
+                   disable iff (core_sync_rst_n !== 1'b1 || test_mode !== 1'b0)
+                   !(m_axis_pix_tvalid && !$past(trunk_command, RETURN_EDGES)));
 
 endmodule

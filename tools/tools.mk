@@ -33,6 +33,15 @@ SIM         := poppy
 SIM_FLAGS   := sim
 SIM_VERSION  = $(shell $(SIM) --version)
 
+# Short project checks run in four states from an unknown start, with the
+# kit's cell models untimed.
+SIM_THREADS    := 4
+SIM_CELL_FLAGS := -nospecify
+
+# simulate(list, top, seed, plusargs)
+simulate = $(SIM) $(SIM_FLAGS) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+           $(SIM_CELL_FLAGS) -f $(1) --top $(2) --seed $(3) $(4)
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------

@@ -113,9 +113,36 @@ $(BUILD)/%/equiv.pass: $(BUILD)/%/equiv.hash
 # files in NAME_SDC, writes into $(BUILD)/NAME, and sets NAME_LAYOUT to its
 # final files. The tile views it writes are TILE_LIB and TILE_LEF.
 -include flow/flow.mk
+include tests/checks.mk
 
 layout-tile: $(ssr_tile_LAYOUT)
 layout-top:  $(ssr_top_LAYOUT)
+
+# ------------------------------------------------------------------------------
+# Placed tile checks
+# ------------------------------------------------------------------------------
+
+# Continuous integration takes the tile through placement, holds the placed
+# database to its constraints and supplies, and proves its netlist, scan
+# included, equal to the RTL.
+placed_env = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow LEVEL=ssr_tile RESULTS=$(BUILD)/ssr_tile \
+             THREADS=$(PNR_THREADS) DB=$(BUILD)/ssr_tile/6_detail_place.odb
+
+.PHONY: check-place-tile equiv-place-tile ci
+
+check-place-tile: $(BUILD)/ssr_tile/6_detail_place.odb flow/check_place.tcl
+	$(foreach sdc,$(ssr_tile_SDC),$(placed_env) SDC=$(sdc) $(PNR) $(PNR_FLAGS) flow/check_place.tcl \
+	    > $(BUILD)/ssr_tile/check_place_$(notdir $(basename $(sdc))).log 2>&1 \
+	    || { grep -E '^FAIL|^  ' $(BUILD)/ssr_tile/check_place_$(notdir $(basename $(sdc))).log | head -20; exit 1; };)
+	@grep -h '^PASS' $(BUILD)/ssr_tile/check_place_*.log
+
+$(BUILD)/ssr_tile/6_detail_place.v: $(BUILD)/ssr_tile/6_detail_place.odb flow/write_netlist.tcl
+	$(placed_env) NETLIST_OUT=$@ $(PNR) $(PNR_FLAGS) flow/write_netlist.tcl > $(BUILD)/ssr_tile/write_netlist.log 2>&1
+
+equiv-place-tile: $(BUILD)/ssr_tile/6_detail_place.v
+	$(call prove,ssr_tile,$<,$(BUILD)/ssr_tile/equiv_placed,$(ssr_tile_CLOCKS),$(ssr_tile_RTL),) \
+	    > $(BUILD)/ssr_tile/equiv_placed.log 2>&1 || { tail -5 $(BUILD)/ssr_tile/equiv_placed.log; exit 1; }
+	@$(call equiv_summary,$(BUILD)/ssr_tile/equiv_placed.log)
 
 # ------------------------------------------------------------------------------
 # Housekeeping

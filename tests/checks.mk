@@ -1,0 +1,102 @@
+# ==============================================================================
+# checks.mk    Project checks beside the sign-off command
+# ==============================================================================
+
+CHECKS        := $(BUILD)/checks
+CHECK_SECONDS := 900
+CHECK_SEED    := 1
+SLVT_LIMIT    := 32
+PYTHON        ?= python3
+
+# Netlists under check. The layout flow points these at its final and
+# stitched netlists once it writes them.
+ssr_tile_CHECK_NETLIST ?= $(BUILD)/ssr_tile/synth.v
+ssr_top_CHECK_NETLIST  ?= $(BUILD)/ssr_top/synth.v
+ssr_tile_SCAN_NETLIST  ?= $(BUILD)/ssr_tile/final.v
+ssr_top_SCAN_NETLIST   ?= $(BUILD)/ssr_top/final.v
+ssr_tile_SCAN_CHAINS   ?= $(BUILD)/ssr_tile/scan_chains.txt
+ssr_top_SCAN_CHAINS    ?= $(BUILD)/ssr_top/scan_chains.txt
+
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+.PHONY: checks check-xprop check-iso check-shift check-slvt
+
+checks: check-slvt check-xprop check-iso check-shift
+
+# ------------------------------------------------------------------------------
+# Helpers
+# ------------------------------------------------------------------------------
+
+# file_list(list, files): the cell models, then the files, one a line
+define file_list
+	@mkdir -p $(dir $(1))
+	@{ cat $(CHECKS)/cells/cells.f; printf '%s\n' $(2); } > $(1)
+endef
+
+# sim_run(name, list, top, plusargs)
+sim_run = scripts/run_sim.sh $(CHECKS)/$(1).log $(CHECK_SECONDS) \
+          $(call simulate,$(2),$(3),$(CHECK_SEED),$(4))
+
+require = @test -s $(1) || { echo "CHECK FAIL $(2): $(1) is missing. $(3)"; exit 1; }
+
+$(CHECKS)/cells/cells.f: scripts/cell_models.sh
+	@sh scripts/cell_models.sh $(CELL_MODELS) $(@D)
+
+# ------------------------------------------------------------------------------
+# Unknowns at the control outputs
+# ------------------------------------------------------------------------------
+
+xprop_bench := tests/ssr_host.sv tests/ssr_xprop_tb.sv
+
+check-xprop: $(CHECKS)/cells/cells.f $(ssr_top_CHECK_NETLIST)
+	$(call file_list,$(CHECKS)/xprop/rtl.f,$(ssr_top_RTL) $(xprop_bench))
+	$(call file_list,$(CHECKS)/xprop/netlist.f,$(ssr_tile_RTL) $(ssr_top_CHECK_NETLIST) $(xprop_bench))
+	$(call sim_run,xprop/rtl,$(CHECKS)/xprop/rtl.f,ssr_xprop_tb,)
+	$(call sim_run,xprop/netlist,$(CHECKS)/xprop/netlist.f,ssr_xprop_tb,)
+
+# ------------------------------------------------------------------------------
+# Isolation
+# ------------------------------------------------------------------------------
+
+# The tile stand-in wraps the tile's own RTL under another name, so that the
+# same run can turn a working tile into a dead one. Both generated files are
+# written on every run, because the netlist under check can change by name.
+iso_working := $(CHECKS)/iso/ssr_tile_working.sv
+iso_flops   := $(CHECKS)/iso/ssr_top_flops.sv
+iso_bench   := tests/cases/ssr_tile_off.sv tests/ssr_host.sv tests/ssr_iso_tb.sv
+
+check-iso: $(CHECKS)/cells/cells.f $(ssr_top_CHECK_NETLIST)
+	@mkdir -p $(CHECKS)/iso
+	sed -E 's/^(\s*module\s+)ssr_tile\b/\1ssr_tile_working/' rtl/ssr_tile.sv > $(iso_working)
+	@test "$$(grep -c '^\s*module\s\+ssr_tile_working\b' $(iso_working))" = 1 \
+	    || { echo "CHECK FAIL iso: rtl/ssr_tile.sv did not rename to ssr_tile_working"; exit 1; }
+	$(PYTHON) scripts/netlist_flops.py $(ssr_top_CHECK_NETLIST) --top ssr_top --scope ssr_iso_tb.dut \
+	    --module ssr_top_flops --out $(iso_flops)
+	$(call file_list,$(CHECKS)/iso/netlist.f,$(filter-out rtl/ssr_tile.sv,$(ssr_tile_RTL)) \
+	    $(iso_working) $(ssr_top_CHECK_NETLIST) $(iso_flops) $(iso_bench))
+	$(call sim_run,iso/boot,$(CHECKS)/iso/netlist.f,ssr_iso_tb,+run=boot)
+	$(call sim_run,iso/traffic,$(CHECKS)/iso/netlist.f,ssr_iso_tb,+run=traffic)
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+shift_stitched = is written by the layout flow after scan stitching
+
+check-shift: $(CHECKS)/cells/cells.f
+	$(call require,$(ssr_tile_SCAN_NETLIST),shift,The tile netlist $(shift_stitched).)
+	$(call require,$(ssr_top_SCAN_NETLIST),shift,The top netlist $(shift_stitched).)
+	$(call require,$(ssr_tile_SCAN_CHAINS),shift,The tile chain report $(shift_stitched).)
+	$(call require,$(ssr_top_SCAN_CHAINS),shift,The top chain report $(shift_stitched).)
+	$(call file_list,$(CHECKS)/shift/tile.f,$(ssr_tile_SCAN_NETLIST) tests/ssr_shift_tb.sv)
+	$(call file_list,$(CHECKS)/shift/top.f,$(ssr_tile_SCAN_NETLIST) $(ssr_top_SCAN_NETLIST) tests/ssr_shift_tb.sv)
+	$(call sim_run,shift/tile,$(CHECKS)/shift/tile.f,ssr_tile_shift_tb,+tile_chains=$(ssr_tile_SCAN_CHAINS))
+	$(call sim_run,shift/top,$(CHECKS)/shift/top.f,ssr_shift_tb,+tile_chains=$(ssr_tile_SCAN_CHAINS) +top_chains=$(ssr_top_SCAN_CHAINS))
+
+# ------------------------------------------------------------------------------
+# SLVT share
+# ------------------------------------------------------------------------------
+
+check-slvt: $(ssr_tile_CHECK_NETLIST) $(ssr_top_CHECK_NETLIST)
+	$(PYTHON) scripts/check_slvt.py $(ssr_tile_CHECK_NETLIST) --top ssr_tile --limit $(SLVT_LIMIT)
+	$(PYTHON) scripts/check_slvt.py $(ssr_top_CHECK_NETLIST) --top ssr_top --macro ssr_tile --limit $(SLVT_LIMIT)

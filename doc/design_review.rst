@@ -21,7 +21,7 @@ The findings are listed in the table below.
 ====  ==================================================  ========  ==================================================  ===============================
 No.   Failing case                                        Severity  Fix                                                 Covered by
 ====  ==================================================  ========  ==================================================  ===============================
-1     L = 2, back-to-back screen tiles: flush reads       serious   Commands travel the lane pipeline and read and      ``back_to_back``; tile
+1     L = 2, back-to-back screen tiles: flush reads       serious   Commands travel the lane pipeline and read and      ``back2back``; tile
       issued one cycle after the command overtake the               clear in the update stage, after the last slot.     assertion on reads against
       last pass-2 surfel's updates on pixels 0 to 3.                TREADY returns P + 64 cycles after the last beat.   pending updates
 2     Cold boot with the rail on: ISO at 1 gates the      serious   Tile clock follows power-good only. Tile reset is   ``power``; top assertion on
@@ -31,7 +31,7 @@ No.   Failing case                                        Severity  Fix         
       94% of the M4 and M6 tracks of a 12 um channel.               120 bits, about 300 wires.                          (spine use of M4 and M6)
 4     IR: 10 VDD_SPLAT bumps for 8 tiles give about 3.9%  serious   Drop split 0.4% tile and 2.0% top, 14 VDD_SPLAT     top and tile ``ir`` checks at
       with one source point a bump.                                 bumps, sources at points under each pad.            sign-off
-5     Separate input and spine registers give 17          moderate  The input register is the trunk register, with the  ``back_to_back`` latency check;
+5     Separate input and spine registers give 17          moderate  The input register is the trunk register, with the  ``back2back`` latency check;
       cycles to the last update at L = 1.                           beat and command mux in front of it.                tile latency assertion
 6     A clear that zeros the nearest depth makes pass 2   moderate  Clear and reset load the far code. The band test    ``edges`` (two identical
       reject every surfel.                                          is two-sided.                                       screen tiles after reset)
@@ -39,7 +39,7 @@ No.   Failing case                                        Severity  Fix         
       one screen tile.                                              beat.                                               random cycles)
 8     An empty screen tile has no pass-2 beat to start    moderate  The empty beat starts a 64-cycle flush. A zero      ``edges`` (empty screen tile
       its flush, and a zero weight has no reciprocal.               weight gives an all-zero pixel.                     between populated ones)
-9     An unexpected power-good fall lets tile outputs     moderate  Output valid comes from the sequencer only. Sticky  ``rail``
+9     An unexpected power-good fall lets tile outputs     moderate  Output valid comes from the sequencer only. Sticky  ``power``
       reach the pixel port during the synchronizer                  RAIL_LOST holds clamps, tile reset and TREADY.
       delay, and a short dip leaves no trace.
 10    cfg_rst_n alone mid-flush resets ISO to 1 and       moderate  ISO resets to 0. The band in use is latched in the  ``resets``
@@ -51,10 +51,10 @@ No.   Failing case                                        Severity  Fix         
                                                                     synthesized area at 54%.
 13    AXI4-Lite pins over the west half of the south      moderate  The pins lie at the west end of the south edge.     floorplan check script, placed
       edge reach the control only over the tiles.                                                                       timing of ``s_axil_*``
-14    The surfel input accepts beats while the clamps     serious   TREADY is 0 while the clamp enable register is 1,   ``rail``, ``power``
+14    The surfel input accepts beats while the clamps     serious   TREADY is 0 while the clamp enable register is 1,   ``power``
       are engaged after power-up, so screen tiles leave             which covers ISO, RAIL_LOST and tiles not ready.
       as valid zeros.
-15    A screen tile interrupted by rail loss resumes on   serious   An abort clears the sequencer and output valid      ``rail``
+15    A screen tile interrupted by rail loss resumes on   serious   An abort clears the sequencer and output valid      ``power``
       cleared accumulators and sends a wrong surface.               pipeline. The input discards beats until one
                                                                     marked first or empty.
 16    With a 16-bit weight sum, 500 in-band surfels       moderate  At most 512 surfels a pass. Sums sized for it (W    ``edges`` (512 surfels on one

@@ -36,7 +36,6 @@ initialize_floorplan -site [$site getName] \
                      [expr {$fp_core_margin + $core_width}] [expr {$fp_core_margin + $core_height}]]
 
 source $platform/openRoad/make_tracks.tcl
-align_tracks
 source $::env(FLOW_DIR)/timing.tcl
 
 # ----------------------------------------------------------------------------

@@ -13,72 +13,140 @@ TILE_LIB ?= $(BUILD)/ssr_tile/ssr_tile.lib
 ssr_tile_PLACE_SDC := constraints/ssr_tile_func.sdc
 ssr_top_PLACE_SDC  := constraints/ssr_top_func_on.sdc
 
-ssr_tile_LAYOUT := $(BUILD)/ssr_tile/6_detail_place.odb $(TILE_LEF) $(TILE_LIB)
+tile := $(BUILD)/ssr_tile
+
+# The SS view keeps the name that the top's synthesis reads.
+TILE_LIB_TT := $(tile)/ssr_tile_tt.lib
+TILE_LIB_FF := $(tile)/ssr_tile_ff.lib
+TILE_VIEWS  := $(TILE_LEF) $(TILE_LIB) $(TILE_LIB_TT) $(TILE_LIB_FF)
+
+ssr_tile_LAYOUT := $(tile)/final.odb $(tile)/final.gds $(tile)/final.png $(TILE_VIEWS)
 ssr_top_LAYOUT  := $(BUILD)/ssr_top/6_detail_place.odb
 
 STAGES := floorplan pdn scan-swap global-place scan-stitch detail-place
 
 .PHONY: $(foreach stage,$(STAGES) check picture,$(stage)-tile $(stage)-top) \
-        abstract-tile route-trial-top
+        clock-tree-tile global-route-tile detail-route-tile fill-tile final-tile \
+        gds-tile views-tile abstract-tile route-trial-top
 
 # ------------------------------------------------------------------------------
 # Stage runner
 # ------------------------------------------------------------------------------
 
-# run_stage(level, script, stage): one session of the router on one stage,
-# which reads the previous stage's database and writes its own.
+# run_stage(level, script, stage, corners, view): one session of the router
+# on one stage, which reads the previous stage's database and writes its own.
 flow_env = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow LEVEL=$(1) RESULTS=$(BUILD)/$(1) \
            THREADS=$(PNR_THREADS) NETLIST=$(BUILD)/$(1)/synth.v SDC=$($(1)_PLACE_SDC) \
-           TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB)
+           TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) CORNERS="$(or $(2),SS)" VIEW=$(3)
 
 define run_stage
 	@mkdir -p $(BUILD)/$(1)
-	$(call flow_env,$(1)) $(PNR) $(PNR_FLAGS) $(2) > $(BUILD)/$(1)/$(3).log 2>&1 \
+	$(call flow_env,$(1),$(4),$(5)) $(PNR) $(PNR_FLAGS) $(2) > $(BUILD)/$(1)/$(3).log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/$(3).log; exit 1; }
 endef
 
-flow_common := flow/libs.tcl flow/timing.tcl
+flow_common = flow/libs.tcl flow/timing.tcl flow/$(1).cfg.tcl $($(1)_SDC_FILES)
 
 # ------------------------------------------------------------------------------
-# Stages
+# Stage stamps
 # ------------------------------------------------------------------------------
 
-$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/synth.v flow/floorplan_%.tcl flow/%.cfg.tcl $(flow_common)
-	$(call run_stage,$*,flow/floorplan_$*.tcl,1_floorplan)
+# layout_stage(level, stage, input, script, corners, extra): a stage is redone
+# when the hash of its words, its scripts and the stamp of its input (or the
+# netlist, for the first stage) changes, whatever the dates.
+define layout_stage
+$(BUILD)/$(1)/$(2).hash: $(BUILD)/$(1)/$(3) $(6) FORCE
+	$$(call stamp,$$(PNR_VERSION) $(2) $(4) $(5),$(BUILD)/$(1)/$(if $(filter synth.v,$(3)),$(3),$(basename $(3)).hash) $(4) $$(call flow_common,$(1)) $(6))
 
-$(BUILD)/%/2_pdn.odb: $(BUILD)/%/1_floorplan.odb flow/pdn_%.tcl
-	$(call run_stage,$*,flow/pdn_$*.tcl,2_pdn)
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
+	$$(call run_stage,$(1),$(4),$(2),$(5))
+	@grep -hE '^(worst slack|tns|Design area)' $(BUILD)/$(1)/$(2).log || true
+endef
 
-$(BUILD)/%/3_scan_swap.odb: $(BUILD)/%/2_pdn.odb scripts/scan_swap.tcl
-	$(call run_stage,$*,scripts/scan_swap.tcl,3_scan_swap)
+# ------------------------------------------------------------------------------
+# Stages to detailed placement
+# ------------------------------------------------------------------------------
 
-$(BUILD)/%/4_global_place.odb: $(BUILD)/%/3_scan_swap.odb flow/global_place.tcl
-	$(call run_stage,$*,flow/global_place.tcl,4_global_place)
+$(foreach level,ssr_tile ssr_top,\
+  $(eval $(call layout_stage,$(level),1_floorplan,synth.v,flow/floorplan_$(level).tcl,,\
+                             $(if $(filter ssr_top,$(level)),$(TILE_LEF) $(TILE_LIB))))\
+  $(eval $(call layout_stage,$(level),2_pdn,1_floorplan.odb,flow/pdn_$(level).tcl))\
+  $(eval $(call layout_stage,$(level),3_scan_swap,2_pdn.odb,scripts/scan_swap.tcl))\
+  $(eval $(call layout_stage,$(level),4_global_place,3_scan_swap.odb,flow/global_place.tcl))\
+  $(eval $(call layout_stage,$(level),5_scan_stitch,4_global_place.odb,scripts/scan_stitch.tcl))\
+  $(eval $(call layout_stage,$(level),6_detail_place,5_scan_stitch.odb,flow/detail_place.tcl)))
 
-$(BUILD)/%/5_scan_stitch.odb: $(BUILD)/%/4_global_place.odb scripts/scan_stitch.tcl
-	$(call run_stage,$*,scripts/scan_stitch.tcl,5_scan_stitch)
+# ------------------------------------------------------------------------------
+# Tile stages from the clock tree
+# ------------------------------------------------------------------------------
 
-$(BUILD)/%/6_detail_place.odb: $(BUILD)/%/5_scan_stitch.odb flow/detail_place.tcl
-	$(call run_stage,$*,flow/detail_place.tcl,6_detail_place)
-	@grep -hE '^(worst slack|tns|Design area)' $(BUILD)/$*/6_detail_place.log
+# Repair loads the slow and the fast corner together. Routing and fill need
+# no timing beyond the slow corner's cells.
+repair_corners := SS FF
 
-# The top's floorplan places the tile by its abstract and times it by its view.
-$(BUILD)/ssr_top/1_floorplan.odb: $(TILE_LEF) $(TILE_LIB)
+$(eval $(call layout_stage,ssr_tile,7_clock_tree,6_detail_place.odb,flow/clock_tree.tcl,$(repair_corners)))
+$(eval $(call layout_stage,ssr_tile,8_global_route,7_clock_tree.odb,flow/global_route.tcl,$(repair_corners)))
+$(eval $(call layout_stage,ssr_tile,9_detail_route,8_global_route.odb,flow/detail_route.tcl))
+$(eval $(call layout_stage,ssr_tile,10_fill,9_detail_route.odb,flow/fill.tcl))
+
+$(tile)/final.hash: $(tile)/10_fill.odb FORCE
+	$(call stamp,$(PNR_VERSION) final flow/finish.tcl $(repair_corners),$(tile)/10_fill.hash flow/finish.tcl $(call flow_common,ssr_tile))
+
+$(tile)/final.odb $(tile)/final.def $(tile)/final.v $(tile)/final.spef &: $(tile)/final.hash
+	$(call run_stage,ssr_tile,flow/finish.tcl,final,$(repair_corners))
+	@sed -n '/^setup SS/,/^tns min/p' $(tile)/final.log | grep -v '^[-G]'
+
+# ------------------------------------------------------------------------------
+# Tile GDS
+# ------------------------------------------------------------------------------
+
+kit         := $(FLOW_HOME)/platforms/asap7
+kit_lefs    := $(kit)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(kit)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+kit_gds     := $(foreach vt,R L SL,$(kit)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT     ?= klayout
+
+$(tile)/gds.hash: $(tile)/final.def FORCE
+	$(call stamp,gds $(kit_lefs) $(kit_gds),$(tile)/final.hash flow/stream_gds.py)
+
+$(tile)/final.gds: $(tile)/gds.hash
+	$(KLAYOUT) -zz -r flow/stream_gds.py -rd def=$(tile)/final.def -rd out=$@ -rd top=ssr_tile \
+	    -rd tech=$(kit)/KLayout/asap7.lyt -rd lefs="$(kit_lefs)" -rd cell_gds="$(kit_gds)" \
+	    > $(tile)/gds.log 2>&1 || { tail -20 $(tile)/gds.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Tile views
 # ------------------------------------------------------------------------------
 
-$(TILE_LEF) $(TILE_LIB) &: $(BUILD)/ssr_tile/6_detail_place.odb flow/abstract_ssr_tile.tcl
-	$(call run_stage,ssr_tile,flow/abstract_ssr_tile.tcl,7_abstract)
+$(tile)/abstract.hash: $(tile)/final.odb FORCE
+	$(call stamp,$(PNR_VERSION) abstract,$(tile)/final.hash flow/abstract_ssr_tile.tcl $(call flow_common,ssr_tile))
+
+$(TILE_LEF): $(tile)/abstract.hash
+	$(call run_stage,ssr_tile,flow/abstract_ssr_tile.tcl,abstract)
+
+# timing_view(corner, file): one session a corner, since with several corners
+# loaded every view would take the slow clock-to-output.
+define timing_view
+$(tile)/view_$(1).hash: $(tile)/final.odb FORCE
+	$$(call stamp,$$(PNR_VERSION) view $(1) $(2),$(tile)/final.hash flow/timing_view.tcl $$(call flow_common,ssr_tile))
+
+$(2): $(tile)/view_$(1).hash
+	$$(call run_stage,ssr_tile,flow/timing_view.tcl,view_$(1),$(1),$(2))
+endef
+
+$(eval $(call timing_view,SS,$(TILE_LIB)))
+$(eval $(call timing_view,TT,$(TILE_LIB_TT)))
+$(eval $(call timing_view,FF,$(TILE_LIB_FF)))
 
 # ------------------------------------------------------------------------------
 # Top trial route
 # ------------------------------------------------------------------------------
 
-$(BUILD)/ssr_top/7_route_trial.odb: $(BUILD)/ssr_top/6_detail_place.odb flow/route_trial.tcl
+$(BUILD)/ssr_top/7_route_trial.hash: $(BUILD)/ssr_top/6_detail_place.odb FORCE
+	$(call stamp,$(PNR_VERSION) 7_route_trial,$(BUILD)/ssr_top/6_detail_place.hash flow/route_trial.tcl $(call flow_common,ssr_top))
+
+$(BUILD)/ssr_top/7_route_trial.odb: $(BUILD)/ssr_top/7_route_trial.hash
 	$(call run_stage,ssr_top,flow/route_trial.tcl,7_route_trial)
-	@grep -h '^spine' $(BUILD)/ssr_top/7_route_trial.log
+	@grep -hE '^(spine|region)' $(BUILD)/ssr_top/7_route_trial.log
 
 # ------------------------------------------------------------------------------
 # Checks and pictures
@@ -92,10 +160,21 @@ check_floorplan = $(PYTHON) scripts/check_floorplan.py --level $(1) \
           $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
           $(if $(filter ssr_top,$(1)),$(TILE_LEF))
 
+# draw(level, stage): a picture from the stage's DEF, drawn by OpenROAD.
+define draw
+	STAGE=$(2) LEVEL=$(1) RESULTS=$(BUILD)/$(1) TILE_LEF=$(TILE_LEF) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(BUILD)/$(1)/picture_$(2).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/picture_$(2).log; exit 1; }
+endef
+
 $(BUILD)/%/6_detail_place.png: $(BUILD)/%/6_detail_place.odb flow/picture.tcl
-	LEVEL=$* RESULTS=$(BUILD)/$* TILE_LEF=$(TILE_LEF) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
-	    || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+	$(call draw,$*,6_detail_place)
+
+$(tile)/picture.hash: $(tile)/final.def FORCE
+	$(call stamp,picture final,$(tile)/final.hash flow/picture.tcl)
+
+$(tile)/final.png: $(tile)/picture.hash
+	$(call draw,ssr_tile,final)
 
 # ------------------------------------------------------------------------------
 # Short names
@@ -106,9 +185,16 @@ $(foreach index,1 2 3 4 5 6,\
   $(eval $(word $(index),$(STAGES))-tile: $(BUILD)/ssr_tile/$(call stage_file,$(index)).odb)\
   $(eval $(word $(index),$(STAGES))-top:  $(BUILD)/ssr_top/$(call stage_file,$(index)).odb))
 
-abstract-tile:   $(TILE_LEF) $(TILE_LIB)
-route-trial-top: $(BUILD)/ssr_top/7_route_trial.odb
-picture-tile:    $(BUILD)/ssr_tile/6_detail_place.png
+clock-tree-tile:   $(tile)/7_clock_tree.odb
+global-route-tile: $(tile)/8_global_route.odb
+detail-route-tile: $(tile)/9_detail_route.odb
+fill-tile:         $(tile)/10_fill.odb
+final-tile:        $(tile)/final.odb
+gds-tile:          $(tile)/final.gds
+views-tile:        $(TILE_VIEWS)
+abstract-tile:     $(TILE_LEF) $(TILE_LIB)
+route-trial-top:   $(BUILD)/ssr_top/7_route_trial.odb
+picture-tile:      $(tile)/6_detail_place.png $(tile)/final.png
 picture-top:     $(BUILD)/ssr_top/6_detail_place.png
 
 check-tile: $(BUILD)/ssr_tile/6_detail_place.odb
@@ -116,3 +202,38 @@ check-tile: $(BUILD)/ssr_tile/6_detail_place.odb
 
 check-top: $(BUILD)/ssr_top/6_detail_place.odb
 	$(call check_floorplan,ssr_top)
+
+# ------------------------------------------------------------------------------
+# Top placement
+# ------------------------------------------------------------------------------
+
+# The top's global placement first returns the swapped flops to their
+# regions and fixes the spine cells at their columns.
+$(eval $(call layout_stage,ssr_top,4_global_place,3_scan_swap.odb,flow/global_place_ssr_top.tcl,,flow/regions_ssr_top.tcl))
+
+# ------------------------------------------------------------------------------
+# Top clock tree and routing
+# ------------------------------------------------------------------------------
+
+# Both run at the slow corner alone, since the tile has one view a corner
+# and the stages load one tile view.
+$(eval $(call layout_stage,ssr_top,7_clock_tree,6_detail_place.odb,flow/clock_tree_ssr_top.tcl,,flow/regions_ssr_top.tcl))
+$(eval $(call layout_stage,ssr_top,8_route,7_clock_tree.odb,flow/route_ssr_top.tcl))
+
+$(BUILD)/ssr_top/8_route.png: $(BUILD)/ssr_top/8_route.odb flow/picture.tcl
+	$(call draw,ssr_top,8_route)
+
+.PHONY: clock-tree-top route-top picture-route-top
+clock-tree-top:    $(BUILD)/ssr_top/7_clock_tree.odb
+route-top:         $(BUILD)/ssr_top/8_route.odb
+picture-route-top: $(BUILD)/ssr_top/8_route.png
+
+# Pictures of the spine's two halves, beside the whole top.
+spine_pictures := $(BUILD)/ssr_top/6_detail_place_spine_west.png $(BUILD)/ssr_top/6_detail_place_spine_east.png
+
+$(spine_pictures) &: $(BUILD)/ssr_top/6_detail_place.odb flow/picture_spine_ssr_top.tcl
+	RESULTS=$(BUILD)/ssr_top TILE_LEF=$(TILE_LEF) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_splash flow/picture_spine_ssr_top.tcl > $(BUILD)/ssr_top/picture_spine.log 2>&1 \
+	    || { tail -20 $(BUILD)/ssr_top/picture_spine.log; exit 1; }
+
+picture-top: $(spine_pictures)

@@ -21,20 +21,30 @@ foreach lef $block_lefs {
 }
 
 # ----------------------------------------------------------------------------
-# Liberty, slow corner
+# Liberty by corner
 # ----------------------------------------------------------------------------
 
-foreach vt {RVT LVT SLVT} {
-    foreach {group stamp suffix} {
-        SEQ    220123 lib
-        INVBUF 220122 lib.gz
-        SIMPLE 211120 lib.gz
-        AO     211120 lib.gz
-        OA     211120 lib.gz
-    } {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_${stamp}.${suffix}
-    }
+# Placement times the slow corner alone. Stages that repair hold load the
+# fast corner beside it, and each timing view is written with one corner.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS"}]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
 }
-foreach lib $block_libs {
-    read_liberty $lib
+foreach corner $corners {
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {RVT LVT SLVT} {
+        foreach {group stamp suffix} {
+            SEQ    220123 lib
+            INVBUF 220122 lib.gz
+            SIMPLE 211120 lib.gz
+            AO     211120 lib.gz
+            OA     211120 lib.gz
+        } {
+            read_liberty {*}$corner_option \
+                $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.${suffix}
+        }
+    }
+    foreach lib $block_libs {
+        read_liberty {*}$corner_option $lib
+    }
 }

@@ -61,3 +61,27 @@ set place_density       0.66
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 set place_buffer_ports  1
 set test_control_ports {scan_en}
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# LVT buffers keep the tree out of the SLVT share. The skew bound holds the
+# port registers near the mean arrival that the port budgets count from.
+set cts_buffers         {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer     BUFx16f_ASAP7_75t_L
+set cts_max_skew        20
+set setup_margin        10
+set hold_margin         10
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+set route_adjustment    0.25
+set route_bottom_layer  M2
+set route_top_layer     M5
+
+# Each threshold flavour has its own implant layer, so fillers of all three
+# flavours are offered to match their neighbours.
+set fill_cells          {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

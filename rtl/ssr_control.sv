@@ -278,12 +278,16 @@ module ssr_control
   // Checks
   // ==========================================================================
 
+  // Checks wait 20 ns, because gate-level runs start from an arbitrary
+  // state and the testbench holds both resets for the first 10 cycles.
+
   logic release_held;
 
   assign release_held = core_rst_n && pgood && !iso && !rail_lost && !tile_rst_n;
 
   for (genvar i = 1; i <= TILE_RESET_EDGES; i++) begin : g_reset_length
-    assert property (@(posedge clk_core) !(tile_rst_n && !$past(tile_rst_n) && !$past(release_held, i)));
+    assert property (@(posedge clk_core) disable iff ($realtime < 20ns)
+      !(tile_rst_n && !$past(tile_rst_n) && !$past(release_held, i)));
   end
 
 endmodule

@@ -167,11 +167,14 @@ module ssr_surfel_input
   // Checks
   // ==========================================================================
 
+  // Checks wait 20 ns, because gate-level runs start from an arbitrary
+  // state and the testbench holds both resets for the first 10 cycles.
+
   logic [2:0] trunk_selects;
 
   assign trunk_selects = {geom_select_q, attr_select_q, cmd_valid};
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff ($realtime < 20ns || rst_n !== 1'b1)
                    (trunk_selects & (trunk_selects - 3'd1)) == 3'd0);
 
 endmodule

@@ -442,6 +442,9 @@ module ssr_top
   // Checks
   // ==========================================================================
 
+  // Checks wait 20 ns, because gate-level runs start from an arbitrary
+  // state and the testbench holds both resets for the first 10 cycles.
+
   logic tile_returned;
   logic trunk_command;
 
@@ -452,12 +455,12 @@ module ssr_top
 
   // Pixel exit latency
   assert property (@(posedge clk_core_root)
-                   disable iff (core_sync_rst_n !== 1'b1 || clamp_en !== 1'b0 || test_mode !== 1'b0)
+                   disable iff ($realtime < 20ns || core_sync_rst_n !== 1'b1 || clamp_en !== 1'b0 || test_mode !== 1'b0)
                    !($past(tile_returned, EXIT_EDGES) && !m_axis_pix_tvalid));
 
   // Port valid only in a command slot
   assert property (@(posedge clk_core_root)
-                   disable iff (core_sync_rst_n !== 1'b1 || test_mode !== 1'b0)
+                   disable iff ($realtime < 20ns || core_sync_rst_n !== 1'b1 || test_mode !== 1'b0)
                    !(m_axis_pix_tvalid && !$past(trunk_command, RETURN_EDGES)));
 
 endmodule

@@ -1,0 +1,17 @@
+name,figure,value
+ssr_tile,bench_cycles,8016
+ssr_tile,bench_pass2_from_ns,3690.5
+ssr_tile,bench_pass2_to_ns,5734.5
+ssr_tile,bench_throughput_pct,100
+ssr_tile,cell_area_um2,2920.46
+ssr_tile,core_area_um2,4477.46
+ssr_tile,die_area_um2,4629.62
+ssr_tile,excepted_endpoints,0
+ssr_tile,exceptions,2
+ssr_tile,hold_slack_ns,0.010088
+ssr_tile,period_ns,1
+ssr_tile,power_mw,7.81469
+ssr_tile,setup_slack_ns,0.027714
+ssr_tile,synth_cells,17740
+ssr_tile,timed_endpoints,11108
+ssr_tile,wire_length_um,83750

@@ -135,7 +135,21 @@ if {$spine_height > $spine_height_max} {
 # The core is two tile rows and the spine high. The west and east blocks
 # span that height and are as wide as their cells need at fp_cell_density.
 set core_height  [expr {2 * $tile_height + $spine_height}]
-set channel      [snap_up $column_channel $site_width]
+
+# The tile pins stand on the tile's own tracks of their layer, so the
+# column pitch is a whole number of that layer's pitches and one pitch is
+# kept spare. Every tile can then be moved onto the top's tracks below.
+foreach mterm [$tile getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+        set tile_pin [lindex [$mterm getMPins] 0]
+        break
+    }
+}
+set pin_box    [lindex [$tile_pin getGeometry] 0]
+set pin_layer  [$pin_box getTechLayer]
+set pin_pitch  [microns [$pin_layer getPitch]]
+set channel    [expr {[snap_up [expr {$tile_width + $column_channel}] $pin_pitch] - $tile_width}]
+
 set west_width   [snap_up [expr {$region_area(west) / $fp_cell_density / $core_height}] $site_width]
 
 # The control pins must also fit along the west block's south edge, so that
@@ -148,7 +162,7 @@ foreach layer $pin_ver_layers {
 set control_pins [llength [port_names $pin_south_west]]
 set west_width   [expr {max($west_width, [snap_up [expr {1.25 * $control_pins / $pins_per_um}] $site_width])}]
 set east_width   [snap_up [expr {$region_area(east) / $fp_cell_density / $core_height}] $site_width]
-set core_width   [expr {$west_width + $tile_columns * $tile_width + ($tile_columns - 1) * $channel + $east_width}]
+set core_width   [expr {$west_width + $tile_columns * $tile_width + ($tile_columns - 1) * $channel + $pin_pitch + $east_width}]
 set die_width    [expr {$core_width + 2 * $fp_core_margin}]
 set die_height   [expr {$core_height + 2 * $fp_core_margin}]
 set core_x0      $fp_core_margin
@@ -180,10 +194,14 @@ foreach inst [$block getInsts] {
 if {[llength $tiles] != 2 * $tile_columns} {
     error "floorplan: [llength $tiles] tiles found, [expr {2 * $tile_columns}] expected"
 }
+lassign [[$block findTrackGrid $pin_layer] getGridPatternX 0] track_origin track_count track_step
+set pin_offset [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set first_x    [ord::microns_to_dbu [expr {$core_x0 + $west_width}]]
+set track_x    [expr {$first_x + (($track_origin - $first_x - $pin_offset) % $track_step + $track_step) % $track_step}]
 foreach entry [lsort -integer -index 0 $tiles] {
     lassign $entry row inst
     set column [expr {$row / 2}]
-    set x [expr {$core_x0 + $west_width + $column * ($tile_width + $channel)}]
+    set x [microns [expr {$track_x + $column * [ord::microns_to_dbu [expr {$tile_width + $channel}]]}]]
     if {$row % 2 == 0} {
         set y $core_y0
         set orientation R0
@@ -265,7 +283,9 @@ for {set bit $top_scan_first} {$bit < $top_scan_first + $scan_chains} {incr bit}
 
 set_io_pin_constraint -pin_names [port_names $pin_west_spine] -region [edge_region left $spine_y0 $spine_y1]
 set_io_pin_constraint -pin_names [port_names $pin_west]       -region left:*
-set_io_pin_constraint -pin_names [port_names $pin_east]       -region right:*
+set spine_centre [expr {($spine_y0 + $spine_y1) / 2}]
+set_io_pin_constraint -pin_names [port_names $pin_east] \
+    -region [edge_region right [expr {$spine_centre - $pin_east_span / 2}] [expr {$spine_centre + $pin_east_span / 2}]]
 set_io_pin_constraint -pin_names [port_names $pin_south_west] -region [edge_region bottom 0 [expr {$core_x0 + $west_width}]]
 set_io_pin_constraint -pin_names [concat [port_names $pin_south_east] $top_scan] \
     -region [edge_region bottom $east_x0 $die_width]
@@ -279,6 +299,20 @@ place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
 # channels hold no endcaps under their keep-outs.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $tap_row_min_width
+
+# ----------------------------------------------------------------------------
+# Region members
+# ----------------------------------------------------------------------------
+
+# The scan swap replaces every flop by a new instance, which joins no group.
+# The members are written out by name, so that placement can restore them.
+set member_file [open $results/1_floorplan.groups w]
+foreach region [dict keys $regions] {
+    foreach inst $region_cells($region) {
+        puts $member_file "$region [$inst getName]"
+    }
+}
+close $member_file
 
 write_db $results/1_floorplan.odb
 write_def $results/1_floorplan.def

@@ -96,4 +96,40 @@ foreach cut $cuts {
     puts [format "spine M4+M6 at x %7.2f um: %4d wires on %4d tracks, %5.1f%%" $cut $wires $tracks [expr {100.0 * $wires / $tracks}]]
 }
 
+# ----------------------------------------------------------------------------
+# Region utilization
+# ----------------------------------------------------------------------------
+
+# Every placed cell counts in the region that holds its centre, repair
+# buffers and taps included. The spine is measured between the fences.
+set spine_x0 [microns [[lindex [[$block findRegion west] getBoundaries] 0] xMax]]
+set spine_x1 [microns [[lindex [[$block findRegion east] getBoundaries] 0] xMin]]
+set areas [dict create west 0.0 east 0.0 spine 0.0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {$x < $spine_x0} {
+        dict set areas west [expr {[dict get $areas west] + $area}]
+    } elseif {$x > $spine_x1} {
+        dict set areas east [expr {[dict get $areas east] + $area}]
+    } elseif {$y > $spine_y0 && $y < $spine_y1} {
+        dict set areas spine [expr {[dict get $areas spine] + $area}]
+    }
+}
+foreach region {west east} {
+    set box [lindex [[$block findRegion $region] getBoundaries] 0]
+    set region_area [expr {[microns [$box dx]] * [microns [$box dy]]}]
+    puts [format "region %-5s %8.1f um2 of cells in %8.1f um2, %5.1f%%" $region \
+              [dict get $areas $region] $region_area [expr {100.0 * [dict get $areas $region] / $region_area}]]
+}
+set spine_area [expr {($spine_x1 - $spine_x0) * ($spine_y1 - $spine_y0)}]
+puts [format "region spine %8.1f um2 of cells in %8.1f um2, %5.1f%%" \
+          [dict get $areas spine] $spine_area [expr {100.0 * [dict get $areas spine] / $spine_area}]]
+
 write_db $results/7_route_trial.odb

@@ -37,11 +37,14 @@ set channel_cells       {u_spine.* u_clamp* u_return_merge.*}
 
 # Ports by die edge. Each tile's chains leave on the die edge beyond it, so
 # south row tiles use the south edge and north row tiles the north edge.
+# The pixel pins keep to pin_east_span um of the east edge about the spine,
+# which holds the normalizer's products near the return's entry.
 set pin_hor_layers      {M4 M6}
 set pin_ver_layers      {M5 M7}
 set pin_west            {s_axis_surfel_*}
 set pin_west_spine      {clk_core clk_cfg test_clk core_rst_n cfg_rst_n}
 set pin_east            {m_axis_pix_*}
+set pin_east_span       48.0
 set pin_south_west      {s_axil_* rail_pgood}
 set pin_south_east      {test_mode scan_en}
 set top_scan_first      32
@@ -75,12 +78,48 @@ set scan_exclude        {u_core_reset_sync.* u_cfg_reset_sync.*}
 set scan_never_last     {u_control.u_pgood_sync.meta_q*}
 
 # ----------------------------------------------------------------------------
+# Spine cells
+# ----------------------------------------------------------------------------
+
+# Spine rows are counted from the south tile edge. Each tile's clamps take
+# the rows next to its pin edge, and each column's return OR the middle
+# rows, both under the output pins. Register blocks stand spine_block_width
+# flops wide and are centred on the spine. The clamp enable and the tile
+# reset reach along the whole spine, so their registers leave the west
+# block for the middle of the spine.
+set spine_clamp_rows    4
+set spine_merge_rows    4
+set spine_block_width   8
+set spine_clamps        {u_clamp*.g_bit*.u_and}
+set spine_merges        {u_return_merge.g_column*.u_or}
+set spine_copies        {u_spine.*}
+set spine_centre        {u_control.clamp_en* u_control.tile_rst_n*}
+set spine_enable_buffer BUFx12f_ASAP7_75t_R
+set spine_west_return   {u_return_merge.g_staged.spine_west_q*}
+set spine_east_return   {u_return_merge.g_staged.spine_east_q*}
+set spine_east_register {u_return_merge.east_pixel*}
+
+# ----------------------------------------------------------------------------
 # Placement and routing layers
 # ----------------------------------------------------------------------------
 
 set signal_layers       M2-M7
 set clock_layers        M4-M7
 set place_density       0.60
-set place_buffer_ports  1
+# The top buffers its ports and repairs at global placement, where every
+# new cell inside a fence can still join that fence's group.
+set place_buffer_ports  0
 set test_control_ports {scan_en test_mode}
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+set cts_buffers         {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer     BUFx16f_ASAP7_75t_L
+set cts_max_skew        30
+set setup_margin        10
+set hold_margin         10
+set route_bottom_layer  M2
+set route_top_layer     M7

@@ -1,0 +1,70 @@
+# ============================================================================
+# clock_tree_ssr_top.tcl    Top clock trees and timing repair
+# ============================================================================
+
+source $::env(FLOW_DIR)/libs.tcl
+source $::env(FLOW_DIR)/regions_ssr_top.tcl
+read_db $results/6_detail_place.odb
+source $::env(FLOW_DIR)/timing.tcl
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# The tile views give each tile's own clock latency (max_clock_tree_path),
+# which the tree builder counts when it balances the tile pins on clk_tile
+# against the top's registers. Clock nets keep the default spacing, because
+# the spine has no tracks to spare for a wider rule.
+set existing [instance_names $block]
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -max_skew $cts_max_skew -apply_ndr none
+join_load_fences $block $existing
+detailed_placement
+
+# The port budgets count from the mean register arrival, which exists only
+# once the tree is built, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Scan shift paths are timed only with the enable free, so hold repair sees
+# them. The functional case is set again for the reports.
+set existing [instance_names $block]
+set test_controls [get_ports $test_control_ports]
+unset_case_analysis $test_controls
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 $test_controls
+join_fences $block $existing
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $results/7_clock_tree.odb
+write_def $results/7_clock_tree.def

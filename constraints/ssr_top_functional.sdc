@@ -17,7 +17,11 @@ set core_clock       clk_core
 set cfg_clock        clk_cfg
 set core_async_bound 1000
 set cfg_async_bound  2000
-set scan_budget      400
+
+# With scan_en at 0 the chain ports carry no data, and the chains of the top
+# run from the south edge to the west block. They keep a nominal outside
+# share of 100 ps, so that every port stays constrained.
+set scan_budget      100
 
 # ------------------------------------------------------------------------------
 # Test controls

@@ -269,25 +269,31 @@ marked ``first`` or ``empty`` puts the input back in step and is processed.
 5.1 Schedule
 ------------
 
+The spine registers the broadcast once for tile rows 0 to 3 and once more for
+rows 4 to 7, and registers the return of rows 0 to 3 once. For row ``r`` let
+``Si`` be S for rows 0 to 3 and 2S for rows 4 to 7, and ``So = 2S - Si``.
+
 A surfel accepted at edge n enters the trunk register at edge n + 1 with its
-geometry beat and at n + 2 with its attribute beat. Both reach the tiles one
-edge later, plus S. Lane ``j`` of a tile owns pixels ``x = j*P`` to
-``j*P + P - 1`` of the tile's row and steps through them one a cycle. The
-update of pixel ``j*P + p`` happens at edge ``n + 9 + S + p``, and the last
-update of the surfel at edge ``n + 8 + S + P``. That is 16 at L = 1 and 12
-(13 with S = 1) at L = 2, within the specification's 16 cycles.
+geometry beat and at n + 2 with its attribute beat. Both reach the tile input
+register of row r at n + 2 + Si and n + 3 + Si. Lane ``j`` of a tile owns
+pixels ``x = j*P`` to ``j*P + P - 1`` of the tile's row and steps through them
+one a cycle. The update of pixel ``j*P + p`` happens at edge
+``n + 9 + Si + p``, and the last update of the surfel at edge
+``n + 8 + Si + P``. At L = 2 and S = 1 that is 13 for rows 0 to 3 and 14 for
+rows 4 to 7, within the specification's 16 cycles.
 
 After a transfer of a beat marked ``pass2`` and ``last`` at edge n, the flush
 sequencer sends 64 read-and-clear commands on the trunk at edges n + P + 1 to
 n + P + 64, one pixel each, in row-major order (command ``k`` reads row
 ``k / 8``, column ``k mod 8``). After an empty beat they are sent at
 n + 1 to n + 64. A command reaches its pixel's update stage exactly as a
-surfel's first pixel would, 8 + S edges after it enters the trunk. The pixel
-reaches the east register one edge later, plus S, and leaves on
-``m_axis_pix`` 7 edges after that. Command ``k`` of a flush that starts at
-edge f (its first command in the trunk at f + 1) leaves at edge
-``f + 17 + 2*S + k``. The pixel leaves a tile 8 + S edges before it leaves the
-block, within the specification's 14 cycles.
+surfel's first pixel would, 8 + Si edges after it enters the trunk. The pixel
+reaches the east register 1 + So edges later and leaves on ``m_axis_pix`` 7
+edges after that. Command ``k`` of a flush that starts at edge f (its first
+command in the trunk at f + 1) therefore leaves at edge
+``f + 17 + 2*S + k`` in every row. The pixel leaves a tile 8 + So edges
+before it leaves the block, 9 or 8 at S = 1, within the specification's 14
+cycles.
 
 ``m_axis_pix_tvalid``, ``_tuser`` and ``_tlast`` come from the sequencer
 through a delay of the same length, never from the tiles. TUSER is 1 with

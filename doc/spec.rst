@@ -41,7 +41,8 @@ Level    Module               Function
 top      ssr_surfel_input     AXI4-Stream slave, TREADY slot timer, marker
                               decode, band latch, trunk register with the beat
                               and command mux in front
-top      ssr_spine            mid-spine broadcast registers, one copy a half
+top      ssr_spine            broadcast registers, the west half's copy
+                              feeding the east half's
 top      ssr_flush_seq        64 read-and-clear commands, valid, TUSER and
                               TLAST delay line, TILE_COUNT
 top      ssr_clamp            clamp-low AND gates at the tile pins
@@ -77,11 +78,12 @@ below. The specification's limit is 16 cycles.
 Stage                               L = 1   L = 2
 ==================================  ======  ====================
 Trunk register                      1       1
-Tile input register                 1       1 (2 with S = 1)
+Spine registers, rows 0-3 / 4-7     0       1 / 2
+Tile input register                 1       1
 Lane stages before the update       6       6
 Accumulator update                  1       1
 Stepping to the lane's last pixel   7       3
-Total                               16      12 (13 with S = 1)
+Total                               16      13 / 14
 ==================================  ======  ====================
 
 The latency of a pixel from the tile output register to the pixel port is
@@ -90,12 +92,12 @@ counted below. The specification's limit is 14 cycles.
 =========================================  ======  ====================
 Stage                                      L = 1   L = 2
 =========================================  ======  ====================
-Tile output register to east register      1       1 (2 with S = 1)
+Tile output register to east register      1       2 / 1 (rows 0-3 / 4-7)
 Mantissa and table                         1       1
 Newton step                                2       2
 Products                                   2       2
 Clamp, pack and port register              2       2
-Total                                      8       8 (9 with S = 1)
+Total                                      8       9 / 8
 =========================================  ======  ====================
 
 At L = 1 the first budget has no spare cycle, so a mid-spine register is
@@ -220,8 +222,17 @@ The first top placement showed the broadcast to the far tiles, about 330 um
 from the trunk, repaired with long buffer chains at about 1.5 ns, and the
 return, synthesized as one flat OR of eight buses, crowding the east half of
 the spine to 100 to 150% of its M4 and M6 tracks (run record
-``runs/top-place-first``). SPINE_STAGES is therefore 1: the broadcast is
-registered once in each half of the spine and the return once at the end of
-each half, which L = 2 allows within both latency limits (13 and 9 cycles).
-The return OR is built from kit cells, one stage at each column, so that a
-single 156-bit bus runs along the spine.
+``runs/top-place-first``). SPINE_STAGES is therefore 1, which L = 2 allows within both latency
+limits. The return OR is built from kit cells, one stage at each column, so
+that a single 156-bit bus runs along the spine.
+
+With one broadcast copy for each half fed from the trunk and the return
+registered at the end of each half, placement left the two buses overlapping
+in the channels between columns at 72 to 74% of the tracks, and the east end
+of the spine overflowed after the clock tree (run record
+``runs/top-place-spine``). The broadcast copies are therefore chained, west
+half then east half, and the east half's return joins the chain after the
+west half's register. The east tiles see every beat one edge later and
+return one edge sooner, so the round trip is the same for every row, and the
+latencies are 13 or 14 cycles to the last update and 9 or 8 cycles from the
+tile to the port.

@@ -72,7 +72,7 @@ $(foreach level,ssr_tile ssr_top,\
                              $(if $(filter ssr_top,$(level)),$(TILE_LEF) $(TILE_LIB))))\
   $(eval $(call layout_stage,$(level),2_pdn,1_floorplan.odb,flow/pdn_$(level).tcl))\
   $(eval $(call layout_stage,$(level),3_scan_swap,2_pdn.odb,scripts/scan_swap.tcl))\
-  $(eval $(call layout_stage,$(level),4_global_place,3_scan_swap.odb,flow/global_place.tcl))\
+  $(if $(filter ssr_tile,$(level)),$(eval $(call layout_stage,$(level),4_global_place,3_scan_swap.odb,flow/global_place.tcl)))\
   $(eval $(call layout_stage,$(level),5_scan_stitch,4_global_place.odb,scripts/scan_stitch.tcl))\
   $(eval $(call layout_stage,$(level),6_detail_place,5_scan_stitch.odb,flow/detail_place.tcl)))
 

@@ -44,7 +44,7 @@ foreach corner $corners {
                 $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.${suffix}
         }
     }
-    foreach lib $block_libs {
+    foreach lib [expr {[dict exists $block_libs $corner] ? [dict get $block_libs $corner] : {}}] {
         read_liberty {*}$corner_option $lib
     }
 }

@@ -4,7 +4,7 @@
 
 set top_module          ssr_tile
 set block_lefs          {}
-set block_libs          {}
+set block_libs          [dict create]
 
 # ----------------------------------------------------------------------------
 # Floorplan

@@ -4,7 +4,9 @@
 
 set top_module          ssr_top
 set block_lefs          [list $::env(TILE_LEF)]
-set block_libs          [list $::env(TILE_LIB)]
+# The tile's timing view of each corner, written in a session of its own
+set tile_view           [file rootname $::env(TILE_LIB)]
+set block_libs          [dict create SS $::env(TILE_LIB) TT ${tile_view}_tt.lib FF ${tile_view}_ff.lib]
 
 # ----------------------------------------------------------------------------
 # Floorplan

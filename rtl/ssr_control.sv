@@ -195,6 +195,14 @@ module ssr_control
     end
   end
 
+  // RAIL_LOST clear request, registered so that no port reaches clk_core
+  logic rail_clear_q;
+
+  always_ff @(posedge clk_cfg) begin
+    if (!cfg_rst_n) rail_clear_q <= 1'b0;
+    else            rail_clear_q <= status_clear_request;
+  end
+
   // clk_cfg phase marker
   logic cfg_phase_q;
 
@@ -216,7 +224,8 @@ module ssr_control
   end
 
   // A clk_cfg signal lasts two clk_core cycles. The marker is 1 only in the
-  // second, so that the RAIL_LOST clear lands at the clk_cfg edge.
+  // second, so that the RAIL_LOST clear is taken once, at the first clk_core
+  // edge after the write.
   assign cfg_edge_next = cfg_phase_seen_q == cfg_phase_q;
 
   // Power-good
@@ -238,7 +247,7 @@ module ssr_control
   logic rail_clear;
 
   assign rail_fall  = pgood_prev_q && !pgood && !iso;
-  assign rail_clear = status_clear_request && cfg_edge_next;
+  assign rail_clear = rail_clear_q && !cfg_edge_next;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n)     rail_lost <= 1'b0;

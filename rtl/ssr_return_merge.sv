@@ -26,13 +26,18 @@ module ssr_return_merge
   // Column chain
   // --------------------------------------------------------------------------
 
-  // With a mid-spine stage the chain restarts at the east half, and the west
-  // half's register takes the place of its western input.
+  // With a mid-spine stage the west half's register takes the place of the
+  // east half's western input. The east half sees each command one edge
+  // later, so its pixels join the chain one edge later too.
+  logic [ACC_W-1:0] spine_west_q;
+
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
-    localparam bit FIRST = (c == 0) || (STAGES != 0 && c == COLUMNS / 2);
+    localparam bit FIRST = (c == 0);
 
     if (FIRST) begin : g_start
       assign column_in[c] = '0;
+    end else if (STAGES != 0 && c == COLUMNS / 2) begin : g_staged_link
+      assign column_in[c] = spine_west_q;
     end else begin : g_link
       assign column_in[c] = column_out[c-1];
     end
@@ -60,14 +65,9 @@ module ssr_return_merge
 
   end else begin : g_staged
 
-    logic [ACC_W-1:0] spine_west_q;
-    logic [ACC_W-1:0] spine_east_q;
-
-    // Both halves are registered so that every row keeps the same latency.
     always_ff @(posedge clk) begin
       spine_west_q <= column_out[COLUMNS/2-1];
-      spine_east_q <= column_out[COLUMNS-1];
-      east_pixel   <= spine_west_q | spine_east_q;
+      east_pixel   <= column_out[COLUMNS-1];
     end
 
   end

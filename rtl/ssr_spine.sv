@@ -23,28 +23,37 @@ module ssr_spine
   output logic [1:0][BAND_W-1:0]       tile_band
 );
 
-  for (genvar h = 0; h < 2; h++) begin : g_half
+  if (STAGES == 0) begin : g_direct
 
-    if (STAGES == 0) begin : g_direct
-
+    for (genvar h = 0; h < 2; h++) begin : g_half
       assign tile_valid[h] = trunk_valid;
       assign tile_type[h]  = trunk_type;
       assign tile_pass2[h] = trunk_pass2;
       assign tile_data[h]  = trunk_data;
       assign tile_band[h]  = trunk_band;
+    end
 
-    end else begin : g_staged
+  end else begin : g_staged
 
-      // One copy a half, each placed among its four tiles. No reset, because
-      // the trunk and the band latch that it copies are reset.
-      always_ff @(posedge clk) begin
-        tile_valid[h] <= trunk_valid;
-        tile_type[h]  <= trunk_type;
-        tile_pass2[h] <= trunk_pass2;
-        tile_data[h]  <= trunk_data;
-        tile_band[h]  <= trunk_band;
-      end
+    // The west copy is placed among rows 0 to 3 and feeds the east copy,
+    // which is placed among rows 4 to 7. Chaining them keeps a single bus
+    // in each channel, so the east half sees every beat one edge later and
+    // its return reaches the east register one edge sooner. No reset,
+    // because the trunk and the band latch that they copy are reset.
+    always_ff @(posedge clk) begin
+      tile_valid[0] <= trunk_valid;
+      tile_type[0]  <= trunk_type;
+      tile_pass2[0] <= trunk_pass2;
+      tile_data[0]  <= trunk_data;
+      tile_band[0]  <= trunk_band;
+    end
 
+    always_ff @(posedge clk) begin
+      tile_valid[1] <= tile_valid[0];
+      tile_type[1]  <= tile_type[0];
+      tile_pass2[1] <= tile_pass2[0];
+      tile_data[1]  <= tile_data[0];
+      tile_band[1]  <= tile_band[0];
     end
 
   end

@@ -186,9 +186,10 @@ module ssr_tile
   end
 
   // Update latency. Pixel p of a lane is written 7 + p edges after its
-  // geometry beat was captured, and the last one must land within 14 - S.
+  // geometry beat was captured, and the last one must land within 14 - 2S,
+  // the share of the farthest row.
   latency_budget: assert property (@(posedge clk) disable iff ($realtime < 20ns)
-    7 + SLOT - 1 <= 14 - SPINE_STAGES);
+    7 + SLOT - 1 <= 14 - 2 * SPINE_STAGES);
 
   for (genvar j = 0; j < LANES; j++) begin : g_latency
     for (genvar p = 0; p < SLOT; p++) begin : g_pixel

@@ -48,7 +48,8 @@ module ssr_top
 );
 
   localparam int RETURN_EDGES = 16 + 2 * SPINE_STAGES;
-  localparam int EXIT_EDGES   = 8 + SPINE_STAGES;
+  localparam int EXIT_WEST    = 8 + SPINE_STAGES;
+  localparam int EXIT_EAST    = 8;
 
   // ==========================================================================
   // Clocks and resets
@@ -445,18 +446,23 @@ module ssr_top
   // Checks wait 20 ns, because gate-level runs start from an arbitrary
   // state and the testbench holds both resets for the first 10 cycles.
 
-  logic tile_returned;
+  logic tile_returned_west;
+  logic tile_returned_east;
   logic trunk_command;
 
-  assign tile_returned = |clamped_pixel;
+  assign tile_returned_west = |clamped_pixel[TILES/2-1:0];
+  assign tile_returned_east = |clamped_pixel[TILES-1:TILES/2];
   assign trunk_command = trunk_valid && trunk_type == BEAT_CMD;
 
-  initial assert (EXIT_EDGES <= 14);
+  initial assert (EXIT_WEST <= 14 && EXIT_EAST <= 14);
 
   // Pixel exit latency
   assert property (@(posedge clk_core_root)
                    disable iff ($realtime < 20ns || core_sync_rst_n !== 1'b1 || clamp_en !== 1'b0 || test_mode !== 1'b0)
-                   !($past(tile_returned, EXIT_EDGES) && !m_axis_pix_tvalid));
+                   !($past(tile_returned_west, EXIT_WEST) && !m_axis_pix_tvalid));
+  assert property (@(posedge clk_core_root)
+                   disable iff ($realtime < 20ns || core_sync_rst_n !== 1'b1 || clamp_en !== 1'b0 || test_mode !== 1'b0)
+                   !($past(tile_returned_east, EXIT_EAST) && !m_axis_pix_tvalid));
 
   // Port valid only in a command slot
   assert property (@(posedge clk_core_root)

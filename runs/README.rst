@@ -1,0 +1,27 @@
+.. ============================================================================
+.. README.rst    Pitcairn-SSR run table
+.. ============================================================================
+
+=================
+Pitcairn-SSR Runs
+=================
+
+Each run that decided something is listed below, with the stage it reached
+and its main figures. Slacks are in ps at SS in the main mode, with hold at
+FF where the run reached a clock tree. Each name is a run record in this
+folder.
+
+==================  =========  ===============  ===========  ========  ========  =====  ===========
+Run                 Level      Stage reached    WNS          TNS       Hold      Over-  Area (um2)
+                                                                                 flow
+==================  =========  ===============  ===========  ========  ========  =====  ===========
+synth-first         tile       synthesis        0 (est.)     n/a       n/a       n/a    2,597
+synth-first         top        synthesis        +3 (est.)    n/a       n/a       n/a    1,681 own
+top-place-first     top        global route     -923         n/a       n/a       254k   n/a
+top-place-spine     top        clock tree       -127         -242      -14       8,071  n/a
+tile-route-first    tile       GDS, sign-off    +27.7        0         +10.1     0      2,920
+==================  =========  ===============  ===========  ========  ========  =====  ===========
+
+DRC counts are given in the records of the runs that reached GDS. The tile's
+routed database had no router violation and no DRC marker beyond the rules
+that stock ASAP7 blocks break.

@@ -78,7 +78,9 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/ssr_model.sv",
-  "macros": [],
+  "macros": [
+    "ssr_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",

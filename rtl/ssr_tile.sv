@@ -170,18 +170,20 @@ module ssr_tile
   // --------------------------------------------------------------------------
 
   // Checks wait 20 ns, because gate-level runs start from an arbitrary
-  // state and the testbench holds both resets for the first 10 cycles.
+  // state and the testbench holds both resets for the first 10 cycles. They
+  // also wait for the reset pin, since the tile clock can first run at a
+  // power-up, with its register still arbitrary.
 
   // Beat types
-  beat_type_defined: assert property (@(posedge clk) disable iff ($realtime < 20ns || reset_n_q !== 1'b1)
+  beat_type_defined: assert property (@(posedge clk) disable iff ($realtime < 20ns || rst_n !== 1'b1 || reset_n_q !== 1'b1)
     !(in_valid && (in_type == 2'd3)));
 
   // Surfel spacing and beat order
-  attr_follows_geom: assert property (@(posedge clk) disable iff ($realtime < 20ns || reset_n_q !== 1'b1)
+  attr_follows_geom: assert property (@(posedge clk) disable iff ($realtime < 20ns || rst_n !== 1'b1 || reset_n_q !== 1'b1)
     attr_valid == $past(geom_valid));
 
   for (genvar d = 1; d < SLOT; d++) begin : g_spacing
-    geom_spacing: assert property (@(posedge clk) disable iff ($realtime < 20ns || reset_n_q !== 1'b1)
+    geom_spacing: assert property (@(posedge clk) disable iff ($realtime < 20ns || rst_n !== 1'b1 || reset_n_q !== 1'b1)
       !(geom_valid && $past(geom_valid, d)));
   end
 
@@ -193,7 +195,7 @@ module ssr_tile
 
   for (genvar j = 0; j < LANES; j++) begin : g_latency
     for (genvar p = 0; p < SLOT; p++) begin : g_pixel
-      update_latency: assert property (@(posedge clk) disable iff ($realtime < 20ns || reset_n_q !== 1'b1)
+      update_latency: assert property (@(posedge clk) disable iff ($realtime < 20ns || rst_n !== 1'b1 || reset_n_q !== 1'b1)
         !((upd_near[j] || upd_sum[j]) && (update_pixel == PIX_W'(p))
           && !$past(geom_valid, 6 + p)));
     end
@@ -208,12 +210,12 @@ module ssr_tile
   assign clear_index = clear_pixel[PIX_W-1:0];
 
   for (genvar d = 7; d <= SLOT + 5; d++) begin : g_overtake
-    clear_after_update: assert property (@(posedge clk) disable iff ($realtime < 20ns || reset_n_q !== 1'b1)
+    clear_after_update: assert property (@(posedge clk) disable iff ($realtime < 20ns || rst_n !== 1'b1 || reset_n_q !== 1'b1)
       !(clear_valid && (32'(clear_index) >= d - 6) && $past(geom_valid, d)));
   end
 
   for (genvar d = 3; d <= 5; d++) begin : g_read
-    clear_before_read: assert property (@(posedge clk) disable iff ($realtime < 20ns || reset_n_q !== 1'b1)
+    clear_before_read: assert property (@(posedge clk) disable iff ($realtime < 20ns || rst_n !== 1'b1 || reset_n_q !== 1'b1)
       !(clear_valid && (32'(clear_index) <= d - 3) && $past(geom_valid, d)));
   end
 

@@ -365,7 +365,9 @@ module ssr_tb;
           end
         end
         EV_LOST_CLR: begin
-          if (rail_lost && !core_in_reset) begin
+          // The clear acts at the edge after the write lands and loses to a loss
+          // set at that same edge, two edges after the fall was sampled.
+          if (rail_lost && !core_in_reset && lost_since + 2 < events[i].edge_at + 1) begin
             rail_lost     = 0;
             lost_since    = events[i].edge_at;
             status_change = events[i].edge_at;
@@ -381,19 +383,27 @@ module ssr_tb;
   // Earliest and latest TREADY rise once the last hold condition clears
   function automatic void arm_rise();
     longint base;
+    longint last;
     kind_t  kind;
     base = core_since + 4;
+    last = base;
     kind = K_CORE;
-    if (pgood_since + 2 > base) begin
+    if (pgood_since + 2 > last) begin
       base = pgood_since + 2;
+      last = base;
       kind = K_PGOOD;
     end
-    if (iso_since > base) begin
+
+    // The power-good base already counts two edges past the sampled rise, so a
+    // register write that lands at edge e is compared as e + 2.
+    if (iso_since + 2 > last) begin
       base = iso_since;
+      last = iso_since + 2;
       kind = iso_by_reset ? K_ISO_RESET : K_ISO;
     end
-    if (lost_since > base) begin
+    if (lost_since + 2 > last) begin
       base = lost_since;
+      last = lost_since + 2;
       kind = K_LOST;
     end
     armed     = 1;
@@ -655,6 +665,7 @@ module ssr_tb;
 
   bit          b_stray;
   bit          r_stray;
+  bit          cfg_acted;
   bit          cfg_seen_low;
   longint      cfg_low_edge;
   longint      cfg_high_edge;
@@ -778,9 +789,13 @@ module ssr_tb;
     zero_window = cfg_seen_low && s >= cfg_low_edge + 4 && s <= cfg_high_edge + 4;
 
     if (cfg_rst_n !== 1'b1 || (cfg_seen_low && s < cfg_high_edge + 6)) begin
-      if (s_axil_bvalid === 1'b1 && !b_expect && !b_stray)
+      // The response flops start in any state, so stray responses are judged
+      // only after the first cfg_rst_n has cleared them.
+      if (zero_window)
+        cfg_acted = 1;
+      if (cfg_acted && s_axil_bvalid === 1'b1 && !b_expect && !b_stray)
         fail("BVALID after cfg_rst_n for a write that had no AWVALID and WVALID in its AWREADY cycle");
-      if (s_axil_rvalid === 1'b1 && !r_expect && !r_stray)
+      if (cfg_acted && s_axil_rvalid === 1'b1 && !r_expect && !r_stray)
         fail("RVALID after cfg_rst_n for a read that had no ARVALID in its ARREADY cycle");
       b_stray = (s_axil_bvalid === 1'b1);
       r_stray = (s_axil_rvalid === 1'b1);
@@ -1007,6 +1022,7 @@ module ssr_tb;
     cfg_seen_low    = 0;
     b_stray         = 0;
     r_stray         = 0;
+    cfg_acted       = 0;
     cfg_low_edge    = 0;
     cfg_high_edge   = 1 << 30;
     cfg_was_low     = 0;
@@ -1389,6 +1405,7 @@ module ssr_tb;
 
     // Short dip in pass 2
     random_list(list, 40);
+    list[0] = full_cover(range(100, 400));
     send_tile(list);
     while (beat_queue.size() > 20)
       @(tick);
@@ -1402,9 +1419,24 @@ module ssr_tb;
     push_beat(encode(random_surfel(100), junk()), 4'b0001);
     push_beat(encode(random_surfel(100), junk()), 4'b0100);
     random_list(list, 5);
+    list[0] = full_cover(range(100, 400));
     send_tile(list);
     wait_idle();
     expect_status(32'h3);
+
+    // Software clear of RAIL_LOST in each cycle around a new loss
+    for (int lag = 0; lag < 8; lag++) begin
+      void'(post(OP_WRITE, 8'h08, 32'h4, 4'hF, 0));
+      cycles(lag);
+      dip_rail(3.0);
+      cycles(40);
+      expect_status(rail_lost ? 32'hD : 32'h3);
+      if (rail_lost) begin
+        reg_write(8'h08, 32'h4);
+        wait_ready();
+      end
+      wait_idle();
+    end
   endtask
 
   task automatic test_resets();
@@ -1412,8 +1444,11 @@ module ssr_tb;
     logic [31:0] seen;
 
     // core_rst_n alone in pass 2 and in a flush, at its minimum length
+    // A near surfel over every pixel leads both lists, so that sums left by the
+    // aborted pass 2 would show in every pixel of the next screen tile.
     for (int round = 0; round < 3; round++) begin
       random_list(list, 30);
+      list[0] = full_cover(range(100, 400));
       send_tile(list);
       if (round == 1)
         wait_pixels(pixels_seen + 20);
@@ -1425,6 +1460,7 @@ module ssr_tb;
       clear_binner();
       cycles(3);
       random_list(list, 6);
+      list[0] = full_cover(range(100, 400));
       send_tile(list);
       wait_ready();
       wait_idle();

@@ -64,7 +64,33 @@ No.   Failing case                                        Severity  Fix         
       be captured half reset.
 ====  ==================================================  ========  ==================================================  ===============================
 
-2 Cases That Held
+2 Review of the Spine Change
+============================
+
+The change to SPINE_STAGES = 1 with chained broadcast copies and a split
+return (Pitcairn-SSR Specification, section 9) was reviewed in the same way,
+from the requirements and the two specifications alone. Its findings are
+listed in the table below, numbered on from the first review.
+
+====  ==================================================  ========  ==================================================  ===============================
+No.   Failing case                                        Severity  Fix                                                 Covered by
+====  ==================================================  ========  ==================================================  ===============================
+18    The clamp enable and the valid-pipeline clear stay  serious   None in the RTL. Both are single-cycle paths that   top sign-off ``slack`` in
+      single-cycle paths from the west block to column              the sign-off times at every corner. The enable is  func_on and func_off
+      3 and to the east block, about 330 um.                        built as one tree from the middle of the spine.
+19    scan_en in the registered broadcast would follow    serious   Does not apply: scan_en and scan_in reach the      ``check-shift`` on the routed
+      chain data in shift mode.                                     tiles from the ports, unregistered. The interface  top, 36 chains
+                                                                    now says where each tile input comes from.
+20    Tile chain wires along the spine take 64 more       moderate  Tile chain ports lie on the die edge beyond each    floorplan check script (pin
+      tracks, 82% at the west end.                                  tile and cross the tile on M7.                      sides), spine track count
+21    "The trunk register is the input register" does     minor     The input register captures at the accepting edge  documentation only
+      not match the schedule of section 5.1.                        and the trunk follows it.
+22    L = 1 with S = 1 puts rows 4 to 7 at 18 cycles.     minor     The tile's latency assertion fails for that        tile assertion
+                                                                    combination. rst_n comes from one register, so
+                                                                    both halves enter reset on the same edge.
+====  ==================================================  ========  ==================================================  ===============================
+
+3 Cases That Held
 =================
 
 The following cases were worked through the plan and held: the pass-1 to
@@ -73,4 +99,8 @@ ownership at L = 1 and L = 2, both latency budgets as counted, single-cycle
 broadcast and return at SS (about 0.46 ns and 0.64 ns), the clk_cfg transfers,
 shift-mode chains and clamps, port budgets against registered ports, pin
 counts on every edge, the tile outline at 58%, the spread of the clock trunk
-between port registers (about 20 ps), and the cell ceilings.
+between port registers (about 20 ps), and the cell ceilings. For the spine
+change the latencies of every row, the flush order against the last pass-2
+updates and the next screen tile's first updates in every row, the early
+NEAR read, the band latch in each half, aborts with beats in the spine
+stages, release and power-up, and the four-state isolation rule held.

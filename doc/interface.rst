@@ -458,9 +458,10 @@ or to a read-only bit of STATUS returns OKAY and changes nothing.
 ============
 
 ``ssr_tile`` is one pixel row of the screen tile. All its ports lie on its
-spine edge and are timed on ``clk``. The top drives every input from a
-register (the trunk, or a spine register when S = 1) and takes every output
-through a clamp.
+spine edge and are timed on ``clk``. The broadcast (``in_*``) and
+``cfg_band`` come from the spine registers of the tile's half, ``rst_n``
+from the tile reset register, ``scan_en`` and ``scan_in`` from the ports,
+and ``row_id`` is tied. Every output passes a clamp in the top.
 
 ==========  =====  =====  ===================================================
 Port        Dir    Width  Function

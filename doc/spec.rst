@@ -66,7 +66,9 @@ tile     ssr_tile_accum       8 pixels of 156-bit accumulators, one update
 ======================
 
 A surfel occupies a lane for P = 8 / L cycles, one pixel a cycle, so the input
-accepts one surfel every P cycles. The trunk register is the input register.
+accepts one surfel every P cycles. The input register captures the beat at
+the accepting edge, and the trunk register follows it, with the mux of the
+geometry beat, the attribute beat and the flush commands in front.
 The geometry beat (120 bits) goes first and the attributes (56 bits) follow
 one cycle later, since no lane stage needs them before the weight stage. This
 halves the broadcast width against a single 176-bit beat.
@@ -101,7 +103,8 @@ Total                                      8       9 / 8
 =========================================  ======  ====================
 
 At L = 1 the first budget has no spare cycle, so a mid-spine register is
-allowed only at L = 2. The design uses L = 2 with S = 1 (section 9).
+allowed only at L = 2. The tile's latency assertion fails at L = 1 with
+S = 1. The design uses L = 2 with S = 1 (section 9).
 
 The band test of pass 2 and the depth offset need the stored nearest depth.
 Pass 2 never writes it, and the previous update of a pixel in the same lane
@@ -175,7 +178,9 @@ The north row is mirrored (MX) so that its pin edge faces south. The surfel
 input and control sit in the west block beside the west-edge pins, and the
 normalizer and pixel output in the east block beside the east-edge pins. The
 AXI4-Lite and rail pins lie at the west end of the south edge, next to the
-control logic.
+control logic. Each tile's four chain ports lie on the die edge beyond that
+tile and reach its spine-edge pins over the tile on M7, so no scan wire runs
+along the spine.
 
 6.3 Layers and Bumps
 --------------------

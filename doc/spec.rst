@@ -33,7 +33,7 @@ pipeline, clocks, power, floorplan, test and the derived sizes and margins.
 =======
 
 The units and their share of the cells are listed below. The cell figures are
-those of the first synthesis at full size (run record ``runs/synth-first``).
+those of the first synthesis at full size (run record synth-first).
 
 =======  ===================  ================================================
 Level    Module               Function
@@ -220,14 +220,14 @@ top. The SLVT share is at most 32% of cells at each level.
 ==================
 
 The first synthesis at full size gave 17,978 cells a tile at L = 2 and 13,433
-at L = 1 (run record ``runs/synth-first``). L = 2 comes nearer the 23,000-cell
+at L = 1 (run record synth-first). L = 2 comes nearer the 23,000-cell
 estimate and halves the slot, so LANES is 2.
 
 The first top placement showed the broadcast to the far tiles, about 330 um
 from the trunk, repaired with long buffer chains at about 1.5 ns, and the
 return, synthesized as one flat OR of eight buses, crowding the east half of
 the spine to 100 to 150% of its M4 and M6 tracks (run record
-``runs/top-place-first``). SPINE_STAGES is therefore 1, which L = 2 allows within both latency
+top-place-first). SPINE_STAGES is therefore 1, which L = 2 allows within both latency
 limits. The return OR is built from kit cells, one stage at each column, so
 that a single 156-bit bus runs along the spine.
 
@@ -235,7 +235,7 @@ With one broadcast copy for each half fed from the trunk and the return
 registered at the end of each half, placement left the two buses overlapping
 in the channels between columns at 72 to 74% of the tracks, and the east end
 of the spine overflowed after the clock tree (run record
-``runs/top-place-spine``). The broadcast copies are therefore chained, west
+top-place-spine). The broadcast copies are therefore chained, west
 half then east half, and the east half's return joins the chain after the
 west half's register. The east tiles see every beat one edge later and
 return one edge sooner, so the round trip is the same for every row, and the

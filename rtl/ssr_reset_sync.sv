@@ -35,7 +35,31 @@ module ssr_reset_sync (
   // The early tap leads the functional reset by one edge. Port ready
   // registers take it, so that they are already 0 in the first cycle in
   // which the logic behind them is in reset.
-  assign early_rst_n = test_mode ? rst_async_n : delay_q;
-  assign rst_n       = test_mode ? rst_async_n : final_q;
+  //
+  // The test bypass is built from kit cells, because synthesis otherwise
+  // merges it into the reset logic of every flop, and the raw reset then
+  // reaches them along paths that test_mode at 0 no longer cuts.
+  logic sync_select;
+
+  INVx2_ASAP7_75t_R u_select_inv (
+    .A (test_mode),
+    .Y (sync_select)
+  );
+
+  AO22x2_ASAP7_75t_R u_early_mux (
+    .A1 (rst_async_n),
+    .A2 (test_mode),
+    .B1 (delay_q),
+    .B2 (sync_select),
+    .Y  (early_rst_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_final_mux (
+    .A1 (rst_async_n),
+    .A2 (test_mode),
+    .B1 (final_q),
+    .B2 (sync_select),
+    .Y  (rst_n)
+  );
 
 endmodule

@@ -18,7 +18,11 @@ set_timing_derate -late  1.05 -net_delay
 # Drivers and loads
 # ------------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written with no_drivers set, because a model would
+# count the clock port's driving cell into every arc.
+if {![info exists ::no_drivers]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # ------------------------------------------------------------------------------

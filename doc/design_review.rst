@@ -29,7 +29,7 @@ No.   Failing case                                        Severity  Fix         
       never see a reset edge.                                       reset release. Clamps hold until ready.
 3     A one-beat broadcast needs about 410 spine wires,   serious   Two-beat broadcast, geometry then attributes, of    trial top global route
       94% of the M4 and M6 tracks of a 12 um channel.               120 bits, about 300 wires.                          (spine use of M4 and M6)
-4     IR: 10 VDD_SPLAT bumps for 8 tiles give about 3.9%  serious   Drop split 0.4% tile and 2.0% top, 14 VDD_SPLAT     top and tile ``ir`` checks at
+4     IR: 10 VDD_SPLAT bumps for 8 tiles give about 3.9%  serious   Drop split 0.4% tile and 2.0% top, 13 VDD_SPLAT     top and tile ``ir`` checks at
       with one source point a bump.                                 bumps, sources at points under each pad.            sign-off
 5     Separate input and spine registers give 17          moderate  The input register is the trunk register, with the  ``back2back`` latency check;
       cycles to the last update at L = 1.                           beat and command mux in front of it.                tile latency assertion

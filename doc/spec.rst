@@ -188,9 +188,11 @@ along the spine.
 The tiles route signals on M1 to M5 and keep M6 for their grid, with their
 supply pins on M6. The top routes signals on M1 to M7, and over the tiles on
 M7 only. M8 and M9 carry VDD, VDD_SPLAT and VSS. Bumps lie on a 40 um grid
-over the whole die. The rows over the tiles carry about two VDD_SPLAT bumps
-for each VSS bump, and the row over the spine carries VDD at both ends and the
-centre and VSS elsewhere. Each bump feeds the grid at points on the straps
+over the whole die, in three rows of ten. The rows over the tiles carry 13
+VDD_SPLAT and 7 VSS bumps (7 and 3 in the south row, 6 and 4 in the north
+row, where one more VSS bump held the ground drop under its share), and the
+row over the spine carries VDD at both ends and the centre and VSS
+elsewhere. Each bump feeds the grid at points on the straps
 under its pad, and the IR analysis takes those points as its sources.
 
 7 Test

@@ -31,6 +31,54 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 
 report_clock_skew
+
+# ----------------------------------------------------------------------------
+# clk_cfg balance
+# ----------------------------------------------------------------------------
+
+# clk_cfg has a few dozen registers and a short tree, while clk_core spans
+# the die and clocks the tiles, so the paths between the two would see the
+# difference as skew and the port budgets of the two would count from far
+# apart. Buffers are put ahead of the clk_cfg tree root, behind its clock
+# mux so that shift mode keeps the balance, until the mean register
+# arrivals at the slow corner agree to within half a buffer.
+set existing  [instance_names $block]
+set core_mean [mean_clock_arrival clk_core SS]
+set cfg_mean  [mean_clock_arrival clk_cfg SS]
+puts [format "clock_tree: mean arrival clk_core %.1f ps, clk_cfg %.1f ps" $core_mean $cfg_mean]
+
+set mux_output [[$block findInst $cfg_mux] findITerm $cfg_mux_output]
+set mux_box    [[$block findInst $cfg_mux] getBBox]
+set mux_x      [ord::dbu_to_microns [$mux_box xMin]]
+set mux_y      [ord::dbu_to_microns [$mux_box yMin]]
+set added 0
+set step 0.0
+while {$added < $cfg_balance_max} {
+    set gap [expr {$core_mean - $cfg_mean}]
+    if {$gap < $step / 2 || $gap < 2.0} {
+        break
+    }
+    set loads {}
+    foreach iterm [[$mux_output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    insert_buffer -buffer_cell $cfg_balance_buffer -load_pins $loads \
+        -location [list $mux_x $mux_y] -buffer_name clk_cfg_balance_buffer -net_name clk_cfg_balance
+    incr added
+    estimate_parasitics -placement
+    set before $cfg_mean
+    set cfg_mean [mean_clock_arrival clk_cfg SS]
+    set step [expr {$cfg_mean - $before}]
+}
+puts [format "clock_tree: %d balance buffers, mean arrival clk_cfg %.1f ps" $added $cfg_mean]
+join_fences $block $existing
+detailed_placement
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
@@ -57,10 +105,8 @@ global_connect
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+report_corners
 report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
 report_design_area

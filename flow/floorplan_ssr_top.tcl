@@ -175,7 +175,6 @@ initialize_floorplan -site [$site getName] \
     -core_area [list $core_x0 $core_y0 [expr {$core_x0 + $core_width}] [expr {$core_y0 + $core_height}]]
 
 source $platform/openRoad/make_tracks.tcl
-align_tracks
 source $::env(FLOW_DIR)/timing.tcl
 
 # ----------------------------------------------------------------------------

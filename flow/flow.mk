@@ -21,7 +21,6 @@ TILE_LIB_FF := $(tile)/ssr_tile_ff.lib
 TILE_VIEWS  := $(TILE_LEF) $(TILE_LIB) $(TILE_LIB_TT) $(TILE_LIB_FF)
 
 ssr_tile_LAYOUT := $(tile)/final.odb $(tile)/final.gds $(tile)/final.png $(TILE_VIEWS)
-ssr_top_LAYOUT  := $(BUILD)/ssr_top/6_detail_place.odb
 
 STAGES := floorplan pdn scan-swap global-place scan-stitch detail-place
 
@@ -70,7 +69,8 @@ endef
 $(foreach level,ssr_tile ssr_top,\
   $(eval $(call layout_stage,$(level),1_floorplan,synth.v,flow/floorplan_$(level).tcl,,\
                              $(if $(filter ssr_top,$(level)),$(TILE_LEF) $(TILE_LIB))))\
-  $(eval $(call layout_stage,$(level),2_pdn,1_floorplan.odb,flow/pdn_$(level).tcl))\
+  $(eval $(call layout_stage,$(level),2_pdn,1_floorplan.odb,flow/pdn_$(level).tcl,,\
+                             $(if $(filter ssr_top,$(level)),flow/bumps_ssr_top.csv)))\
   $(eval $(call layout_stage,$(level),3_scan_swap,2_pdn.odb,scripts/scan_swap.tcl))\
   $(if $(filter ssr_tile,$(level)),$(eval $(call layout_stage,$(level),4_global_place,3_scan_swap.odb,flow/global_place.tcl)))\
   $(eval $(call layout_stage,$(level),5_scan_stitch,4_global_place.odb,scripts/scan_stitch.tcl))\
@@ -212,21 +212,87 @@ check-top: $(BUILD)/ssr_top/6_detail_place.odb
 $(eval $(call layout_stage,ssr_top,4_global_place,3_scan_swap.odb,flow/global_place_ssr_top.tcl,,flow/regions_ssr_top.tcl))
 
 # ------------------------------------------------------------------------------
-# Top clock tree and routing
+# Top stages from the clock tree
 # ------------------------------------------------------------------------------
 
-# Both run at the slow corner alone, since the tile has one view a corner
-# and the stages load one tile view.
-$(eval $(call layout_stage,ssr_top,7_clock_tree,6_detail_place.odb,flow/clock_tree_ssr_top.tcl,,flow/regions_ssr_top.tcl))
-$(eval $(call layout_stage,ssr_top,8_route,7_clock_tree.odb,flow/route_ssr_top.tcl))
+# Each stage reads the tile view of every corner that it loads.
+top := $(BUILD)/ssr_top
 
-$(BUILD)/ssr_top/8_route.png: $(BUILD)/ssr_top/8_route.odb flow/picture.tcl
-	$(call draw,ssr_top,8_route)
+$(eval $(call layout_stage,ssr_top,7_clock_tree,6_detail_place.odb,flow/clock_tree_ssr_top.tcl,$(repair_corners),flow/regions_ssr_top.tcl $(TILE_VIEWS)))
+$(eval $(call layout_stage,ssr_top,8_global_route,7_clock_tree.odb,flow/global_route_ssr_top.tcl,$(repair_corners),flow/regions_ssr_top.tcl))
+$(eval $(call layout_stage,ssr_top,9_detail_route,8_global_route.odb,flow/detail_route_ssr_top.tcl))
+$(eval $(call layout_stage,ssr_top,10_fill,9_detail_route.odb,flow/fill.tcl))
 
-.PHONY: clock-tree-top route-top picture-route-top
-clock-tree-top:    $(BUILD)/ssr_top/7_clock_tree.odb
-route-top:         $(BUILD)/ssr_top/8_route.odb
-picture-route-top: $(BUILD)/ssr_top/8_route.png
+$(top)/final.hash: $(top)/10_fill.odb FORCE
+	$(call stamp,$(PNR_VERSION) final flow/finish.tcl $(repair_corners),$(top)/10_fill.hash flow/finish.tcl $(call flow_common,ssr_top))
+
+$(top)/final.odb $(top)/final.def $(top)/final.v $(top)/final.spef &: $(top)/final.hash
+	$(call run_stage,ssr_top,flow/finish.tcl,final,$(repair_corners))
+	@sed -n '/^setup SS/,/^tns min/p' $(top)/final.log | grep -v '^[-G]'
+
+# ------------------------------------------------------------------------------
+# Top GDS
+# ------------------------------------------------------------------------------
+
+# The tile's own GDS comes last, so that its cell replaces the abstract.
+$(top)/gds.hash: $(top)/final.def FORCE
+	$(call stamp,gds $(kit_lefs) $(TILE_LEF) $(kit_gds),$(top)/final.hash $(tile)/final.gds flow/stream_gds.py)
+
+$(top)/final.gds: $(top)/gds.hash
+	$(KLAYOUT) -zz -r flow/stream_gds.py -rd def=$(top)/final.def -rd out=$@ -rd top=ssr_top \
+	    -rd tech=$(kit)/KLayout/asap7.lyt -rd lefs="$(kit_lefs) $(abspath $(TILE_LEF))" -rd cell_gds="$(kit_gds) $(tile)/final.gds" \
+	    > $(top)/gds.log 2>&1 || { tail -20 $(top)/gds.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Top views
+# ------------------------------------------------------------------------------
+
+TOP_LEF    := $(top)/ssr_top.lef
+TOP_LIB    := $(top)/ssr_top.lib
+TOP_LIB_TT := $(top)/ssr_top_tt.lib
+TOP_LIB_FF := $(top)/ssr_top_ff.lib
+TOP_VIEWS  := $(TOP_LEF) $(TOP_LIB) $(TOP_LIB_TT) $(TOP_LIB_FF)
+
+$(top)/abstract.hash: $(top)/final.odb FORCE
+	$(call stamp,$(PNR_VERSION) abstract,$(top)/final.hash flow/abstract_ssr_top.tcl $(call flow_common,ssr_top))
+
+$(TOP_LEF): $(top)/abstract.hash
+	$(call run_stage,ssr_top,flow/abstract_ssr_top.tcl,abstract,,$@)
+
+# top_view(corner, file): as timing_view, one session a corner.
+define top_view
+$(top)/view_$(1).hash: $(top)/final.odb FORCE
+	$$(call stamp,$$(PNR_VERSION) view $(1) $(2),$(top)/final.hash flow/timing_view.tcl $$(call flow_common,ssr_top))
+
+$(2): $(top)/view_$(1).hash
+	$$(call run_stage,ssr_top,flow/timing_view.tcl,view_$(1),$(1),$(2))
+endef
+
+$(eval $(call top_view,SS,$(TOP_LIB)))
+$(eval $(call top_view,TT,$(TOP_LIB_TT)))
+$(eval $(call top_view,FF,$(TOP_LIB_FF)))
+
+# ------------------------------------------------------------------------------
+# Top pictures
+# ------------------------------------------------------------------------------
+
+$(top)/picture.hash: $(top)/final.def FORCE
+	$(call stamp,picture final,$(top)/final.hash flow/picture.tcl)
+
+$(top)/final.png: $(top)/picture.hash
+	$(call draw,ssr_top,final)
+
+ssr_top_LAYOUT := $(top)/final.odb $(top)/final.gds $(top)/final.png $(TOP_VIEWS)
+
+.PHONY: clock-tree-top global-route-top detail-route-top fill-top final-top gds-top views-top
+clock-tree-top:    $(top)/7_clock_tree.odb
+global-route-top:  $(top)/8_global_route.odb
+detail-route-top:  $(top)/9_detail_route.odb
+fill-top:          $(top)/10_fill.odb
+final-top:         $(top)/final.odb
+gds-top:           $(top)/final.gds
+views-top:         $(TOP_VIEWS)
+picture-top:       $(top)/final.png
 
 # Pictures of the spine's two halves, beside the whole top.
 spine_pictures := $(BUILD)/ssr_top/6_detail_place_spine_west.png $(BUILD)/ssr_top/6_detail_place_spine_east.png

@@ -249,9 +249,10 @@ dict for {column entries} $merges {
 # ----------------------------------------------------------------------------
 
 # A copy's half is that of the tiles it reaches, through at most three
-# buffers or inverters. Each copy stands over the pins that it drives in
-# the west column of its half, which keeps the trunk's leg to the east
-# half, the longest, as short as the loads allow.
+# buffers or inverters. The west copy also loads the east copy, which the
+# search does not follow through. Each copy stands over the pins that it
+# drives in the west column of its half, so the west copy is next to the
+# trunk and the east copy at the head of its own half.
 proc pins_reached {inst depth} {
     global tile_row
     set found {}
@@ -296,12 +297,13 @@ dict for {half insts} $copies {
 # Return registers
 # ----------------------------------------------------------------------------
 
-# The west half's register stands in the channel at that half's east end.
-# The east half's register and the east register that merges both stand
-# at the east end of the spine, so that a single bus enters the east block.
-set returns [dict create west {} east {} merged {}]
+# The west half's register stands in the channel between the halves, where
+# it takes the west half's last OR and feeds the east half's first. The east
+# register stands at the east end of the spine, so that a single bus enters
+# the east block.
+set returns [dict create west {} merged {}]
 foreach inst [$block getInsts] {
-    foreach {key patterns} [list west $spine_west_return east $spine_east_return merged $spine_east_register] {
+    foreach {key patterns} [list west $spine_west_return merged $spine_east_register] {
         if {[matches [$inst getName] $patterns] && [[$inst getMaster] isSequential]} {
             dict lappend returns $key $inst
         }
@@ -311,7 +313,6 @@ set east_column [expr {$columns / 2}]
 place_block [dict get $returns west] [expr {($column_x1([expr {$east_column - 1}]) + $column_x0($east_column)) / 2}]
 set block_width [expr {$spine_block_width * [microns [[[lindex [dict get $returns merged] 0] getMaster] getWidth]]}]
 place_block [dict get $returns merged] [expr {$spine_x1 - $block_width / 2 - 0.5}]
-place_block [dict get $returns east] [expr {$spine_x1 - 1.5 * $block_width - 1.0}]
 dict for {key insts} $returns {
     puts "global_place: return register $key, [llength $insts] flops"
 }
@@ -405,7 +406,7 @@ if {![llength [lmap inst $cone {expr {[matches [$inst getName] $spine_centre] ? 
 set enable_buffer [$db findMaster $spine_enable_buffer]
 proc add_buffer {name driver_net x row} {
     global block enable_buffer
-    set buffer [odb::dbInst_create $block $enable_buffer $name]
+    set buffer [odb::dbInst_create $block $enable_buffer ${name}_buffer]
     set net    [odb::dbNet_create $block $name]
     foreach iterm [$buffer getITerms] {
         if {[$iterm isInputSignal]} {

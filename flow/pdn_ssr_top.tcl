@@ -77,25 +77,49 @@ close $bump_file
 # Core grid
 # ----------------------------------------------------------------------------
 
-# Rails, M5 and M6 feed the top's own cells and stop at the tiles. M7 runs
-# over the west and east blocks only, because over the tiles it carries
-# VDD_SPLAT. M8 carries VDD and VSS along the spine, and each bump gets an
-# M9 strap of its own net under its centre.
+# Rails, M5 and M6 feed the top's own cells and stop at the tiles. M8
+# carries VDD and VSS along the spine, and each bump gets an M9 strap of
+# its own net under its centre.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch $grid_m5_pitch -offset 1.5 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch $grid_m5_pitch -offset $grid_m5_offset -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $grid_m6_pitch -offset 1.5 -nets {VDD VSS}
 
+# M7 runs over the west and east blocks at half the grid pitch, because it
+# carries their whole supply the 57 um from the spine's M8 to their ends.
+# Between the blocks it stands only every grid_spine_m7_pitch, where it
+# joins the spine's M8 to its M6, because the spine's signals need the M7
+# tracks. Over the tiles those straps give way to the tile grid's VDD_SPLAT
+# and VSS.
 set core_x0 [microns [$core xMin]]
 foreach region {west east} {
     set box [lindex [[$block findRegion $region] getBoundaries] 0]
     set x0 [expr {[microns [$box xMin]] - $core_x0 + 0.6}]
-    set straps [expr {max(1, int(([microns [$box xMax]] - [microns [$box xMin]] - 1.2) / $grid_m7_pitch))}]
-    add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.3 -pitch $grid_m7_pitch \
+    set straps [expr {max(1, int(([microns [$box xMax]] - [microns [$box xMin]] - 1.2) / $grid_block_m7_pitch))}]
+    add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.3 -pitch $grid_block_m7_pitch \
         -offset $x0 -number_of_straps $straps -nets {VDD VSS}
+    set region_x0($region) [microns [$box xMin]]
+    set region_x1($region) [microns [$box xMax]]
+}
+# The blocks also get M5 at half the pitch, between the straps above, so
+# that no cell of theirs stands more than 1.35 um along its rails from a
+# strap. Without them the clock buffers that crowd the east block's spine
+# edge dropped 14.5 mV on their rails alone.
+foreach region {west east} {
+    set first [expr {ceil(($region_x0($region) - $core_x0 + 0.3 - $grid_m5_offset) / $grid_m5_pitch - 0.5)}]
+    set offset [expr {$grid_m5_offset + ($first + 0.5) * $grid_m5_pitch}]
+    set straps [expr {int(($region_x1($region) - $core_x0 - 0.6 - $offset) / $grid_m5_pitch) + 1}]
+    if {$straps > 0} {
+        add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $grid_m5_pitch \
+            -offset $offset -number_of_straps $straps -nets {VDD VSS}
+    }
 }
 
+set spine_length [expr {$region_x0(east) - $region_x1(west)}]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.3 -pitch $grid_spine_m7_pitch \
+    -offset [expr {$region_x1(west) - $core_x0 + $grid_spine_m7_pitch / 2}] \
+    -number_of_straps [expr {int($spine_length / $grid_spine_m7_pitch)}] -nets {VDD VSS}
 
 # The spine lies between the tops of the R0 tiles and the bottoms of the
 # MX tiles.
@@ -117,13 +141,14 @@ set core_y1 [microns [$core yMax]]
 
 # M8 runs the full width in three bands: VDD_SPLAT and VSS over each tile
 # row, which also joins the tiles to each other, and VDD and VSS along the
-# spine.
+# spine. Each band holds as many pairs of 1.6 um straps as fit 0.6 um
+# inside its edges, which gives the spine two of each net.
 foreach {y0 y1 nets} [list $core_y0 $spine_y0 {VDD_SPLAT VSS} \
                            $spine_y0 $spine_y1 {VDD VSS} \
                            $spine_y1 $core_y1 {VDD_SPLAT VSS}] {
+    set pairs [expr {int(($y1 - $y0 - 1.2 - 2 * 1.6 - 1.0) / $grid_m8_pitch) + 1}]
     add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch $grid_m8_pitch \
-        -offset [expr {$y0 - $core_y0 + 0.6}] \
-        -number_of_straps [expr {int(($y1 - $y0 - 1.2) / $grid_m8_pitch)}] -nets $nets
+        -offset [expr {$y0 - $core_y0 + 0.6}] -number_of_straps $pairs -nets $nets
 }
 
 foreach column [lsort -integer [dict keys $column_nets]] {

@@ -62,8 +62,11 @@ set tap_row_min_width   $column_channel
 set grid_bumps          $::env(FLOW_DIR)/bumps_ssr_top.csv
 set bump_pitch          40.0
 set grid_m5_pitch       5.4
+set grid_m5_offset      1.5
 set grid_m6_pitch       5.4
 set grid_m7_pitch       5.4
+set grid_spine_m7_pitch 21.6
+set grid_block_m7_pitch 2.7
 set grid_m8_pitch       5.4
 
 # ----------------------------------------------------------------------------
@@ -97,8 +100,7 @@ set spine_merges        {u_return_merge.g_column*.u_or}
 set spine_copies        {u_spine.*}
 set spine_centre        {u_control.clamp_en* u_control.tile_rst_n*}
 set spine_enable_buffer BUFx12f_ASAP7_75t_R
-set spine_west_return   {u_return_merge.g_staged.spine_west_q*}
-set spine_east_return   {u_return_merge.g_staged.spine_east_q*}
+set spine_west_return   {u_return_merge.spine_west_q*}
 set spine_east_register {u_return_merge.east_pixel*}
 
 # ----------------------------------------------------------------------------
@@ -121,7 +123,17 @@ set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 set cts_buffers         {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer     BUFx16f_ASAP7_75t_L
 set cts_max_skew        30
+set cfg_mux             u_clock_mux_cfg.u_mux
+set cfg_mux_output      Y
+set cfg_balance_buffer  BUFx4_ASAP7_75t_L
+set cfg_balance_max     40
 set setup_margin        10
 set hold_margin         10
 set route_bottom_layer  M2
 set route_top_layer     M7
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+set fill_cells          {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -36,8 +36,13 @@ layout.read(names["def"], options)
 design = layout.top_cell()
 design.name = top_name
 
+# A block's own GDS holds copies of the kit cells that it uses. Those are
+# skipped, so that each kit cell keeps the kit's layout once, and only the
+# block's own cell fills its place in the design.
+gds_options = pya.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
 for path in cell_gds:
-    layout.read(path)
+    layout.read(path, gds_options)
 
 # The kit's files hold every cell of the library, and those that the design
 # does not use are dropped.

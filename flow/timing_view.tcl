@@ -1,12 +1,13 @@
 # ============================================================================
-# timing_view.tcl    Tile Liberty view at one corner
+# timing_view.tcl    Liberty view of a level at one corner
 # ============================================================================
 
 source $::env(FLOW_DIR)/libs.tcl
 read_db $results/final.odb
 
 # The view is written without input drivers, since a model would count the
-# clock port's driving cell into every arc. The top adds its own drivers.
+# clock port's driving cell into every arc. The level above adds its own
+# drivers.
 set ::no_drivers 1
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
@@ -15,4 +16,4 @@ read_spef $results/final.spef
 report_corners
 report_clock_skew
 
-write_timing_model -library_name ssr_tile_$corners -cell_name ssr_tile $::env(VIEW)
+write_timing_model -library_name ${top_module}_$corners -cell_name $top_module $::env(VIEW)

@@ -20,6 +20,7 @@ synth-first         top        synthesis        +3 (est.)    n/a       n/a      
 top-place-first     top        global route     -923         n/a       n/a       254k   n/a
 top-place-spine     top        clock tree       -127         -242      -14       8,071  n/a
 tile-route-first    tile       GDS, sign-off    +27.7        0         +10.1     0      2,920
+top-route-first     top        GDS, sign-off    +41.0        0         +9.8      0      2,803 own
 ==================  =========  ===============  ===========  ========  ========  =====  ===========
 
 DRC counts are given in the records of the runs that reached GDS. The tile's

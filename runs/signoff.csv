@@ -19,16 +19,16 @@ ssr_top,bench_cycles,8016
 ssr_top,bench_pass2_from_ns,3690.5
 ssr_top,bench_pass2_to_ns,5734.5
 ssr_top,bench_throughput_pct,100
-ssr_top,cell_area_um2,2883.12
-ssr_top,core_area_um2,45719.9
-ssr_top,die_area_um2,46283.1
-ssr_top,excepted_endpoints,2806
+ssr_top,cell_area_um2,2803.14
+ssr_top,core_area_um2,45726
+ssr_top,die_area_um2,46289.3
+ssr_top,excepted_endpoints,1078
 ssr_top,exceptions,9
-ssr_top,hold_slack_ns,0.010561
+ssr_top,hold_slack_ns,0.009763
 ssr_top,max_delays_ns,9
 ssr_top,period_ns,1
-ssr_top,power_mw,71.2383
-ssr_top,setup_slack_ns,0.064777
-ssr_top,synth_cells,13483
-ssr_top,timed_endpoints,17875
-ssr_top,wire_length_um,212766
+ssr_top,power_mw,70.9484
+ssr_top,setup_slack_ns,0.041015
+ssr_top,synth_cells,13505
+ssr_top,timed_endpoints,17873
+ssr_top,wire_length_um,205695

@@ -145,6 +145,39 @@ equiv-place-tile: $(BUILD)/ssr_tile/6_detail_place.v
 	@$(call equiv_summary,$(BUILD)/ssr_tile/equiv_placed.log)
 
 # ------------------------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------------------------
+
+# The routed top and tiles are timed as one netlist in every mode at the slow
+# and the fast corner, since the sign-off times the top through the tile's
+# timing view.
+FLAT_MODES   := func_on func_off shift
+FLAT_CORNERS := SS FF
+
+.PHONY: check-flat
+check-flat: $(BUILD)/ssr_top/final.v $(BUILD)/ssr_tile/final.v flow/flat_timing.tcl
+	@mkdir -p $(BUILD)/flat
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	    FLOW_HOME=$(FLOW_HOME) CORNER=$(corner) MODE=$(mode) TILE_RESULTS=$(BUILD)/ssr_tile \
+	    TOP_RESULTS=$(BUILD)/ssr_top THREADS=$(PNR_THREADS) $(PNR) $(PNR_FLAGS) flow/flat_timing.tcl \
+	    > $(BUILD)/flat/$(mode)_$(corner).log 2>&1 || { grep -h '^FAIL' $(BUILD)/flat/$(mode)_$(corner).log; exit 1; };))
+	@grep -h '^flat' $(BUILD)/flat/*.log
+	@test $$(grep -l '^PASS' $(BUILD)/flat/*.log | wc -l) -eq $(words $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS)))
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Both levels from the sources to GDS, then the sign-off command on each
+# level, the tile first since the top's levels check reads its report, and
+# the project's own checks.
+.PHONY: signoff
+signoff: layout-tile layout-top
+	signoff run signoff/ssr_tile.toml --out $(BUILD)/so_tile
+	signoff run signoff/ssr_top.toml  --out $(BUILD)/so_top
+	$(MAKE) checks check-flat check-place-tile check-tile check-top
+
+# ------------------------------------------------------------------------------
 # Housekeeping
 # ------------------------------------------------------------------------------
 

@@ -11,7 +11,7 @@ PYTHON        ?= python3
 # Netlists under check. The layout flow points these at its final and
 # stitched netlists once it writes them.
 ssr_tile_CHECK_NETLIST ?= $(BUILD)/ssr_tile/synth.v
-ssr_top_CHECK_NETLIST  ?= $(BUILD)/ssr_top/synth.v
+ssr_top_CHECK_NETLIST  ?= $(BUILD)/ssr_top/final.v
 ssr_tile_SCAN_NETLIST  ?= $(BUILD)/ssr_tile/final.v
 ssr_top_SCAN_NETLIST   ?= $(BUILD)/ssr_top/final.v
 ssr_tile_SCAN_CHAINS   ?= $(BUILD)/ssr_tile/scan_chains.txt

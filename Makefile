@@ -150,7 +150,10 @@ equiv-place-tile: $(BUILD)/ssr_tile/6_detail_place.v
 
 # The routed top and tiles are timed as one netlist in every mode at the slow
 # and the fast corner, since the sign-off times the top through the tile's
-# timing view.
+# timing view. The router's timer read a normalizer path in func_off 188 ps
+# worse than the sign-off's timer on the same netlist (tools/README.rst), so
+# this runs in OpenSTA.
+STA          ?= sta
 FLAT_MODES   := func_on func_off shift
 FLAT_CORNERS := SS FF
 
@@ -159,7 +162,7 @@ check-flat: $(BUILD)/ssr_top/final.v $(BUILD)/ssr_tile/final.v flow/flat_timing.
 	@mkdir -p $(BUILD)/flat
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	    FLOW_HOME=$(FLOW_HOME) CORNER=$(corner) MODE=$(mode) TILE_RESULTS=$(BUILD)/ssr_tile \
-	    TOP_RESULTS=$(BUILD)/ssr_top THREADS=$(PNR_THREADS) $(PNR) $(PNR_FLAGS) flow/flat_timing.tcl \
+	    TOP_RESULTS=$(BUILD)/ssr_top THREADS=$(PNR_THREADS) $(STA) -exit -no_splash flow/flat_timing.tcl \
 	    > $(BUILD)/flat/$(mode)_$(corner).log 2>&1 || { grep -h '^FAIL' $(BUILD)/flat/$(mode)_$(corner).log; exit 1; };))
 	@grep -h '^flat' $(BUILD)/flat/*.log
 	@test $$(grep -l '^PASS' $(BUILD)/flat/*.log | wc -l) -eq $(words $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS)))

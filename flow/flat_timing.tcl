@@ -10,7 +10,9 @@ set mode     $::env(MODE)
 set tile     $::env(TILE_RESULTS)
 set top      $::env(TOP_RESULTS)
 set platform $::env(FLOW_HOME)/platforms/asap7
-set_thread_count $::env(THREADS)
+if {[info commands set_thread_count] ne ""} {
+    set_thread_count $::env(THREADS)
+}
 
 # ----------------------------------------------------------------------------
 # Cells and netlists

@@ -21,8 +21,10 @@ top-place-first     top        global route     -923         n/a       n/a      
 top-place-spine     top        clock tree       -127         -242      -14       8,071  n/a
 tile-route-first    tile       GDS, sign-off    +27.7        0         +10.1     0      2,920
 top-route-first     top        GDS, sign-off    +41.0        0         +9.8      0      2,803 own
+tile-signoff        tile       SIGNOFF PASS     +27.7        0         +10.1     0      2,920
+top-signoff         top        SIGNOFF PASS     +41.0        0         +9.8      0      2,803 own
 ==================  =========  ===============  ===========  ========  ========  =====  ===========
 
-DRC counts are given in the records of the runs that reached GDS. The tile's
-routed database had no router violation and no DRC marker beyond the rules
+DRC counts are given in the records of the runs that reached GDS. Both
+routed databases had no router violation and no DRC marker beyond the rules
 that stock ASAP7 blocks break.

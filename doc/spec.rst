@@ -157,14 +157,33 @@ that only while the clamps are open.
 6.1 Derivation
 --------------
 
-The outline follows from the synthesized area. The tile core is the tile cell
-area after scan over 0.58. The top's two logic regions, the west block and
-the east block, are their cell area over 0.54. The spine channel and the
+The outline follows from the synthesized area. The tile core holds the
+synthesized cell area at 57.5%, so that the taps bring the floorplan to the
+58% starting utilization. Scan flip-flops, the clock tree and repair then
+bring the routed tile to 65.6%. The top's two logic regions, the west block
+and the east block, hold their cell area at 54% or less. The west block is
+set by its 99 control pins rather than its cells. The spine channel and the
 column channels are at most 12 um wide. The top's cells in the channels
-(spine taps, clamps, return merge) are counted apart from the logic regions.
+(spine registers, clamps, return merge) are counted apart from the logic
+regions.
 
-The spine carries the broadcast (138 wires with the band, reset and scan
-enable) and the return (156 wires), about 300 in all. A 12 um channel offers
+The sizes as built from the frozen RTL are listed below. They are those
+that the rules above give, since the floorplan scripts compute them.
+
+====================  ===================================
+Region                Size (um)
+====================  ===================================
+Tile die              91.21 x 50.76 (core 90.13 x 49.68)
+West block            6.80 wide, 32.3% at the floorplan
+East block            20.36 wide, 53.4% at the floorplan
+Spine channel         11.61 high
+Column channels       4.03 wide
+Top die               405.3 x 114.2 (46,289 um2)
+Top core              404.2 x 113.1 (45,726 um2)
+====================  ===================================
+
+The spine carries the broadcast (136 wires with the band) and the return
+(156 wires), about 300 in all with the reset and the clamp enable. A 12 um channel offers
 250 M4 tracks at 48 nm and 187 M6 tracks at 64 nm, 437 in all, so the spine
 uses about 68% of them. M2 is left to the channel's cells.
 

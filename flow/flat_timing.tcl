@@ -44,7 +44,8 @@ for {set row 0} {$row < 8} {incr row} {
 # ----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
-read_sdc constraints/ssr_top_$mode.sdc
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/ssr_top_$mode.sdc"}]
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

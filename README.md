@@ -26,7 +26,7 @@ below come from those runs.
 |---|---|---|---|---|
 | Setup at SS, every mode | >= 0 | tile +27.7 ps, top +41.0 ps | sign-off slack | met |
 | Hold at SS and FF, every mode | >= 0 | tile +10.1 ps, top +9.8 ps (FF) | sign-off slack | met |
-| Flat timing, top with tiles | >= 0 | +23.8 ps setup SS, +10.3 ps hold FF | check-flat | met |
+| Flat timing, top with tiles | >= 0 | +23.8 ps setup (func_on SS), +8.2 ps hold (shift FF) | check-flat | met |
 | Static IR drop, tile share | <= 0.4% | 0.352% | tile sign-off ir | met |
 | Static IR drop, top share | <= 2.0% | VDD 1.61%, VDD_SPLAT 1.15%, VSS 1.74% | top sign-off ir | met (estimate, see top-signoff) |
 | Cells | 46,000 tile, 30,000 top | 17,740 tile, 13,505 top at synthesis | sign-off size | met |

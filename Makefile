@@ -168,6 +168,29 @@ check-flat: $(BUILD)/ssr_top/final.v $(BUILD)/ssr_tile/final.v flow/flat_timing.
 	@test $$(grep -l '^PASS' $(BUILD)/flat/*.log | wc -l) -eq $(words $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS)))
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the resolved SDC of
+# every mode of each level, gathered in $(BUILD)/handoff/NAME.
+ssr_tile_MODES := func shift
+ssr_top_MODES  := func_on func_off shift
+
+.PHONY: handoff
+handoff: layout-tile layout-top
+	$(foreach level,ssr_tile ssr_top,\
+	    mkdir -p $(BUILD)/handoff/$(level) && \
+	    cp $(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef \
+	       $(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level).lib \
+	       $(BUILD)/$(level)/$(level)_tt.lib $(BUILD)/$(level)/$(level)_ff.lib $(BUILD)/handoff/$(level)/ && \
+	    $(foreach mode,$($(level)_MODES),\
+	        FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow LEVEL=$(level) RESULTS=$(BUILD)/$(level) THREADS=$(PNR_THREADS) \
+	        TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) SDC=constraints/$(level)_$(mode).sdc \
+	        SDC_OUT=$(BUILD)/handoff/$(level)/$(level)_$(mode).sdc \
+	        $(PNR) $(PNR_FLAGS) flow/write_sdc.tcl > $(BUILD)/handoff/$(level)/$(mode).log 2>&1 &&) true;)
+	@ls $(BUILD)/handoff/*
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
@@ -175,7 +198,7 @@ check-flat: $(BUILD)/ssr_top/final.v $(BUILD)/ssr_tile/final.v flow/flat_timing.
 # level, the tile first since the top's levels check reads its report, and
 # the project's own checks.
 .PHONY: signoff
-signoff: layout-tile layout-top
+signoff: layout-tile layout-top handoff
 	signoff run signoff/ssr_tile.toml --out $(BUILD)/so_tile
 	signoff run signoff/ssr_top.toml  --out $(BUILD)/so_top
 	$(MAKE) checks check-flat check-place-tile check-tile check-top

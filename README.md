@@ -67,6 +67,7 @@ flat netlist.
     make layout-top     # the top to GDS and its views
     make checks         # own checks: X after reset, isolation, shift, SLVT
     make check-flat     # flat timing of top and tiles in every mode
+    make handoff        # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
     bash .ci/run        # the checks of every landing
 
 `build/` holds every output and is never committed. A sign-off run with

@@ -33,3 +33,13 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name           = ["*"]
 uncertainty_ns = [0.008, 0.030]
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# outline at RTL freeze: 58% utilization of the frozen RTL's synthesized
+# area with taps (91.21 x 50.76 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 4630

@@ -84,3 +84,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_throughput_pct"
 min    = 100
+
+# outline at RTL freeze: 58% tile and 54% top logic utilization, channels of
+# at most 12 um, from the frozen RTL's synthesized area (405.3 x 114.2 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 46300

@@ -108,9 +108,12 @@ foreach region [array names region_area] {
 # Outline
 # ----------------------------------------------------------------------------
 
-# The spine is as high as its wires need at spine_track_use of the M4 and
-# M6 tracks. The broadcast and the merged return are shared by all tiles,
-# so one tile's spine pins give the wire count.
+# The outline and the tile origins are frozen. What the netlist would need is
+# derived beside them and printed: the spine as high as its wires need at
+# spine_track_use of the M4 and M6 tracks (the broadcast and the merged
+# return are shared by all tiles, so one tile's spine pins give the wire
+# count), and the west and east blocks as wide as their cells need at
+# fp_cell_density.
 set spine_wires 0
 foreach mterm [$tile getMTerms] {
     if {[$mterm getSigType] ne "SIGNAL"} {
@@ -127,30 +130,24 @@ set tracks_per_um 0.0
 foreach layer $spine_layers {
     set tracks_per_um [expr {$tracks_per_um + 1.0 / [microns [[$tech findLayer $layer] getPitch]]}]
 }
-set spine_height [snap_up [expr {$spine_wires / ($spine_track_use * $tracks_per_um)}] $row_height]
-if {$spine_height > $spine_height_max} {
-    error "floorplan: the spine needs $spine_height um for $spine_wires wires, over $spine_height_max"
-}
-
-# The core is two tile rows and the spine high. The west and east blocks
-# span that height and are as wide as their cells need at fp_cell_density.
-set core_height  [expr {2 * $tile_height + $spine_height}]
+set spine_needed [snap_up [expr {$spine_wires / ($spine_track_use * $tracks_per_um)}] $row_height]
 
 # The tile pins stand on the tile's own tracks of their layer, so the
 # column pitch is a whole number of that layer's pitches and one pitch is
-# kept spare. Every tile can then be moved onto the top's tracks below.
+# kept spare.
 foreach mterm [$tile getMTerms] {
     if {[$mterm getSigType] eq "SIGNAL"} {
         set tile_pin [lindex [$mterm getMPins] 0]
         break
     }
 }
-set pin_box    [lindex [$tile_pin getGeometry] 0]
-set pin_layer  [$pin_box getTechLayer]
-set pin_pitch  [microns [$pin_layer getPitch]]
-set channel    [expr {[snap_up [expr {$tile_width + $column_channel}] $pin_pitch] - $tile_width}]
+set pin_box       [lindex [$tile_pin getGeometry] 0]
+set pin_layer     [$pin_box getTechLayer]
+set pin_pitch     [microns [$pin_layer getPitch]]
+set channel_needed [expr {[snap_up [expr {$tile_width + $column_channel}] $pin_pitch] - $tile_width}]
 
-set west_width   [snap_up [expr {$region_area(west) / $fp_cell_density / $core_height}] $site_width]
+set core_height_needed [expr {2 * $tile_height + $spine_needed}]
+set west_needed [snap_up [expr {$region_area(west) / $fp_cell_density / $core_height_needed}] $site_width]
 
 # The control pins must also fit along the west block's south edge, so that
 # they never reach it over a tile. Pins stand two tracks apart, and a
@@ -160,15 +157,32 @@ foreach layer $pin_ver_layers {
     set pins_per_um [expr {$pins_per_um + 0.5 / [microns [[$tech findLayer $layer] getPitch]]}]
 }
 set control_pins [llength [port_names $pin_south_west]]
-set west_width   [expr {max($west_width, [snap_up [expr {1.25 * $control_pins / $pins_per_um}] $site_width])}]
-set east_width   [snap_up [expr {$region_area(east) / $fp_cell_density / $core_height}] $site_width]
-set core_width   [expr {$west_width + $tile_columns * $tile_width + ($tile_columns - 1) * $channel + $pin_pitch + $east_width}]
-set die_width    [expr {$core_width + 2 * $fp_core_margin}]
-set die_height   [expr {$core_height + 2 * $fp_core_margin}]
+set west_needed  [expr {max($west_needed, [snap_up [expr {1.25 * $control_pins / $pins_per_um}] $site_width])}]
+set east_needed  [snap_up [expr {$region_area(east) / $fp_cell_density / $core_height_needed}] $site_width]
+puts [format "floorplan: needed spine %d wires, %.3f um; channel %.3f um; west %.3f um; east %.3f um" \
+          $spine_wires $spine_needed $channel_needed $west_needed $east_needed]
+
+set die_width    $fp_die_width
+set die_height   $fp_die_height
+set spine_height $fp_spine_height
+set west_width   $fp_west_width
+set east_width   $fp_east_width
 set core_x0      $fp_core_margin
 set core_y0      $fp_core_margin
-puts [format "floorplan: spine %d wires, %.2f um; west %.3f um; east %.3f um; die %.3f x %.3f um" \
-          $spine_wires $spine_height $west_width $east_width $die_width $die_height]
+set core_width   [expr {$die_width - 2 * $fp_core_margin}]
+set core_height  [expr {$die_height - 2 * $fp_core_margin}]
+set column_xs    [lmap x $fp_tile_column_x {expr {$core_x0 + $x}}]
+set channel      [expr {[lindex $column_xs 1] - [lindex $column_xs 0] - $tile_width}]
+puts [format "floorplan: frozen spine %.3f um; channel %.3f um; west %.3f um; east %.3f um; die %.3f x %.3f um" \
+          $spine_height $channel $west_width $east_width $die_width $die_height]
+
+if {abs($core_height - 2 * $tile_height - $spine_height) > 1e-6} {
+    error "floorplan: core height $core_height is not two tiles and the spine"
+}
+set east_gap [expr {$core_x0 + $core_width - $east_width - ([lindex $column_xs end] + $tile_width)}]
+if {[lindex $column_xs 0] < $core_x0 + $west_width - 1e-6 || $east_gap < $pin_pitch - 1e-6} {
+    error "floorplan: the tile columns overlap the west or the east block"
+}
 
 initialize_floorplan -site [$site getName] \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -183,24 +197,25 @@ source $::env(FLOW_DIR)/timing.tcl
 
 # Tile row r stands in column r/2. Even rows face north from the south
 # row (R0) and odd rows are mirrored into the north row (MX), so every
-# tile's pins face the spine.
+# tile's pins face the spine. Every column must leave the tile pins on the
+# top's tracks of their layer.
 set tiles {}
 foreach inst [$block getInsts] {
     if {[$inst getMaster] eq $tile && [regexp {([0-9]+)$} [$inst getName] -> row]} {
         lappend tiles [list $row $inst]
     }
 }
-if {[llength $tiles] != 2 * $tile_columns} {
-    error "floorplan: [llength $tiles] tiles found, [expr {2 * $tile_columns}] expected"
+if {[llength $tiles] != 2 * $tile_columns || [llength $column_xs] != $tile_columns} {
+    error "floorplan: [llength $tiles] tiles and [llength $column_xs] columns, [expr {2 * $tile_columns}] and $tile_columns expected"
 }
 lassign [[$block findTrackGrid $pin_layer] getGridPatternX 0] track_origin track_count track_step
 set pin_offset [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set first_x    [ord::microns_to_dbu [expr {$core_x0 + $west_width}]]
-set track_x    [expr {$first_x + (($track_origin - $first_x - $pin_offset) % $track_step + $track_step) % $track_step}]
 foreach entry [lsort -integer -index 0 $tiles] {
     lassign $entry row inst
-    set column [expr {$row / 2}]
-    set x [microns [expr {$track_x + $column * [ord::microns_to_dbu [expr {$tile_width + $channel}]]}]]
+    set x [lindex $column_xs [expr {$row / 2}]]
+    if {([ord::microns_to_dbu $x] + $pin_offset - $track_origin) % $track_step != 0} {
+        error "floorplan: column [expr {$row / 2}] at $x um leaves the tile pins off the $pin_layer tracks"
+    }
     if {$row % 2 == 0} {
         set y $core_y0
         set orientation R0
@@ -247,6 +262,22 @@ foreach region [dict keys $regions] {
         $group addInst $inst
     }
 }
+
+# ----------------------------------------------------------------------------
+# Outline report
+# ----------------------------------------------------------------------------
+
+set report [open $results/1_floorplan.rpt w]
+puts $report [format "outline      die %.3f %.3f" $die_width $die_height]
+puts $report [format "outline      core %.3f %.3f" $core_width $core_height]
+foreach region [dict keys $regions] {
+    lassign $region_box($region) x0 y0 x1 y1
+    puts $report [format "utilization  %s %.4f %.2f" $region \
+        [expr {$region_area($region) / (($x1 - $x0) * ($y1 - $y0))}] $fp_utilization_max]
+}
+puts $report [format "channel      spine %.3f %.1f" $spine_height $channel_max]
+puts $report [format "channel      column %.3f %.1f" $channel $channel_max]
+close $report
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -155,6 +155,7 @@ $(BUILD)/ssr_top/7_route_trial.odb: $(BUILD)/ssr_top/7_route_trial.hash
 check_floorplan = $(PYTHON) scripts/check_floorplan.py --level $(1) \
     --cfg flow/$(1).cfg.tcl --floorplan $(BUILD)/$(1)/1_floorplan.def \
     --placed $(BUILD)/$(1)/6_detail_place.def \
+    --report $(BUILD)/$(1)/1_floorplan.rpt \
     --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
           $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
           $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \

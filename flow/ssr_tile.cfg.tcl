@@ -10,11 +10,15 @@ set block_libs          [dict create]
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Taps and endcaps take about 0.4% of the rows, so the cells are sized to
-# 57.5% of the core to leave the floorplan at the 58% target.
+# The outline was frozen with the RTL, at the size that 57.5% of the
+# synthesized area gave in the 91 x 50 um aspect. Taps and endcaps take
+# about 0.4% of the rows, which leaves the floorplan at the 58% target.
+set fp_die_width        91.206
+set fp_die_height       50.760
+set fp_core_margin      0.54
+set fp_utilization_max  0.58
 set fp_cell_density     0.575
 set fp_aspect           [expr {50.0 / 91.0}]
-set fp_core_margin      0.54
 
 # Every port lies on the spine edge, which is north in the tile's own frame.
 # Groups are listed west to east as fractions of the edge.

@@ -18,6 +18,19 @@ set column_channel      4.0
 set fp_core_margin      0.54
 set macro_halo          0.54
 
+# The outline and the tile columns were frozen with the RTL, at the sizes
+# that the rules below gave for its netlist. Column origins count from the
+# core's west edge. Blocks are held to fp_utilization_max and channels to
+# channel_max.
+set fp_die_width        405.300
+set fp_die_height       114.210
+set fp_spine_height     11.610
+set fp_west_width       6.804
+set fp_east_width       20.466
+set fp_tile_column_x    {6.804 102.036 197.268 292.500}
+set fp_utilization_max  0.54
+set channel_max         12.0
+
 # The spine carries the broadcast, the merged return and the tile controls
 # on M4 and M6, at most spine_track_use of their tracks, and is at most
 # spine_height_max high.

@@ -350,6 +350,62 @@ def trace_chains(design, first, count, never_last):
 
 
 # ----------------------------------------------------------------------------
+# Outline report
+# ----------------------------------------------------------------------------
+
+REPORT_LINES = {
+    "ssr_tile": {("outline", "die"), ("outline", "core"), ("utilization", "core")},
+    "ssr_top": {("outline", "die"), ("outline", "core"), ("utilization", "west"), ("utilization", "east"),
+                ("channel", "spine"), ("channel", "column")},
+}
+
+
+def read_report(path):
+    """Reads the floorplan stage's outline report, one 'KIND NAME VALUES' a line."""
+    report = {}
+    for number, raw in enumerate(open(path), 1):
+        words = raw.split()
+        if not words:
+            continue
+        if len(words) not in (3, 4) or words[0] not in ("outline", "utilization", "channel"):
+            raise ValueError(f"{path}:{number}: unparsed line: {raw.strip()}")
+        try:
+            values = [float(word) for word in words[2:]]
+        except ValueError:
+            raise ValueError(f"{path}:{number}: unparsed line: {raw.strip()}") from None
+        report[(words[0], words[1])] = values
+    return report
+
+
+def check_report(level, settings, floorplan, report):
+    missing = REPORT_LINES[level] - set(report)
+    check(not missing, "outline report is complete"
+          + (f", missing {', '.join(' '.join(key) for key in sorted(missing))}" if missing else ""))
+    scale = floorplan["scale"]
+    die = [value / scale for value in floorplan["die"]]
+    frozen = (float(setting(settings, "fp_die_width")), float(setting(settings, "fp_die_height")))
+    reported = tuple(report.get(("outline", "die"), (0.0, 0.0)))
+    built = (die[2] - die[0], die[3] - die[1])
+    check(all(abs(a - b) < 0.001 for a, b in zip(frozen, reported)) and
+          all(abs(a - b) < 0.001 for a, b in zip(frozen, built)),
+          f"die {built[0]:.3f} x {built[1]:.3f} um is the frozen {frozen[0]:.3f} x {frozen[1]:.3f} um")
+    limits = {"utilization": TILE_UTILIZATION_MAX if level == "ssr_tile" else REGION_UTILIZATION_MAX,
+              "channel": CHANNEL_MAX_UM}
+    for (kind, name), values in sorted(report.items()):
+        if kind == "outline":
+            continue
+        if len(values) != 2:
+            fail(f"outline report: {kind} {name} needs a value and a limit")
+            continue
+        value, limit = values
+        unit = "um" if kind == "channel" else ""
+        shown = f"{value:.3f} um" if unit else f"{100 * value:.1f}%"
+        bound = f"{limits[kind]:.1f} um" if unit else f"{100 * limits[kind]:.0f}%"
+        check(abs(limit - limits[kind]) < 1e-6 and value <= limits[kind],
+              f"outline report: {kind} of {name} {shown}, target {bound}")
+
+
+# ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
 
@@ -510,6 +566,7 @@ def main():
     parser.add_argument("--cfg", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
+    parser.add_argument("--report", required=True)
     parser.add_argument("--lef", required=True, nargs="+")
     arguments = parser.parse_args()
     try:
@@ -517,6 +574,7 @@ def main():
         macros, sites = read_lef(arguments.lef)
         floorplan = read_def(arguments.floorplan)
         placed = read_def(arguments.placed)
+        check_report(arguments.level, settings, floorplan, read_report(arguments.report))
         check_common(arguments.level, settings, floorplan, placed)
         if arguments.level == "ssr_tile":
             check_tile(settings, floorplan, placed, macros, sites)

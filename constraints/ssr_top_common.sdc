@@ -69,8 +69,9 @@ set_output_delay {*}$cfg_outside -min 0   $axil_out
 # Scan chains
 # ------------------------------------------------------------------------------
 
-# The chains are idle in the functional modes. Their ports are still timed,
-# on clk_core with the tester's 40% share of the cycle, so that they stay
+# Each mode gives the chain ports its scan_budget. In shift mode that is the
+# tester's 40% of the test clock's cycle. In the functional modes the chains
+# are idle and keep a nominal 100 ps on clk_core, so that their ports stay
 # constrained without an exception.
 set scan_in  [get_ports {scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]

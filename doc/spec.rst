@@ -157,30 +157,39 @@ that only while the clamps are open.
 6.1 Derivation
 --------------
 
-The outline follows from the synthesized area. The tile core holds the
-synthesized cell area at 57.5%, so that the taps bring the floorplan to the
-58% starting utilization. Scan flip-flops, the clock tree and repair then
-bring the routed tile to 65.6%. The top's two logic regions, the west block
-and the east block, hold their cell area at 54% or less. The west block is
-set by its 99 control pins rather than its cells. The spine channel and the
-column channels are at most 12 um wide. The top's cells in the channels
-(spine registers, clamps, return merge) are counted apart from the logic
-regions.
+The outline was derived from the synthesized area of the frozen RTL and is
+now fixed in the layout settings, so that a change of synthesis moves neither
+the tile's pins nor the top's outline. The tile core holds the synthesized
+cell area at 57.5%, so that the taps bring the floorplan to the 58% starting
+utilization. Scan flip-flops, the clock tree and repair then bring the routed
+tile to 65.6%. The top's two logic regions, the west block and the east
+block, hold their cell area at 54% or less. The west block is set by its 99
+control pins rather than its cells. The spine channel and the column
+channels are at most 12 um wide. The top's cells in the channels (spine
+registers, clamps, return merge) are counted apart from the logic regions.
 
-The sizes as built from the frozen RTL are listed below. They are those
-that the rules above give, since the floorplan scripts compute them.
+The floorplan stage of each level prints what its netlist would need beside
+the fixed sizes, and reports the utilization and channel widths that the
+fixed outline gives. The floorplan check fails when the report exceeds a
+target or the die differs from the fixed one.
 
-====================  ===================================
+The fixed sizes are listed below, with the utilization that the frozen RTL
+gives at the floorplan.
+
+====================  ========================================
 Region                Size (um)
-====================  ===================================
-Tile die              91.21 x 50.76 (core 90.13 x 49.68)
-West block            6.80 wide, 32.3% at the floorplan
-East block            20.36 wide, 53.4% at the floorplan
-Spine channel         11.61 high
-Column channels       4.03 wide
-Top die               405.3 x 114.2 (46,289 um2)
-Top core              404.2 x 113.1 (45,726 um2)
-====================  ===================================
+====================  ========================================
+Tile die              91.206 x 50.760 (core 90.126 x 49.680)
+Tile core             57.9% with taps
+West block            6.804 wide, 32.1%
+East block            20.466 wide, 53.5%
+Spine channel         11.610 high
+Column channels       4.026 wide
+Tile columns          6.804, 102.036, 197.268 and 292.500 from the
+                      core's west edge
+Top die               405.300 x 114.210 (46,289 um2)
+Top core              404.220 x 113.130 (45,726 um2)
+====================  ========================================
 
 The spine carries the broadcast (136 wires with the band) and the return
 (156 wires), about 300 in all with the reset and the clamp enable. A 12 um channel offers
@@ -262,3 +271,46 @@ west half's register. The east tiles see every beat one edge later and
 return one edge sooner, so the round trip is the same for every row, and the
 latencies are 13 or 14 cycles to the last update and 9 or 8 cycles from the
 tile to the port.
+
+9.1 Planned Size
+----------------
+
+The first plan estimated about 23,000 cells a tile and 15,000 at the top,
+199,000 placed instances in all. At LANES = 2, its upper limit, the frozen
+RTL places 19,278 instances a tile and 21,135 at the top, not counting taps
+and the tiles themselves (sign-off runs tile-signoff and top-signoff). The
+planned size of the partition is therefore 8 x 19,278 + 21,135 = 175,359
+placed instances. The cell ceilings of section 8 stay at twice the first
+estimates.
+
+The units whose synthesized cells differ from the estimate by more than 10%
+are listed below. The counts come from the frozen netlists by
+``scripts/unit_cells.py``, in which every unnamed cell joins the unit of the
+register that it drives.
+
+=======================  ========  ============  ================================
+Unit                     Planned   Synthesized   Difference
+=======================  ========  ============  ================================
+tile lanes (two)         16,000    9,153         the lane products map in about
+                                                 4,600 cells a lane
+tile input and control   1,000     2,782         the input also holds the
+                                                 surfel terms of lane stage 1
+                                                 for the whole slot
+tile accumulators        5,000     5,732         156 bits a pixel, not about 140
+top control and resets   1,200     467           the registers of the
+                                                 Interface Specification,
+                                                 section 7, need fewer cells
+                                                 than the estimate allowed
+top pixel output         300       512           the normalizer's last pack
+                                                 stage drives the output
+                                                 register and counts here
+top flush sequencer      200       306           TILE_COUNT is 32 bits
+top spine                600       680           one chained copy a half
+=======================  ========  ============  ================================
+
+The tile then totals 17,740 synthesized cells against 22,000, and the top
+13,505 against 14,700. Layout adds 1,538 cells a tile (port buffers, hold
+buffers, clock tree and repair) and 7,630 at the top, of which about 5,560
+are repeaters on the spine and the long port nets, 1,168 hold buffers, 431
+clock buffers and 420 port buffers.
+

@@ -150,9 +150,10 @@ equiv-place-tile: $(BUILD)/ssr_tile/6_detail_place.v
 
 # The routed top and tiles are timed as one netlist in every mode at the slow
 # and the fast corner, since the sign-off times the top through the tile's
-# timing view. The router's timer read a normalizer path in func_off 188 ps
-# worse than the sign-off's timer on the same netlist (tools/README.rst), so
-# this runs in OpenSTA.
+# timing view. The router's timer adds a term for inputs that it takes to
+# switch together, which makes the func_off normalizer paths 193 ps worse
+# than the sign-off's timer reads them (tools/README.rst), so this runs in
+# OpenSTA.
 STA          ?= sta
 FLAT_MODES   := func_on func_off shift
 FLAT_CORNERS := SS FF

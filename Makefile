@@ -192,6 +192,17 @@ handoff: layout-tile layout-top
 	@ls $(BUILD)/handoff/*
 
 # ------------------------------------------------------------------------------
+# Tile power by row
+# ------------------------------------------------------------------------------
+
+# The top's bench gives every tile row its own activity. The tile's power and
+# IR checks run once for each row, and the top's IR analysis must count at
+# least the most active row's power.
+.PHONY: power-rows
+power-rows: layout-tile
+	$(PYTHON) scripts/tile_row_power.py --out $(BUILD)/power_rows --jobs 4 --against signoff/ssr_top.toml
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
@@ -202,7 +213,7 @@ handoff: layout-tile layout-top
 signoff: layout-tile layout-top handoff
 	signoff run signoff/ssr_tile.toml --out $(BUILD)/so_tile
 	signoff run signoff/ssr_top.toml  --out $(BUILD)/so_top
-	$(MAKE) checks check-flat check-place-tile check-tile check-top
+	$(MAKE) checks check-flat check-place-tile check-tile check-top power-rows
 
 # ------------------------------------------------------------------------------
 # Housekeeping

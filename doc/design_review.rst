@@ -2,9 +2,9 @@
 .. design_review.rst    Pitcairn-SSR plan review findings
 .. ============================================================================
 
-=========================
+==========================
 Pitcairn-SSR Design Review
-=========================
+==========================
 
 1 Findings
 ==========

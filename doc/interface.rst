@@ -89,13 +89,13 @@ synchronized ``rail_pgood`` is 1, or while ``test_mode`` is 1.
 
 The operating modes are listed below.
 
-=========  =========  =======  ======================  ====================
-Mode       test_mode  scan_en  Clamps                  Clocks
-=========  =========  =======  ======================  ====================
-func_on    0          0        open once tiles ready   clk_core, clk_cfg
-func_off   0          0        engaged, tile clock off clk_core, clk_cfg
-shift      1          1        forced open             test_clk only
-=========  =========  =======  ======================  ====================
+=========  =========  =======  ==========================  ====================
+Mode       test_mode  scan_en  Clamps                      Clocks
+=========  =========  =======  ==========================  ====================
+func_on    0          0        open once tiles ready       clk_core, clk_cfg
+func_off   0          0        engaged, tile clock off     clk_core, clk_cfg
+shift      1          1        forced open                 test_clk only
+=========  =========  =======  ==========================  ====================
 
 3.2 Resets
 ----------

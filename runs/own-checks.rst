@@ -2,9 +2,9 @@
 .. own-checks.rst    Project checks on the signed-off layouts
 .. ============================================================================
 
-=======================================
+========================================
 own-checks: Project Checks on the Layout
-=======================================
+========================================
 
 The project's own checks were run on the layouts of commit ``7ab892c``,
 the ones signed off in run records tile-signoff and top-signoff, with

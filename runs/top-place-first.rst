@@ -2,9 +2,9 @@
 .. top-place-first.rst    First placement of the top with the tile abstract
 .. ============================================================================
 
-===================================
+====================================
 top-place-first: Top Trial Placement
-===================================
+====================================
 
 The top netlist of commit ``f0e2282`` (SPINE_STAGES = 0, flat return OR) was
 placed on the planned floorplan with the tile abstract from the first tile

@@ -59,7 +59,7 @@ No.   Failing case                                        Severity  Fix         
                                                                     marked first or empty.
 16    With a 16-bit weight sum, 500 in-band surfels       moderate  At most 512 surfels a pass. Sums sized for it (W    ``edges`` (512 surfels on one
       wrap the sums and give wrong colors.                          17, D 21, N and C 17 bits each).                    pixel band)
-17    Asynchronous reset assertion reaches synchronously  moderate  Each reset synchronizer is followed by two plain     ``resets`` (resets at random
+17    Asynchronous reset assertion reaches synchronously  moderate  Each reset synchronizer is followed by two plain    ``resets`` (resets at random
       reset flops at different times, so a register can             flip-flops, so logic sees assertion on an edge.     sub-cycle times)
       be captured half reset.
 ====  ==================================================  ========  ==================================================  ===============================
@@ -76,16 +76,16 @@ listed in the table below, numbered on from the first review.
 No.   Failing case                                        Severity  Fix                                                 Covered by
 ====  ==================================================  ========  ==================================================  ===============================
 18    The clamp enable and the valid-pipeline clear stay  serious   None in the RTL. Both are single-cycle paths that   top sign-off ``slack`` in
-      single-cycle paths from the west block to column              the sign-off times at every corner. The enable is  func_on and func_off
+      single-cycle paths from the west block to column              the sign-off times at every corner. The enable is   func_on and func_off
       3 and to the east block, about 330 um.                        built as one tree from the middle of the spine.
-19    scan_en in the registered broadcast would follow    serious   Does not apply: scan_en and scan_in reach the      ``check-shift`` on the routed
-      chain data in shift mode.                                     tiles from the ports, unregistered. The interface  top, 36 chains
+19    scan_en in the registered broadcast would follow    serious   Does not apply: scan_en and scan_in reach the       ``check-shift`` on the routed
+      chain data in shift mode.                                     tiles from the ports, unregistered. The interface   top, 36 chains
                                                                     now says where each tile input comes from.
 20    Tile chain wires along the spine take 64 more       moderate  Tile chain ports lie on the die edge beyond each    floorplan check script (pin
       tracks, 82% at the west end.                                  tile and cross the tile on M7.                      sides), spine track count
-21    "The trunk register is the input register" does     minor     The input register captures at the accepting edge  documentation only
+21    "The trunk register is the input register" does     minor     The input register captures at the accepting edge   documentation only
       not match the schedule of section 5.1.                        and the trunk follows it.
-22    L = 1 with S = 1 puts rows 4 to 7 at 18 cycles.     minor     The tile's latency assertion fails for that        tile assertion
+22    L = 1 with S = 1 puts rows 4 to 7 at 18 cycles.     minor     The tile's latency assertion fails for that         tile assertion
                                                                     combination. rst_n comes from one register, so
                                                                     both halves enter reset on the same edge.
 ====  ==================================================  ========  ==================================================  ===============================

@@ -12,19 +12,19 @@ placement, and routed globally. The picture is ``runs/img/top-place-first.png``.
 
 The figures are listed below.
 
-==============================  ==========================================
-Item                            Result
-==============================  ==========================================
-Die                             405.1 x 114.2 um, aspect 3.55
-Spine channel, column channels  11.61 um, 4.05 um
-West block, east block          6.80 um at 31.9%, 20.25 um at 53.5%
-Setup at SS, global placement   WNS -215 ps, TNS -6.3 ns
-Setup at SS, detailed placement WNS -429 ps, TNS -43.0 ns
-Setup at SS, trial global route WNS -923 ps
-Global route overflow           254,663 on 131,905 gcell edges
-Spine M4 and M6 use             32% west, 71-74% at columns 1 and 2,
-                                100-150% in the east half
-==============================  ==========================================
+=================================  ==========================================
+Item                               Result
+=================================  ==========================================
+Die                                405.1 x 114.2 um, aspect 3.55
+Spine channel, column channels     11.61 um, 4.05 um
+West block, east block             6.80 um at 31.9%, 20.25 um at 53.5%
+Setup at SS, global placement      WNS -215 ps, TNS -6.3 ns
+Setup at SS, detailed placement    WNS -429 ps, TNS -43.0 ns
+Setup at SS, trial global route    WNS -923 ps
+Global route overflow              254,663 on 131,905 gcell edges
+Spine M4 and M6 use                32% west, 71-74% at columns 1 and 2,
+                                   100-150% in the east half
+=================================  ==========================================
 
 Two causes were read from the paths and the congestion map. The broadcast
 from the trunk register to the far tiles, about 330 um, was repaired with long

@@ -19,7 +19,8 @@ TLAST are low outside the flush slots, the AXI4-Lite handshakes and
 responses, and every pixel against the model. Nothing is judged before each
 reset has acted, because gate-level runs start from an arbitrary state.
 
-The runs are listed below. Together they simulate in about 1 s of CPU.
+The runs of the main bench are listed below. Together they simulate in
+about 1 s of CPU.
 
 ================  ==========================================================
 Run               Content
@@ -44,6 +45,33 @@ edges             two identical screen tiles after reset, uncovered pixels,
 random, seed 1/2  30 random screen tiles each, with register traffic
 ================  ==========================================================
 
+The sign-off configuration of each level adds one extra bench, which counts
+for coverage and mutants but not at a release. It is the main bench with a
+boundary file, run once as ``+test=boundary``, and it simulates in about
+0.2 s. The boundary file binds a driver into every clamp gate and a watcher
+into every return merge gate. It binds by cell type because the mutant runs
+simulate a flattened model of the top in which the kit cells are the only
+tile boundary objects that keep their names.
+
+The boundary run powers the tiles down twice. The first time the rail drops
+behind CTRL.ISO, and the second time ``rail_pgood`` falls in a flush with ISO
+at 0. While the rail is modelled off, every one of the 1,280 tile output pins
+takes a new random value in each cycle, which is how a two-state simulator
+stands in for a switched-off domain. The drive starts when the bench samples
+``rail_pgood`` low (behind ISO) or 6 cycles after the fall (rail lost), and it
+ends after the edge at which the tile reset pin rises, two edges before the
+clamps open. Over that window the bench requires the following:
+
+* every return merge gate output is 0, so no top register takes a tile value,
+* ``scan_out`` is 0,
+* TDATA is 0 from 10 edges after the drive starts until 10 edges after it
+  ends, because a clamped pixel and its normalization are zero,
+* every other output behaves as in the main bench, and after each power-up a
+  screen tile is rendered and checked against the model.
+
+The run fails before any traffic if fewer than 1,280 pins or no merge gates
+are bound. Ending the drive two edges later makes it fail on the design.
+
 2 Own Checks
 ============
 
@@ -64,7 +92,15 @@ check-slvt         SLVT share of cells at each level, at most 32%
 check-place-tile   placed tile: no unconstrained endpoint, no SDC name that
                    matches nothing, no illegal macro, no open supply pin
 check-tile, -top   utilization, pin sides, orientation, chains and layers
-                   of the placed design against the floorplan
+                   of the placed design against the floorplan, and the
+                   floorplan stage's outline report against 58%, 54% and
+                   12 um with the frozen die
+check-count        TILE_COUNT preloaded below every carry on the RTL, and
+                   the same bench failing on the bit 21 mutant (section 4.1)
+check-accum        proof that the clear priority mutant of one color sum
+                   changes no output (section 4.2)
+power-rows         the tile's power and IR checks for every tile row, and
+                   the top's tile power at least the highest row's
 =================  ==========================================================
 
 3 Proofs and Assertions
@@ -80,32 +116,81 @@ that no valid pixel leaves outside a command slot.
 4 Mutant Survivors
 ==================
 
-The mutants that no port-level test reaches are listed below with the
-reason. The specification's bars are met at both levels.
+The last whole sign-off runs left three survivors, two at the top and one in
+the tile. Each is answered as listed below. The figures come from the runs
+``signoff run ... --only bench,mutants`` of both levels after the extra bench
+was added.
 
 ==============================================  ============================================
-Mutant                                          Reason
+Mutant                                          Answer
 ==============================================  ============================================
-a clamp bit stuck open (u_clamp6, bit 23), and  While the clamp enable is 1 the valid
-a clamp enable forced open (u_clamp7)           pipeline is held clear, so a pixel that
-                                                passes an open clamp leaves with TVALID 0,
-                                                where TDATA is not defined. The isolation
-                                                simulation covers the clamps.
-TILE_COUNT bit 21 stuck in its increment        needs 2^21 flushes, about 134 M cycles
-the reset and clear condition of one color      no port-level difference was seen in any
-sum held at 0 (ssr_tile_accum)                  run; the only case that needs it, an update
-                                                and a clear on one pixel at one edge, is
-                                                excluded by the acceptance rule and by an
-                                                assertion
+top 4, u_clamp6 bit 23 stuck open, and top 90,  caught by the boundary run: a driven tile
+u_clamp7 enable forced open                     pin reaches a return merge gate, TDATA
+                                                (``W`` bit 7 of row 6) and, for u_clamp7,
+                                                ``scan_out[31:28]``
+top 99, TILE_COUNT bit 21 lost in its           caught by check-count on the RTL, still a
+increment                                       survivor of the sign-off mutant runs
+tile 98, reset and clear of csum[0][0] losing   proved to change no output of the top by
+to an update at the same edge                   check-accum
 ==============================================  ============================================
+
+With the extra bench the top mutant scores are 100% over all modules and 95%
+in control logic (96.7% and 90% by the main bench alone). The tile scores
+stay at 100% and 95%, and the sign-off command still counts tile 98 as a
+survivor, because its prover leaves the tile pins free and a reset of one
+edge then shows the mutant.
+
+4.1 TILE_COUNT
+--------------
+
+A carry into bit 21 needs 2^21 flushes, about 134 M cycles, which no bench run
+can afford. check-count preloads the counter through the RTL hierarchy to
+2^k - 2 for every k from 1 to 32, sends three empty screen tiles across the
+carry and reads TILE_COUNT after each flush, so every bit is seen to carry in
+and the counter to wrap to 0. The same bench is then run on a copy of the RTL
+to which ``tests/cases/tile_count_bit21.patch`` applies the mutant, and the
+target passes only if that run fails at the carry into bit 21. The sign-off
+mutant runs cannot count this test, because their model of the top is
+flattened and keeps no name for the counter's flip-flops.
+
+4.2 Clear Priority of a Color Sum
+---------------------------------
+
+The mutant keeps the reset and clear write of the red sum of pixel 0 but lets
+an update at the same edge win over it. A clear and an update of one pixel
+never meet at one edge in any tile, because the command and the geometry beat
+behind them would both have sat in the tile input register six cycles
+earlier. A reset edge can meet an update, but the update valid is then reset,
+so the next reset edge clears both sums, and the read-back register gives 0
+throughout the reset. The mutant therefore changes an output only when the
+tile reset pin is low for a single edge. The top holds the tile reset for at
+least 8 enabled edges, which an assertion in the control block checks.
+
+check-accum proves this with SBY on the tile RTL (``tests/ssr_accum_proof.sv``
+and ``tests/ssr_accum_check.v``). The harness drives the tile reset pin low
+whenever a free input is low in the current or the previous cycle, so every
+reset of two edges or more is covered and nothing shorter. A shadow register
+follows the mutant's sum, and the properties are that it equals the design's
+sum except in the cycle after a reset edge that met an update, and that a
+read of pixel 0 sees equal sums. The lane results (coverage, weight, depth and
+terms) are cut to free values, so the proof holds for every value that a lane
+can give, and the design starts from zeros as in the sign-off prover. The
+induction runs on abc pdr, and a cover task reaches the edge at which the two
+sums differ in 9 steps. Without the reset stretcher the proof fails with a
+counterexample. The acceptance rule is not needed for this mutant.
 
 5 Known Gaps
 ============
 
 The bench does not run test_mode with capture, and never toggles test_clk.
-Shift mode is covered by check-shift alone. The bench cannot force tile
-outputs unknown without reaching inside the design, so the four-state part
-of power-good loss is left to check-iso. The RAIL_LOST set and a software
+Shift mode is covered by check-shift alone. The boundary run models unknown
+tile outputs with random values in two states, and check-iso remains the
+four-state evidence on the final netlist. After a rail loss with ISO at 0 the
+tile pins are driven only from 6 cycles after the fall, the bound by which
+the clamps engage, so what crosses the open clamps before then is not
+checked. The boundary run and check-count do not count at a release, and the
+sign-off mutant runs still report the TILE_COUNT carry mutant as a survivor.
+The RAIL_LOST set and a software
 clear in exactly one cycle are covered by one sweep of eight offsets. The
 model was written from the same reading of the specification as the bench,
 and its independent evidence is the exponential table against its formula

@@ -62,3 +62,21 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped to scan flops and stitched after placement"
+
+# ------------------------------------------------------------------------------
+# Extra bench
+# ------------------------------------------------------------------------------
+
+# The main bench with the boundary file, which drives the tile pins unknown
+# at the clamp gates while the rail is off.
+[[extra_bench]]
+top       = "ssr_tb"
+files     = [
+    "rtl/ssr_pkg.sv", "rtl/ssr_clamp.sv", "rtl/ssr_clock_gate.sv", "rtl/ssr_clock_mux.sv",
+    "rtl/ssr_control.sv", "rtl/ssr_flush_seq.sv", "rtl/ssr_merge_column.sv", "rtl/ssr_normalizer.sv",
+    "rtl/ssr_pixel_output.sv", "rtl/ssr_recip.sv", "rtl/ssr_recip_table.sv", "rtl/ssr_reset_sync.sv",
+    "rtl/ssr_return_merge.sv", "rtl/ssr_spine.sv", "rtl/ssr_surfel_input.sv", "rtl/ssr_sync.sv",
+    "rtl/ssr_top.sv", "model/ssr_model.sv", "tb/ssr_tb_stim.sv", "tb/ssr_tb.sv", "tb/ssr_tb_boundary.sv",
+]
+timescale = "1ns/1ps"
+plusargs  = ["+test=boundary"]

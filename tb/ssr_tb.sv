@@ -1030,6 +1030,10 @@ module ssr_tb;
     pgood_prev      = 0;
     cfg_prev        = 1;
     stall           = 0;
+    unknown_from    = 1 << 40;
+    unknown_to      = 1 << 40;
+    merge_leaks     = 0;
+    leaks_seen      = 0;
     clear_accumulators();
   end
 
@@ -1123,6 +1127,35 @@ module ssr_tb;
 
     core_step(xfer, data, user);
     -> tick;
+  end
+
+  // ==========================================================================
+  // Unknown tile outputs
+  // ==========================================================================
+
+  // The extra bench binds a driver into every clamp gate and a watcher into
+  // every return merge gate. Between unknown_from and unknown_to the drivers
+  // put a new random value on each tile output pin in every cycle, which is
+  // how a two-state simulator stands in for a switched-off domain.
+  longint unknown_from;
+  longint unknown_to;
+  int     boundary_pins;
+  int     merge_gates;
+  int     merge_leaks;
+  int     leaks_seen;
+
+  // A clamped tile pixel is zero, and so is its normalization, which reaches
+  // TDATA within 10 edges.
+  always @(tick) begin
+    if (cyc >= unknown_from && cyc < unknown_to && scan_out !== '0)
+      fail($sformatf("scan_out %h while the tile pins are unknown", scan_out));
+    if (cyc >= unknown_from + 10 && cyc < unknown_to + 10 && m_axis_pix_tdata !== '0)
+      fail($sformatf("TDATA %h while the tile pins are unknown", m_axis_pix_tdata));
+    if (merge_leaks != leaks_seen) begin
+      fail($sformatf("%0d return merge gates took a tile pin value while the tile pins were unknown",
+                     merge_leaks - leaks_seen));
+      leaks_seen = merge_leaks;
+    end
   end
 
   // ==========================================================================
@@ -1693,6 +1726,73 @@ module ssr_tb;
     expect_reg(8'h0C, 32'd10);
   endtask
 
+  task automatic test_boundary();
+    surfel_t list [$];
+
+    if (boundary_pins != TILES * (ACC_W + 4) || merge_gates == 0) begin
+      fail($sformatf("%0d tile pins and %0d merge gates are bound, expected %0d pins",
+                     boundary_pins, merge_gates, TILES * (ACC_W + 4)));
+      return;
+    end
+
+    // Rail switched off and on behind ISO
+    random_list(list, 12);
+    send_tile(list);
+    wait_idle();
+    reg_write(8'h00, 32'h1);
+    cycles(20);
+    expect_status(32'h9);
+    set_rail(0);
+    while (pgood_level)
+      @(tick);
+    unknown_from = cyc + 1;
+    cycles(30);
+    expect_status(32'h8);
+    set_rail(1);
+    cycles(40);
+    expect_status(32'h9);
+    void'(post(OP_WRITE, 8'h00, 32'h0, 4'hF, 0));
+    while (iso_core)
+      @(tick);
+
+    // The tile reset pin rises after edge iso_since + 8
+    unknown_to = iso_since + 9;
+    wait_ready();
+    random_list(list, 12);
+    list[0] = full_cover(range(100, 400));
+    send_tile(list);
+    wait_idle();
+
+    // Rail lost in a flush, unknown once the clamps hold
+    random_list(list, 20);
+    list[19] = full_cover(9000);
+    send_tile(list);
+    wait_pixels(pixels_seen + 10 + $urandom_range(30, 0));
+    set_rail(0);
+    while (pgood_level)
+      @(tick);
+    unknown_from = pgood_since + 6;
+    unknown_to   = 1 << 40;
+    cycles(30);
+    expect_status(32'hC);
+    clear_binner();
+    set_rail(1);
+    cycles(40);
+    expect_status(32'hD);
+    void'(post(OP_WRITE, 8'h08, 32'h4, 4'hF, 0));
+    while (rail_lost)
+      @(tick);
+
+    // The clear acts one edge after it lands
+    unknown_to = lost_since + 10;
+    wait_ready();
+    random_list(list, 10);
+    list[0] = full_cover(range(100, 400));
+    send_tile(list);
+    wait_idle();
+    expect_status(32'h3);
+  endtask
+
   task automatic test_random();
     surfel_t list [$];
     int tiles;
@@ -1746,6 +1846,7 @@ module ssr_tb;
       "registers": test_registers();
       "edges":     test_edges();
       "random":    test_random();
+      "boundary":  test_boundary();
       default:     fail({"unknown test ", test_name});
     endcase
     wait_idle();

@@ -19,9 +19,9 @@ ssr_top_SCAN_CHAINS    ?= $(BUILD)/ssr_top/scan_chains.txt
 
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-.PHONY: checks check-xprop check-iso check-shift check-slvt
+.PHONY: checks check-xprop check-iso check-shift check-slvt check-count check-accum
 
-checks: check-slvt check-xprop check-iso check-shift
+checks: check-slvt check-xprop check-iso check-shift check-count check-accum
 
 # ------------------------------------------------------------------------------
 # Helpers
@@ -76,6 +76,44 @@ check-iso: $(CHECKS)/cells/cells.f $(ssr_top_CHECK_NETLIST)
 	    $(iso_working) $(ssr_top_CHECK_NETLIST) $(iso_flops) $(iso_bench))
 	$(call sim_run,iso/boot,$(CHECKS)/iso/netlist.f,ssr_iso_tb,+run=boot)
 	$(call sim_run,iso/traffic,$(CHECKS)/iso/netlist.f,ssr_iso_tb,+run=traffic)
+
+# ------------------------------------------------------------------------------
+# TILE_COUNT carries
+# ------------------------------------------------------------------------------
+
+# The counter is preloaded below each carry, which the sign-off mutant runs
+# cannot do on their flattened model. The same bench must then fail on a copy
+# of the RTL whose increment loses bit 21.
+count_bench  := tests/ssr_host.sv tests/ssr_count_tb.sv
+count_mutant := $(CHECKS)/count/mutant/ssr_flush_seq.sv
+
+check-count: $(CHECKS)/cells/cells.f
+	$(call file_list,$(CHECKS)/count/rtl.f,$(ssr_top_RTL) $(count_bench))
+	$(call sim_run,count/rtl,$(CHECKS)/count/rtl.f,ssr_count_tb,)
+	@mkdir -p $(dir $(count_mutant))
+	patch -s -o - rtl/ssr_flush_seq.sv tests/cases/tile_count_bit21.patch > $(count_mutant)
+	$(call file_list,$(CHECKS)/count/mutant.f,$(subst rtl/ssr_flush_seq.sv,$(count_mutant),$(ssr_top_RTL)) $(count_bench))
+	@if $(call sim_run,count/mutant,$(CHECKS)/count/mutant.f,ssr_count_tb,) > /dev/null; then \
+	    echo "CHECK FAIL count: the bench passes with bit 21 of the increment lost"; exit 1; fi
+	@grep -q '^CHECK FAIL edge .*TILE_COUNT 0x00000000 .*expected 0x00200000' $(CHECKS)/count/mutant.log \
+	    || { echo "CHECK FAIL count: the mutant run failed, but not at the bit 21 carry; log $(CHECKS)/count/mutant.log"; exit 1; }
+	@echo "CHECK PASS count: carries of every bit, and the bit 21 mutant fails"
+
+# ------------------------------------------------------------------------------
+# Clear priority of one color sum
+# ------------------------------------------------------------------------------
+
+# Both tasks must end in PASS: the induction proof, and the cover that
+# reaches the reset edge at which the mutant sum differs.
+check-accum:
+	@mkdir -p $(CHECKS)/accum
+	sby -f tests/ssr_accum_proof.sby --prefix $(CHECKS)/accum/run > $(CHECKS)/accum/sby.log 2>&1; \
+	    status=$$?; grep -E 'summary|DONE' $(CHECKS)/accum/sby.log; \
+	    test $$status -eq 0 || { echo "CHECK FAIL accum: proof exit status $$status, log $(CHECKS)/accum/sby.log"; exit 1; }
+	@for task in prove reach; do \
+	    grep -q "^PASS" $(CHECKS)/accum/run_$$task/status \
+	        || { echo "CHECK FAIL accum: task $$task did not pass"; exit 1; }; done
+	@echo "CHECK PASS accum: the clear priority mutant of csum[0][0] changes no output"
 
 # ------------------------------------------------------------------------------
 # Scan shift

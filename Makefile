@@ -155,7 +155,7 @@ equiv-place-tile: $(BUILD)/ssr_tile/6_detail_place.v
 # than the sign-off's timer reads them (tools/README.rst), so this runs in
 # OpenSTA.
 STA          ?= sta
-FLAT_MODES   := func_on func_off shift
+FLAT_MODES   := func_on func_off shift capture
 FLAT_CORNERS := SS FF
 
 .PHONY: check-flat

@@ -69,8 +69,8 @@ set_output_delay {*}$cfg_outside -min 0   $axil_out
 # Scan chains
 # ------------------------------------------------------------------------------
 
-# Each mode gives the chain ports its scan_budget. In shift mode that is the
-# tester's 40% of the test clock's cycle. In the functional modes the chains
+# Each mode gives the chain ports its scan_budget. In shift and capture that
+# is the tester's 40% of the test clock's cycle. In the functional modes the chains
 # are idle and keep a nominal 100 ps on clk_core, so that their ports stay
 # constrained without an exception.
 set scan_in  [get_ports {scan_in[*]}]
@@ -87,8 +87,8 @@ set_output_delay {*}$core_outside -min 0            $scan_out
 
 # The PMIC level and both port resets have no clock outside the block. Each is
 # bounded from its pin to the registers it reaches, which are synchronizer
-# inputs in the functional modes. In shift mode the reset synchronizers are
-# bypassed and the tester holds both resets steady while the chains shift.
+# inputs in the functional modes. In shift and capture the reset
+# synchronizers are bypassed and the tester holds both resets steady.
 set_max_delay $core_async_bound -ignore_clock_latency -from [get_ports {rail_pgood core_rst_n}]
 set_max_delay $cfg_async_bound  -ignore_clock_latency -from [get_ports cfg_rst_n]
 

@@ -95,7 +95,12 @@ Mode       test_mode  scan_en  Clamps                      Clocks
 func_on    0          0        open once tiles ready       clk_core, clk_cfg
 func_off   0          0        engaged, tile clock off     clk_core, clk_cfg
 shift      1          1        forced open                 test_clk only
+capture    1          0        forced open                 test_clk only
 =========  =========  =======  ==========================  ====================
+
+In shift and capture the tester holds both port resets high, changes
+``test_mode`` only while every clock is low, and changes ``scan_en`` away
+from the rising edges of test_clk (on its falling edge, for example).
 
 3.2 Resets
 ----------

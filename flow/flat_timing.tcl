@@ -18,6 +18,13 @@ if {[info commands set_thread_count] ne ""} {
 # Cells and netlists
 # ----------------------------------------------------------------------------
 
+# The kit's clock gates put a condition on one clock-to-output fall arc that
+# holds whenever SE is 1. The timer then drops the unconditional arc, which
+# alone carries the rising edge, so with test_mode at 1 no tile register sees
+# a clock edge. Each register library is read from a run-time copy without
+# that condition, as the sign-off reads it.
+set gate_condition {(timing_type : combinational_fall;\s+)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+
 foreach vt {RVT LVT SLVT} {
     foreach {group stamp suffix} {
         SEQ    220123 lib
@@ -26,7 +33,21 @@ foreach vt {RVT LVT SLVT} {
         AO     211120 lib.gz
         OA     211120 lib.gz
     } {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.${suffix}
+        set library $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.${suffix}
+        if {$group ne "SEQ"} {
+            read_liberty $library
+            continue
+        }
+        set file [open $library]
+        set text [read $file]
+        close $file
+        set arcs [regsub -all $gate_condition $text {\1} text]
+        set copy [file tempfile copy_name]
+        puts -nonewline $copy $text
+        close $copy
+        read_liberty $copy_name
+        file delete $copy_name
+        puts "libraries: $arcs clock gate arcs made unconditional in [file tail $library]"
     }
 }
 
@@ -55,11 +76,76 @@ set_propagated_clock [all_clocks]
 report_checks -path_delay max -format full_clock_expanded -group_path_count 1
 report_checks -path_delay min -format full_clock_expanded -group_path_count 1
 
+# ----------------------------------------------------------------------------
+# Clocked registers
+# ----------------------------------------------------------------------------
+
+# The reports above have run the search. A register whose clock pin
+# switches but never sees a clock on its active edge drops out of every
+# check without a message, so each one is counted. Clock pins that the mode
+# holds constant (the tiles in func_off) are left out.
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+        continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set active ""
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] eq "Reg Clk to Q"} {
+            set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+        }
+    }
+    $edges finish
+    set paths [$vertex path_iterator $active max]
+    set reached [$paths has_next]
+    $paths finish
+    if {$active eq "" || !$reached || ![sta::is_clock $pin]} {
+        lappend unclocked [get_full_name $pin]
+    }
+}
+foreach name [lrange [lsort $unclocked] 0 9] {
+    puts "unclocked: $name"
+}
+
+# ----------------------------------------------------------------------------
+# Transfers between clk_core and clk_cfg
+# ----------------------------------------------------------------------------
+
+# The integration notes bound the skew that the SoC may leave between the
+# two clock ports by these slacks.
+foreach {from to} {clk_cfg clk_core clk_core clk_cfg} {
+    if {[get_clocks -quiet $from] eq "" || [get_clocks -quiet $to] eq ""} {
+        continue
+    }
+    foreach {delay check} {max setup min hold} {
+        set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay]
+        if {![llength $paths]} {
+            puts "FAIL: no $check path from $from to $to"
+            exit 1
+        }
+        puts [format "flat %s %s %s to %s %s %.1f ps" $mode $corner $from $to $check \
+                  [expr {[[lindex $paths 0] slack] * 1e12}]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
 # The timer returns seconds.
-set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
-set hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
+set setup      [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold       [expr {[sta::worst_slack_cmd min] * 1e12}]
+set setup_tns  [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+set hold_tns   [expr {[sta::total_negative_slack_cmd min] * 1e12}]
+set setup_over [sta::endpoint_violation_count max]
+set hold_over  [sta::endpoint_violation_count min]
 puts [format "flat %s %s setup %.1f ps hold %.1f ps" $mode $corner $setup $hold]
-if {$setup < 0 || $hold < 0} {
+puts [format "flat %s %s tns %.1f ps and %.1f ps, %d and %d of %d endpoints failing, %d registers unclocked" \
+          $mode $corner $setup_tns $hold_tns $setup_over $hold_over [sta::endpoint_count] [llength $unclocked]]
+if {$setup < 0 || $hold < 0 || [llength $unclocked] > 0} {
     puts "FAIL: flat timing of $mode at $corner"
     exit 1
 }

@@ -34,6 +34,10 @@ sdc  = ["constraints/ssr_top_func_off.sdc"]
 name = "shift"
 sdc  = ["constraints/ssr_top_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/ssr_top_capture.sdc"]
+
 # ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
@@ -45,6 +49,31 @@ name      = ["scan_in*", "scan_out*"]
 modes     = ["func_on", "func_off"]
 input_ns  = [0.0, 0.1]
 output_ns = [0.0, 0.1]
+
+# Capture keeps the functional budgets of each interface against test_clk,
+# and the tester's 4 ns on the chain ports, as shift does.
+[[timing.port]]
+name      = ["s_axis_surfel_*"]
+modes     = ["capture"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["m_axis_pix_*"]
+modes     = ["capture"]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name      = ["s_axil_*"]
+modes     = ["capture"]
+input_ns  = [0.0, 0.90]
+output_ns = [0.0, 0.90]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["capture"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 # ------------------------------------------------------------------------------
 # Tile
@@ -95,8 +124,8 @@ reason = "asynchronous assertion, released through the clk_cfg reset synchronize
 [[crossing]]
 scheme = "other"
 from   = ["core_rst_n", "cfg_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets steady while the chains shift"
+modes  = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets steady while the chains shift and capture"
 
 # ------------------------------------------------------------------------------
 # Unread inputs

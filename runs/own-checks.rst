@@ -37,6 +37,12 @@ view. Its worst hold, +8.2 ps in shift at FF, runs from
 mode times against test_clk with no outside delay. The sign-off read 9.8 ps
 there.
 
+The shift figures above leave out every tile register. With test_mode at 1
+the timer read the clock gate's conditional arc so that no rising edge of
+test_clk reached the tiles, without a message. Run record capture-timing
+gives the cause and the fix, after which shift reads +26.1 ps hold at SS and
++7.3 ps at FF, with every register clocked.
+
 Each check was seen to fail on a bad input. For flat timing that input is
 the constraints of func_on with clk_core at 800 ps (``tests/cases``), which
 gave:

@@ -1,0 +1,660 @@
+.. ============================================================================
+.. integration.rst    Pitcairn-SSR placement in the SoC
+.. ============================================================================
+
+==============================
+Pitcairn-SSR Integration Notes
+==============================
+
+1 Design
+========
+
+Pitcairn-SSR is delivered as one hard block, ``ssr_top``, in ASAP7. It
+contains eight copies of the hardened tile ``ssr_tile`` on the switched
+supply VDD_SPLAT, and the logic of the top on the always-on supply VDD. VSS
+is shared. Each tile output passes a clamp in the top, so the SoC sees only
+always-on logic at the block pins. The block has no pads and no test
+access port.
+
+The figures below are those of the layouts signed off in run records
+tile-signoff and top-signoff (SIGNOFF PASS at both levels), unless a section
+names another run. Ports, registers and behaviour are specified in the
+Pitcairn-SSR Interface Specification, and the floorplan and budgets are
+derived in the Pitcairn-SSR Specification.
+
+2 Outline and Tiles
+===================
+
+The top die is 405.300 x 114.210 um with its origin at (0, 0), and its core
+is 404.220 x 113.130 um from (0.54, 0.54). The tile die is 91.206 x 50.76 um.
+The tiles form two rows of four along a horizontal spine 11.61 um high, with
+column channels of 4.03 um. The south row is placed unmirrored with its pin
+edge facing the spine, and the north row is mirrored about the x axis.
+
+The tile origins and orientations are listed below, as placed in
+``build/ssr_top/final.def``. The origin is the lower left corner of the
+placed tile.
+
+========  ==========  ==========  ===================  ========
+Instance  x (um)      y (um)      Orientation          Tile row
+========  ==========  ==========  ===================  ========
+u_tile0   7.344       0.540       N (R0)               0
+u_tile1   7.344       62.910      FS (MX)              1
+u_tile2   102.576     0.540       N (R0)               2
+u_tile3   102.576     62.910      FS (MX)              3
+u_tile4   197.808     0.540       N (R0)               4
+u_tile5   197.808     62.910      FS (MX)              5
+u_tile6   293.040     0.540       N (R0)               6
+u_tile7   293.040     62.910      FS (MX)              7
+========  ==========  ==========  ===================  ========
+
+The routing layers are listed below.
+
+===========  ==========================================================
+Layers       Use
+===========  ==========================================================
+M1 to M5     tile signals, with the tile pins on M5 along its spine edge
+M6           tile grid and tile supply pins
+M2 to M7     top signals, M7 alone over the tiles
+M8, M9       VDD, VDD_SPLAT and VSS of the top grid
+===========  ==========================================================
+
+The abstract of the top blocks M1 to M9 over the whole die, so the SoC routes
+nothing across the block and reaches its supplies only from the bumps
+above M9.
+
+3 Pins
+======
+
+3.1 Signal Pins
+---------------
+
+The signal pins of the top are listed below by edge and interface. The table
+was written by ``scripts/pin_table.py`` from ``build/ssr_top/final.def``,
+and the 574 pins of ``ssr_top.lef`` have the same shapes. Positions run
+along the edge, as y on the west and east edges and as x on the south and
+north edges, and give the pin centres. A bus whose pins lie more than 10 um
+apart is split into rows.
+
+=====  ============  ===============================  ======  ====  ======  =========  =======
+Edge   Interface     Ports                            Dir     Pins  Layers  From (um)  To (um)
+=====  ============  ===============================  ======  ====  ======  =========  =======
+west   surfel input  s_axis_surfel_tdata[255:182]     input   74    M4/M6   0.78       4.88
+west   surfel input  s_axis_surfel_tuser[3:0]         input   4     M4      43.79      46.96
+west   surfel input  s_axis_surfel_tvalid             input   1     M4      44.65      44.65
+west   surfel input  s_axis_surfel_tdata[175:0]       input   176   M4/M6   48.59      81.71
+west   surfel input  s_axis_surfel_tready             output  1     M4      49.07      49.07
+west   resets        cfg_rst_n                        input   1     M6      51.34      51.34
+west   clocks        clk_cfg                          input   1     M4      51.37      51.37
+west   clocks        clk_core                         input   1     M4      51.47      51.47
+west   resets        core_rst_n                       input   1     M6      51.47      51.47
+west   clocks        test_clk                         input   1     M6      51.60      51.60
+west   surfel input  s_axis_surfel_tdata[181:176]     input   6     M4/M6   113.04     113.39
+south  registers     s_axil_wdata[31:0]               input   32    M5/M7   0.78       7.21
+south  registers     s_axil_rdata[31:0]               output  32    M5/M7   1.16       6.25
+south  registers     s_axil_rresp[1:0]                output  2     M5/M7   1.17       4.81
+south  registers     s_axil_araddr[7:0]               input   8     M5/M7   3.08       4.75
+south  registers     s_axil_rready                    input   1     M5      4.24       4.24
+south  registers     s_axil_arvalid                   input   1     M7      4.24       4.24
+south  registers     s_axil_rvalid                    output  1     M5      4.33       4.33
+south  registers     s_axil_arready                   output  1     M7      4.50       4.50
+south  rail status   rail_pgood                       input   1     M5      5.10       5.10
+south  registers     s_axil_bready                    input   1     M7      5.14       5.14
+south  registers     s_axil_bvalid                    output  1     M7      5.52       5.52
+south  registers     s_axil_awvalid                   input   1     M5      5.58       5.58
+south  registers     s_axil_wstrb[3:0]                input   4     M5/M7   5.65       7.31
+south  registers     s_axil_wvalid                    input   1     M5      5.68       5.68
+south  registers     s_axil_awready                   output  1     M5      5.87       5.87
+south  registers     s_axil_bresp[1:0]                output  2     M5/M7   5.96       6.29
+south  registers     s_axil_awaddr[7:0]               input   8     M5/M7   6.06       6.93
+south  registers     s_axil_wready                    output  1     M5      7.12       7.12
+south  test          scan_in[3:0]                     input   4     M7      48.98      51.92
+south  test          scan_out[3:0]                    output  4     M7      53.97      56.98
+south  test          scan_in[11:8]                    input   4     M7      144.21     147.15
+south  test          scan_out[11:8]                   output  4     M7      149.20     152.21
+south  test          scan_in[19:16]                   input   4     M7      239.44     242.38
+south  test          scan_out[19:16]                  output  4     M7      244.43     247.44
+south  test          scan_in[27:24]                   input   4     M7      334.67     337.62
+south  test          scan_out[27:24]                  output  4     M7      339.66     342.67
+south  test          scan_en                          input   1     M5      384.30     384.30
+south  test          test_mode                        input   1     M5      384.40     384.40
+south  test          scan_out[35:32]                  output  4     M5      386.41     386.70
+south  test          scan_in[35:32]                   input   4     M5/M7   404.11     404.46
+north  test          scan_in[7:4]                     input   4     M7      48.98      51.92
+north  test          scan_out[7:4]                    output  4     M7      53.97      56.98
+north  test          scan_in[15:12]                   input   4     M7      144.21     147.15
+north  test          scan_out[15:12]                  output  4     M7      149.20     152.21
+north  test          scan_in[23:20]                   input   4     M7      239.44     242.38
+north  test          scan_out[23:20]                  output  4     M7      244.43     247.44
+north  test          scan_in[31:28]                   input   4     M7      334.67     337.62
+north  test          scan_out[31:28]                  output  4     M7      339.66     342.67
+east   pixel output  m_axis_pix_tdata[127:72, 63:49]  output  71    M4/M6   33.13      59.24
+east   pixel output  m_axis_pix_tlast                 output  1     M6      34.45      34.45
+east   pixel output  m_axis_pix_tuser                 output  1     M4      34.48      34.48
+east   pixel output  m_axis_pix_tvalid                output  1     M4      34.57      34.57
+east   pixel output  m_axis_pix_tdata[71:64, 48:0]    output  57    M4/M6   75.18      81.04
+=====  ============  ===============================  ======  ====  ======  =========  =======
+
+The reserved surfel bits 176 to 255 are unread and lie at the two west
+corners. The binner abuts the west edge, the fusion block takes the pixels
+at the east edge, and the register master and the PMIC power-good reach
+the west end of the south edge. The chain ports of each tile row lie on the
+die edge beyond that tile.
+
+3.2 Supply Pins
+---------------
+
+The supply pins are full-height straps on M9, 1.6 um wide, one for each net
+that has a bump in that bump column (section 4). Their centres are listed
+below, as taken from the same DEF. Each strap runs from y = 0.34 um
+(VDD_SPLAT) or 0.53 um (VDD, VSS) to y = 113.68 um.
+
+=========  =====  ====================================================================
+Net        Count  Strap centres x (um)
+=========  =====  ====================================================================
+VDD        3      19.85, 217.85, 377.85
+VDD_SPLAT  10     23.85, 59.85, 99.85, 139.85, 179.85, 221.85, 259.85, 299.85,
+                  339.85, 381.85
+VSS        9      63.85, 103.85, 143.85, 183.85, 225.85, 263.85, 303.85, 343.85,
+                  385.85
+=========  =====  ====================================================================
+
+4 Bumps
+=======
+
+The block carries no bump cells. The SoC places its bumps on a 40 um grid
+centred on the die, three rows of ten, and joins each bump to the M9 strap
+of the same net beneath it. The rows over the tiles carry VDD_SPLAT and VSS,
+and the row over the spine carries VDD and VSS.
+
+The bumps are listed below with their nets and centres, as written by the grid
+stage in ``build/ssr_top/bumps.txt`` from the map ``flow/bumps_ssr_top.csv``.
+The last column gives the M9 strap that the IR analysis fed.
+
+====  =========  ========  ========  =================
+Bump  Net        x (um)    y (um)    Feed strap x (um)
+====  =========  ========  ========  =================
+S0    VDD_SPLAT  22.650    17.105    23.850
+S1    VDD_SPLAT  62.650    17.105    59.850
+S2    VSS        102.650   17.105    103.850
+S3    VDD_SPLAT  142.650   17.105    139.850
+S4    VDD_SPLAT  182.650   17.105    179.850
+S5    VSS        222.650   17.105    225.850
+S6    VDD_SPLAT  262.650   17.105    259.850
+S7    VDD_SPLAT  302.650   17.105    299.850
+S8    VSS        342.650   17.105    343.850
+S9    VDD_SPLAT  382.650   17.105    381.850
+M0    VDD        22.650    57.105    19.850
+M1    VSS        62.650    57.105    63.850
+M2    VSS        102.650   57.105    103.850
+M3    VSS        142.650   57.105    143.850
+M4    VSS        182.650   57.105    183.850
+M5    VDD        222.650   57.105    217.850
+M6    VSS        262.650   57.105    263.850
+M7    VSS        302.650   57.105    303.850
+M8    VSS        342.650   57.105    343.850
+M9    VDD        382.650   57.105    377.850
+N0    VDD_SPLAT  22.650    97.105    23.850
+N1    VSS        62.650    97.105    63.850
+N2    VDD_SPLAT  102.650   97.105    99.850
+N3    VDD_SPLAT  142.650   97.105    139.850
+N4    VSS        182.650   97.105    183.850
+N5    VDD_SPLAT  222.650   97.105    221.850
+N6    VDD_SPLAT  262.650   97.105    259.850
+N7    VSS        302.650   97.105    303.850
+N8    VDD_SPLAT  342.650   97.105    339.850
+N9    VSS        382.650   97.105    385.850
+====  =========  ========  ========  =================
+
+The static IR analysis of the top takes each bump as an ideal source at five
+points on its strap, under a 16 um pad, at the bump centre and at 3.2 um and
+6.4 um either side of it. That gives 15 points on VDD, 65 on VDD_SPLAT and
+70 on VSS, which the ``[power]`` section of the top sign-off configuration
+lists. The tile analysis feeds its nine M6 pin shapes of each net as
+ideal sources.
+
+The drops at the workload power are listed below. The top figures are
+measured from the bumps to the tile pins and the top cells, and the tile
+figures from the tile M6 pins down, so the two add.
+
+=========  ==========  ==========  =====  ===============  ==========
+Rail       Top         Tile        Sum    At 1.25 x power  Run
+=========  ==========  ==========  =====  ===============  ==========
+VDD        1.61%       n/a         1.61%  2.01%            ir-rows
+VDD_SPLAT  1.15%       0.30%       1.45%  1.81%            ir-rows
+VSS        1.74%       0.35%       2.09%  2.62%            ir-rows
+=========  ==========  ==========  =====  ===============  ==========
+
+The specification's target is 3% at 1.25 times the workload power, of which
+the top keeps 2.0% and the tile 0.4% at the workload power. Each tile counts
+at 7.825 mW, the workload power of the most active tile row (``u_tile3``),
+applied at its supply pins. The VDD_SPLAT and VSS figures are therefore
+estimates. Both levels take power from activity without cell delays, so
+glitch power is left out. The drop in the bumps, package and board of the
+SoC comes on top of these figures. The IR
+maps of the three rails are ``runs/img/ir-VDD.png``, ``ir-VDD_SPLAT.png`` and
+``ir-VSS.png``.
+
+5 Supplies and Power Sequencing
+===============================
+
+5.1 Supplies
+------------
+
+The supplies are listed below. Power is at TT for pass 2 of the workload
+(run record top-signoff).
+
+=========  ======================  ==============  ========================
+Net        Feeds                   Switched        Power at workload
+=========  ======================  ==============  ========================
+VDD        top logic and clamps    no              8.5 mW
+VDD_SPLAT  eight tiles             by the PMIC     62.5 mW (estimate)
+VSS        both                    no              shared
+=========  ======================  ==============  ========================
+
+The timing corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and
+FF at 0.77 V and 0 C. Both rails take the same voltage, so no level shifter
+is placed. The power intent of the two levels is in ``upf/ssr_top.upf`` and
+``upf/ssr_tile.upf``. The supply pins of the tile are named VDD and VSS, and
+the top joins each tile VDD pin to VDD_SPLAT.
+
+5.2 Power-Down
+--------------
+
+VDD_SPLAT is switched off as follows.
+
+1. Software stops the binner and writes CTRL.ISO = 1.
+2. Software reads STATUS until CLAMPED (bit 3) is 1, or waits at least
+   3 clk_core cycles after the write response. The clamps are then engaged,
+   the tiles are in reset and TREADY is 0.
+3. Software tells the PMIC to switch VDD_SPLAT off. The PMIC lowers
+   ``rail_pgood`` no later than the rail leaves its range. RAIL_LOST stays 0,
+   because ISO is 1. The tile clock stops within 3 clk_core cycles of the
+   fall of ``rail_pgood``.
+
+The 3 cycles of step 2 follow from the control logic. ISO and BVALID are set
+at the same clk_cfg edge, and the clamp enable, tile reset and TREADY
+registers all take the new state at the next clk_core edge. The tile logic
+enters reset one edge later, because the tile registers its reset pin once.
+
+5.3 Power-Up
+------------
+
+VDD_SPLAT is switched on as follows.
+
+1. The PMIC switches VDD_SPLAT on and raises ``rail_pgood`` once the rail
+   has settled. The tile clock starts within 3 clk_core cycles and the tile
+   reset is held.
+2. Software writes CTRL.ISO = 0. It may do so before step 1.
+3. Software waits until STATUS.READY (bit 1) is 1, and then restarts the
+   binner with a beat marked ``first`` or ``empty``, since the input
+   discards all other beats after the clamps open.
+
+The tiles are ready 9 enabled tile clock edges after the last of the four
+hold conditions clears (core reset released, ``pgood`` at 1, ISO at 0,
+RAIL_LOST at 0). The tile reset register is released after 8 of them and the
+ready flag follows it, and the clamp enable falls one edge after that. The
+block adds no settling time beyond these edges and the synchronizer, so
+``rail_pgood`` must not rise before VDD_SPLAT is within its range.
+
+5.4 Rail Loss
+-------------
+
+When ``rail_pgood`` falls while ISO is 0, RAIL_LOST is set, the clamps
+engage within 6 clk_core cycles of the fall, and the screen tile in progress
+is aborted. The logic needs at most 5 of them: up to one cycle until the
+first synchronizer stage samples the fall, one more if that stage resolves
+to 1, and one edge each for the second stage, the RAIL_LOST register and the
+clamp enable register. Until the clamps engage, tile outputs can be unknown,
+but the output valid comes from the sequencer and not from a tile. The
+tiles stay in reset until software writes 1 to STATUS.RAIL_LOST once
+``rail_pgood`` is 1 again. A set and a software clear in the same cycle
+leave RAIL_LOST set.
+
+A fall of ``rail_pgood`` that lasts at least 2 clk_core cycles is always
+seen, because it then holds the synchronizer input low across at least one
+clock edge clear of the setup and hold window, whatever its phase. The PMIC
+must hold each low pulse for at least that long.
+
+5.5 Cold Boot and cfg_rst_n
+---------------------------
+
+After core_rst_n, ISO is 0, and the tiles become ready 9 enabled edges after
+both ``pgood`` is 1 and the core reset is released, with no software
+action. Note that cfg_rst_n returns ISO to 0. If it is asserted between
+steps 1 and 3 of a power-down, the tiles leave reset and the clamps open
+again, so software must write ISO = 1 again before the rail is switched
+off.
+
+The times of this section are listed below, with the side that each binds.
+
+===========================================  ======================  ==============  ===========================
+Interval                                     Time                    Bound           Follows from
+===========================================  ======================  ==============  ===========================
+ISO write response to VDD_SPLAT falling      3 clk_core cycles, or   least, SoC      clamp enable, tile reset
+                                             CLAMPED read as 1                       and TREADY registers (5.2)
+``rail_pgood`` low                           2 clk_core cycles       least, PMIC     two-flop synchronizer (5.4)
+``rail_pgood`` rising to tile clock running  3 clk_core cycles       most, block     synchronizer, clock gate
+Last hold condition cleared to READY         9 enabled edges         exact, block    reset count, ready register
+                                                                                     (5.3)
+``rail_pgood`` falling to clamps engaged     6 clk_core cycles       most, block     synchronizer, RAIL_LOST and
+                                                                                     clamp enable (5.4)
+===========================================  ======================  ==============  ===========================
+
+6 Clocks
+========
+
+6.1 Clock Ports
+---------------
+
+The clock ports are listed below.
+
+=========  ========  ==================================================
+Clock      Period    Use
+=========  ========  ==================================================
+clk_core   1000 ps   datapath, control, and the tiles through one gate
+clk_cfg    2000 ps   AXI4-Lite registers
+test_clk   10 ns     scan shift, in place of both clocks when
+                     ``test_mode`` is 1
+=========  ========  ==================================================
+
+clk_cfg must be clk_core divided by two, with its rising edges at the
+block port coinciding with every other rising edge of clk_core at its
+port. The constraints define it so, as a generated clock of clk_core at its
+own port. Each transfer between the two domains (ISO and BAND into the
+core, STATUS, TILE_COUNT and the RAIL_LOST clear between them) is then a
+synchronous single-cycle path without a synchronizer. If the relation does
+not hold, these paths can go metastable, a BAND write can reach a screen
+tile in a different cycle from the one that the Interface Specification
+states, and the RAIL_LOST clear, which the core takes once by a phase
+marker of clk_cfg, can be missed or taken twice.
+
+The skew that the SoC may leave between the two ports is bounded by the
+slack of the paths between the domains. The flat timing of the routed top
+with the eight routed tiles in func_on (check-flat, run record
+signoff-clean) gives the worst slacks below.
+
+====================  ==========  ==========  ==========  ==========
+Paths                 Setup SS    Setup FF    Hold SS     Hold FF
+====================  ==========  ==========  ==========  ==========
+clk_cfg to clk_core   +84.7 ps    +533.9 ps   +156.4 ps   +53.4 ps
+clk_core to clk_cfg   +339.7 ps   +578.9 ps   +33.3 ps    +16.7 ps
+====================  ==========  ==========  ==========  ==========
+
+The margins include the specification's uncertainty of 30 ps for setup
+and 8 ps for hold. clk_cfg may therefore arrive at most 16 ps after the
+coinciding clk_core edge and at most 53 ps before it, both set by hold at
+FF.
+
+6.2 Test Clock and Test Mode
+----------------------------
+
+``test_mode`` selects test_clk for both clock roots, opens the clamps,
+turns the tile clock on and bypasses both reset synchronizers. The root
+clock muxes are plain AND-OR gates of the kit, so ``test_mode`` must change
+only while clk_core, clk_cfg and test_clk are all low, to avoid a runt pulse
+at the roots. It is static in all modes, and the constraints hold it by
+case analysis. VDD_SPLAT must be on while ``test_mode`` is 1, because the
+clamps are then open. ``scan_en`` is also held by case analysis in every
+mode, so its own transitions are not timed. With ``scan_en`` changing at a
+rising edge of test_clk, hold fails by up to 30.8 ps at FF (run record
+capture-timing), so the tester must change it away from the rising edges,
+for example on the falling edge.
+
+6.3 Latency and Skew
+--------------------
+
+The clock arrivals at the registers are listed below as the mean over the
+registers of each clock, from the top sign-off report
+(``build/so_top/report.json``). The port budgets of section 8 count from
+these arrivals.
+
+=========  ========  ========  ========  ========  ===========================
+Clock      Mode      SS (ps)   TT (ps)   FF (ps)   Port register skew SS (ps)
+=========  ========  ========  ========  ========  ===========================
+clk_core   func_on   391.7     299.1     247.2     17.5
+clk_cfg    func_on   406.3     300.2     238.5     4.6
+test_clk   shift     395.6     300.5     246.8     17.9
+=========  ========  ========  ========  ========  ===========================
+
+The skew over all top registers is 33.9 ps, and the worst clock pin slew at
+TT is 32.4 ps. Within a tile the clock reaches its port registers at a mean
+of 120.1 ps at SS and 70.9 ps at FF after the tile clock pin (run record
+tile-signoff). func_off has the figures of func_on.
+
+7 Resets
+========
+
+The resets are listed below. Each minimum is given by the Interface
+Specification, section 3.2, and the testbench applies each reset at exactly
+that length, alone, together and in each cycle of a register transfer.
+Functional flip-flops reset synchronously, so each clock must run while its
+reset is low.
+
+==========  ==========================  ===============================================
+Reset       Minimum low time            Clears
+==========  ==========================  ===============================================
+core_rst_n  4 clk_core cycles (4 ns)    input pipeline, flush sequencer, output
+                                        pipeline, band in use, TILE_COUNT, RAIL_LOST,
+                                        and the tiles through the tile reset. The
+                                        clamps engage and TREADY falls.
+cfg_rst_n   4 clk_cfg cycles (8 ns)     CTRL (ISO to 0), BAND, and all AXI4-Lite
+                                        transfers in progress
+tile reset  8 enabled tile clock edges  lanes, accumulators (NEAR to 0xFFFF, the sums
+(inside)    after the hold ends         to zero) and the tile output register
+==========  ==========================  ===============================================
+
+A port reset clears both stages of its synchronizer at once and reaches the
+logic through two plain stages, so the logic is in reset from the second
+edge after the fall to the fourth edge after the rise. A pulse of the
+minimum length therefore holds the logic of its domain in reset for at
+least six edges, and the ready signals of its ports, which take the earlier
+tap, are 0 in each of them. The tile reset is made in the top and is not a
+port. It lasts 8 edges with the tile clock running, so that all
+synchronously reset tile flip-flops see it after the rail comes up, and an
+assertion in the control RTL checks that length. While ``test_mode`` is 1
+the port resets act without the synchronizers, so the tester must hold both
+at 1 while the chains shift.
+
+8 Port Budgets
+==============
+
+The constraints drive all inputs, clock ports included, from a
+BUFx4_ASAP7_75t_R and load all outputs with 10 fF. The budgets are listed
+below. A budget is the part of the cycle that the SoC keeps, counted from
+the mean clock arrival at the block registers (section 6.3), so the SoC
+must time its registers against that arrival and not against the clock
+pin.
+
+================  =================================  ========  ===========  ===========
+Interface         Ports                              Clock     Input max,   Output max,
+                                                               min (ps)     min (ps)
+================  =================================  ========  ===========  ===========
+Surfel input      s_axis_surfel_tvalid, _tdata,      clk_core  450, 0       n/a
+                  _tuser
+Surfel ready      s_axis_surfel_tready               clk_core  n/a          450, 0
+Pixel output      m_axis_pix_*                       clk_core  n/a          500, 0
+Registers         s_axil_*                           clk_cfg   900, 0       900, 0
+Chains, shift     scan_in, scan_out                  test_clk  4000, 0      4000, 0
+Chains, func      scan_in, scan_out                  clk_core  100, 0       100, 0
+================  =================================  ========  ===========  ===========
+
+For an input, the clock-to-output and wire of the SoC must bring the data to
+the pin within the maximum after the edge and must not change it before the
+edge. For an output, the wire and setup of the SoC must fit in the maximum,
+and the data changes no earlier than the edge. In shift mode all interfaces
+are timed on test_clk with the same figures. The chain ports carry no data in
+the functional modes, and their 100 ps keeps them constrained only.
+
+``rail_pgood``, core_rst_n and cfg_rst_n have no outside timing, since they
+are synchronized. Inside the block each is bounded from its pin to the
+registers it reaches, 1000 ps for ``rail_pgood`` and core_rst_n and
+2000 ps for cfg_rst_n, and 6000 ps in shift mode. ``test_mode`` and
+``scan_en`` are held by case analysis in all modes, so their changes are
+not timed.
+
+9 Test
+======
+
+9.1 Chains
+----------
+
+The block has 36 scan chains, four in each tile and four in the logic of the
+top. Chain ``4r+c`` is chain ``c`` of tile row ``r``, and chains 32 to 35
+are the top's. No chain crosses a power domain, and the top keeps its
+clk_core and clk_cfg flip-flops on separate chains. The lengths below are
+those of the stitch reports ``build/ssr_tile/scan_chains.txt`` and
+``build/ssr_top/scan_chains.txt``.
+
+===========================  ==============  ========  ==========  ===============
+Chains                       Bits of scan_*  Clock     Length      Leaves inverted
+===========================  ==============  ========  ==========  ===============
+tile row r, chains 0 to 2    4r to 4r+2      tile      674 each    no
+tile row r, chain 3          4r+3            tile      675         yes
+top                          32              clk_core  817         yes
+top                          33, 34          clk_core  818 each    no
+top                          35              clk_cfg   85          yes
+===========================  ==============  ========  ==========  ===============
+
+The chains hold 24,114 flip-flops, and a shift through all of them in
+parallel takes 818 cycles. The kit's scan flip-flop has only an inverted
+output, so each stage inverts. A bit shifted in is held inverted once for
+each stage before it, and leaves at ``scan_out`` inverted when the chain
+length is odd. The clamps at the tile outputs do not invert. The shift
+simulation of the routed netlists passed with this rule (run record
+own-checks, 36 chains, longest 818, 64 bits each). The chain
+order is found only in the routed netlist ``final.v``, and no separate scan
+description is delivered.
+
+9.2 scan_en and test_mode
+-------------------------
+
+With ``scan_en`` at 1 the scan flip-flops take their scan inputs, and with
+it at 0 their functional inputs. ``test_mode`` is set for the whole test
+(section 6.2). Shift mode is ``test_mode`` = 1 and ``scan_en`` = 1, with
+test_clk at up to 100 MHz and both port resets held at 1. Capture is
+``test_mode`` = 1 and ``scan_en`` = 0, with one or more test_clk pulses.
+Capture is timed flat across the hierarchy at SS and FF and in the top's
+sign-off as a mode of its own (run records capture-timing and
+signoff-clean), with the functional port budgets against test_clk. No
+simulation runs capture.
+
+9.3 Access from the SoC Test Access Port
+----------------------------------------
+
+The block has no test access port. The 1149.1 test access port of the SoC is
+expected to reach the chains through a data register that an instruction of
+the SoC selects, and the block places no rule on that instruction. The test
+access port signals and the controller states are described as background in
+VLSI Testing Methodology and Design for Testability, chapter 7 (Boundary
+Scan), sections 1 and 3, and the selection of a data register between TDI
+and TDO by a private instruction in Application of Boundary Scan Test
+Technology in Memory Test, sections 2.1 to 2.3.
+
+The intended use is as follows.
+
+* While the instruction is in force, ``test_mode`` is 1, set while all
+  clocks are low.
+* In the Shift-DR state, TCK is passed to test_clk with ``scan_en`` at 1.
+  TDI feeds ``scan_in``, and ``scan_out`` returns to TDO. The 36 chains can
+  be joined in series into one register of 24,114 bits, or selected in
+  groups by several instructions.
+* In all other states test_clk is held low, so the chains keep their
+  contents, for example in Pause-DR.
+* A capture in Capture-DR sets ``scan_en`` to 0 for one test_clk pulse,
+  timed as section 9.2 says.
+
+The shift budgets of section 8 assume that the logic driving ``scan_in``
+and taking ``scan_out`` runs on the rising edge of the same test clock,
+balanced to the register arrival inside the block. Any retiming to the
+falling edge of TCK that the test access port needs is made beyond that
+logic.
+
+10 Views
+========
+
+10.1 Delivered Views
+--------------------
+
+``make handoff`` gathers the views of each level in ``build/handoff/NAME``.
+They are listed below.
+
+==============  ==============================  ===================================================
+View            Files                           Written by
+==============  ==============================  ===================================================
+Layout          final.gds                       the GDS merge of the routed DEF with the kit
+                                                cells, and for the top with the tile GDS
+Abstract        NAME.lef                        the abstract of the final database
+Timing          NAME.lib, NAME_tt.lib,          the timing model of the final database, one
+                NAME_ff.lib                     session a corner, main mode, no input drivers
+Netlist         final.v                         the finish stage, scan chains stitched
+Parasitics      final.spef                      the extraction of the finish stage, one set of RC
+                                                rules for all corners
+Constraints     NAME_MODE.sdc                   the mode files read on the final database and
+                                                written out resolved, clocks propagated
+Power intent    NAME.upf                        the power intent of the level in ``upf/``
+==============  ==============================  ===================================================
+
+10.2 Corners, Modes and Use
+---------------------------
+
+The corners and modes of each view, and what it serves, are listed below.
+
+============  ======================  ==========================  ====================================
+View          Corners                 Modes                       Valid for
+============  ======================  ==========================  ====================================
+Layout        n/a                     n/a                         the GDS merge of the SoC
+Abstract      n/a                     n/a                         placement and pin access
+Timing        SS, TT, FF              tile func, top func_on      the ports in functional mode with
+                                                                  tiles on
+Netlist       n/a                     all modes                   simulation, equivalence, flat timing
+Parasitics    SS, TT, FF (one set)    all modes                   flat timing with the netlist
+Constraints   n/a                     tile func and shift, top    the block netlist and SPEF
+                                      func_on, func_off, shift
+Power intent  n/a                     all modes                   the supplies, domains and clamps
+============  ======================  ==========================  ====================================
+
+The timing views carry no arcs on test_clk, ``test_mode`` or ``scan_en``,
+and model the chain ports on clk_core, so shift mode cannot be timed from
+them. They are written without a driving cell, because a model would count
+the clock port's driver into each arc, and the timing of the SoC adds its
+drivers. The resolved constraints refer their port budgets to clock pins
+inside the block, so they serve the netlist and parasitics of the block,
+not its timing view.
+
+10.3 Checks of the Views
+------------------------
+
+The timing views of the tile were checked against flat timing of the routed
+top with the eight routed tile netlists and their parasitics (run record
+own-checks). The flat worst setup in func_on at SS was +23.8 ps, against
++41.0 ps from the top sign-off through the SS view of the tile, so the view
+is 17 ps optimistic there. The flat worst hold was +8.2 ps in shift at FF,
+against +9.8 ps. The top sign-off also compared the Liberty and the model of
+the tile with its LEF and found no difference. The timing views of the top
+have not been compared with any timing of the top.
+
+11 Unchecked and Estimated
+==========================
+
+The following were not checked, or rest on an estimate.
+
+* The VDD_SPLAT and VSS drops and the tile power, which count each tile at
+  the 7.825 mW of the most active tile row at its supply pins (section 4).
+* Capture in test mode, which is timed but not simulated, and the
+  transitions of ``scan_en`` and ``test_mode``, which no mode times.
+* The timing views of the top, which were not compared with any timing of
+  the top.
+* The crossing slacks of section 6.1, which come from flat timing on the
+  parasitics of the layout flow and not from the sign-off's extraction.
+* The UPF, which the sign-off does not judge. Both files were read by the
+  router's UPF reader on the routed databases of their levels without error,
+  and their supply ports match the supply pins in the LEF of each level and
+  the special nets of its DEF. OpenROAD's ``read_upf`` takes only a subset of
+  the commands and stops at ``upf_version`` in both files. The isolation
+  signal ``clamp_en`` of the top UPF is the net of the RTL, which the
+  routed netlist does not keep under that name. No simulation has read the
+  UPF.
+* Behaviour and leakage with VDD_SPLAT off, apart from the isolation
+  simulation, which forces all tile outputs unknown.
+* DRC, which ran on a sample of windows at both levels.

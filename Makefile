@@ -158,38 +158,108 @@ STA          ?= sta
 FLAT_MODES   := func_on func_off shift capture
 FLAT_CORNERS := SS FF
 
-.PHONY: check-flat
-check-flat: $(BUILD)/ssr_top/final.v $(BUILD)/ssr_tile/final.v flow/flat_timing.tcl
-	@mkdir -p $(BUILD)/flat
-	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
-	    FLOW_HOME=$(FLOW_HOME) CORNER=$(corner) MODE=$(mode) TILE_RESULTS=$(BUILD)/ssr_tile \
+# Every mode and corner is a run of its own, so that make -j runs them side
+# by side. Each is redone on every call, and its log is kept only on a pass.
+flat_runs   := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(BUILD)/flat/$(mode)_$(corner).log))
+flat_corner  = $(lastword $(subst _, ,$(1)))
+flat_mode    = $(patsubst %_$(call flat_corner,$(1)),%,$(1))
+
+$(BUILD)/flat/%.log: $(BUILD)/ssr_top/final.v $(BUILD)/ssr_tile/final.v flow/flat_timing.tcl FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	FLOW_HOME=$(FLOW_HOME) CORNER=$(call flat_corner,$*) MODE=$(call flat_mode,$*) TILE_RESULTS=$(BUILD)/ssr_tile \
 	    TOP_RESULTS=$(BUILD)/ssr_top THREADS=$(PNR_THREADS) $(STA) -exit -no_splash flow/flat_timing.tcl \
-	    > $(BUILD)/flat/$(mode)_$(corner).log 2>&1 || { grep -h '^FAIL' $(BUILD)/flat/$(mode)_$(corner).log; exit 1; };))
-	@grep -h '^flat' $(BUILD)/flat/*.log
-	@test $$(grep -l '^PASS' $(BUILD)/flat/*.log | wc -l) -eq $(words $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS)))
+	    > $@.run 2>&1 || { grep -h '^FAIL' $@.run; exit 1; }
+	@grep -q '^PASS' $@.run || { echo "FAIL: $@.run has no PASS line"; exit 1; }
+	@mv $@.run $@
+
+.PHONY: check-flat
+check-flat: $(flat_runs)
+	@grep -h '^flat' $(flat_runs)
 
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the resolved SDC of
-# every mode of each level, gathered in $(BUILD)/handoff/NAME.
+# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the resolved SDC of
+# every mode and the UPF of each level, gathered in $(HANDOFF)/NAME with a
+# manifest of every file. The manifest step removes any file there that the
+# list no longer names.
 ssr_tile_MODES := func shift
-ssr_top_MODES  := func_on func_off shift
+ssr_top_MODES  := func_on func_off shift capture
+
+HANDOFF        := $(BUILD)/handoff
+ssr_tile_SHORT := tile
+ssr_top_SHORT  := top
+
+# handoff_copies(level): hand-off name|file it copies|target that makes it
+handoff_copies = $(1).gds|$(BUILD)/$(1)/final.gds|gds-$($(1)_SHORT) \
+                 $(1).v|$(BUILD)/$(1)/final.v|final-$($(1)_SHORT) \
+                 $(1).spef|$(BUILD)/$(1)/final.spef|final-$($(1)_SHORT) \
+                 $(1).lef|$(BUILD)/$(1)/$(1).lef|views-$($(1)_SHORT) \
+                 $(1).lib|$(BUILD)/$(1)/$(1).lib|views-$($(1)_SHORT) \
+                 $(1)_tt.lib|$(BUILD)/$(1)/$(1)_tt.lib|views-$($(1)_SHORT) \
+                 $(1)_ff.lib|$(BUILD)/$(1)/$(1)_ff.lib|views-$($(1)_SHORT) \
+                 $(1).upf|upf/$(1).upf|handoff
+handoff_sdcs   = $(foreach mode,$($(1)_MODES),$(1)_$(mode).sdc|constraints/$(1)_$(mode).sdc|handoff)
+handoff_list   = $(foreach level,ssr_tile ssr_top,\
+                   $(addprefix $(level)/,$(call handoff_copies,$(level)) $(call handoff_sdcs,$(level))))
+handoff_field  = $(word $(2),$(subst |, ,$(1)))
+handoff_files  = $(foreach entry,$(handoff_list),$(HANDOFF)/$(call handoff_field,$(entry),1))
+
+define handoff_copy
+$(HANDOFF)/$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# The mode file sources shared pieces and the sign-off helper, so each
+# hand-off SDC is written out resolved by the router from the final database.
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(BUILD)/$(1)/final.odb flow/write_sdc.tcl $($(1)_SDC_FILES) \
+                               $(if $(filter ssr_top,$(1)),$(TILE_LEF) $(TILE_LIB))
+	@mkdir -p $$(@D)
+	FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow LEVEL=$(1) RESULTS=$(BUILD)/$(1) THREADS=$(PNR_THREADS) \
+	    TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) SDC=constraints/$(1)_$(2).sdc SDC_OUT=$$@ \
+	    $$(PNR) $$(PNR_FLAGS) flow/write_sdc.tcl > $(BUILD)/$(1)/handoff_$(2).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/handoff_$(2).log; exit 1; }
+endef
+
+$(foreach entry,$(filter-out %.sdc|handoff,$(handoff_list)),\
+  $(eval $(call handoff_copy,$(call handoff_field,$(entry),1),$(call handoff_field,$(entry),2))))
+$(foreach level,ssr_tile ssr_top,$(foreach mode,$($(level)_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
 
 .PHONY: handoff
-handoff: layout-tile layout-top
-	$(foreach level,ssr_tile ssr_top,\
-	    mkdir -p $(BUILD)/handoff/$(level) && \
-	    cp $(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef \
-	       $(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level).lib \
-	       $(BUILD)/$(level)/$(level)_tt.lib $(BUILD)/$(level)/$(level)_ff.lib $(BUILD)/handoff/$(level)/ && \
-	    $(foreach mode,$($(level)_MODES),\
-	        FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow LEVEL=$(level) RESULTS=$(BUILD)/$(level) THREADS=$(PNR_THREADS) \
-	        TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) SDC=constraints/$(level)_$(mode).sdc \
-	        SDC_OUT=$(BUILD)/handoff/$(level)/$(level)_$(mode).sdc \
-	        $(PNR) $(PNR_FLAGS) flow/write_sdc.tcl > $(BUILD)/handoff/$(level)/$(mode).log 2>&1 &&) true;)
-	@ls $(BUILD)/handoff/*
+handoff: $(handoff_files) scripts/manifest.py
+	$(PYTHON) scripts/manifest.py --base $(HANDOFF) --out $(HANDOFF)/MANIFEST.tsv \
+	    $(foreach entry,$(handoff_list),--file $(subst |, ,$(entry)))
+
+# ------------------------------------------------------------------------------
+# Timing view against flat timing
+# ------------------------------------------------------------------------------
+
+# The top's SS view is read at the slews and loads of the flat run in
+# func_on, arc by arc, and must agree with it within VIEWS_BOUND ps. The
+# first session only records the slews that the input drivers give.
+VIEWS       := $(BUILD)/views
+VIEWS_LIB   := $(TOP_LIB)
+VIEWS_BOUND := 5
+
+views_env = FLOW_HOME=$(FLOW_HOME) CORNER=SS MODE=func_on TILE_RESULTS=$(BUILD)/ssr_tile \
+            TOP_RESULTS=$(BUILD)/ssr_top SLEWS=$(VIEWS)/slews.tcl ARCS=$(VIEWS)/flat_arcs.tsv
+
+$(VIEWS)/flat_arcs.tsv: $(BUILD)/ssr_top/final.v $(BUILD)/ssr_tile/final.v $(BUILD)/ssr_top/final.spef \
+                        $(BUILD)/ssr_tile/final.spef flow/liberty_check.tcl $(ssr_top_SDC_FILES)
+	@mkdir -p $(@D)
+	$(views_env) STEP=slews $(STA) -threads $(PNR_THREADS) -exit -no_splash flow/liberty_check.tcl \
+	    > $(VIEWS)/slews.log 2>&1 || { tail -20 $(VIEWS)/slews.log; exit 1; }
+	$(views_env) STEP=arcs $(STA) -threads $(PNR_THREADS) -exit -no_splash flow/liberty_check.tcl \
+	    > $(VIEWS)/arcs.log 2>&1 || { tail -20 $(VIEWS)/arcs.log; exit 1; }
+
+.PHONY: check-views
+check-views: $(VIEWS)/flat_arcs.tsv $(VIEWS_LIB) scripts/liberty_check.py
+	$(PYTHON) scripts/liberty_check.py $(VIEWS_LIB) $(VIEWS)/flat_arcs.tsv \
+	    --bound $(VIEWS_BOUND) --report $(VIEWS)/compare.tsv
 
 # ------------------------------------------------------------------------------
 # Tile power by row
@@ -213,7 +283,7 @@ power-rows: layout-tile
 signoff: layout-tile layout-top handoff
 	signoff run signoff/ssr_tile.toml --out $(BUILD)/so_tile
 	signoff run signoff/ssr_top.toml  --out $(BUILD)/so_top
-	$(MAKE) checks check-flat check-place-tile check-tile check-top power-rows
+	$(MAKE) -j4 checks check-flat check-views check-place-tile check-tile check-top power-rows
 
 # ------------------------------------------------------------------------------
 # Housekeeping

@@ -576,19 +576,21 @@ logic.
 10.1 Delivered Views
 --------------------
 
-``make handoff`` gathers the views of each level in ``build/handoff/NAME``.
-They are listed below.
+``make handoff`` gathers the views of each level in ``build/handoff/NAME``,
+with ``build/handoff/MANIFEST.tsv``, which gives every file with its size,
+SHA-256, the commit it was built from and the make target that built it.
+They are listed below, where NAME is ssr_tile or ssr_top.
 
 ==============  ==============================  ===================================================
 View            Files                           Written by
 ==============  ==============================  ===================================================
-Layout          final.gds                       the GDS merge of the routed DEF with the kit
+Layout          NAME.gds                        the GDS merge of the routed DEF with the kit
                                                 cells, and for the top with the tile GDS
 Abstract        NAME.lef                        the abstract of the final database
 Timing          NAME.lib, NAME_tt.lib,          the timing model of the final database, one
                 NAME_ff.lib                     session a corner, main mode, no input drivers
-Netlist         final.v                         the finish stage, scan chains stitched
-Parasitics      final.spef                      the extraction of the finish stage, one set of RC
+Netlist         NAME.v                          the finish stage, scan chains stitched
+Parasitics      NAME.spef                       the extraction of the finish stage, one set of RC
                                                 rules for all corners
 Constraints     NAME_MODE.sdc                   the mode files read on the final database and
                                                 written out resolved, clocks propagated
@@ -610,29 +612,34 @@ Timing        SS, TT, FF              tile func, top func_on      the ports in f
 Netlist       n/a                     all modes                   simulation, equivalence, flat timing
 Parasitics    SS, TT, FF (one set)    all modes                   flat timing with the netlist
 Constraints   n/a                     tile func and shift, top    the block netlist and SPEF
-                                      func_on, func_off, shift
+                                      func_on, func_off, shift,
+                                      capture
 Power intent  n/a                     all modes                   the supplies, domains and clamps
 ============  ======================  ==========================  ====================================
 
 The timing views carry no arcs on test_clk, ``test_mode`` or ``scan_en``,
-and model the chain ports on clk_core, so shift mode cannot be timed from
+and model the chain ports on clk_core, so test modes cannot be timed from
 them. They are written without a driving cell, because a model would count
 the clock port's driver into each arc, and the timing of the SoC adds its
-drivers. The resolved constraints refer their port budgets to clock pins
+drivers. The clock to output arcs carry no on-chip variation derate and the
+setup and hold arcs do, so the level above must apply the same 5% cell
+derates as the block's constraints. Each output pin's capacitance in the
+view is the wire inside the block, which the timer adds to the outside
+load. The resolved constraints refer their port budgets to clock pins
 inside the block, so they serve the netlist and parasitics of the block,
 not its timing view.
 
 10.3 Checks of the Views
 ------------------------
 
-The timing views of the tile were checked against flat timing of the routed
-top with the eight routed tile netlists and their parasitics (run record
-own-checks). The flat worst setup in func_on at SS was +23.8 ps, against
-+41.0 ps from the top sign-off through the SS view of the tile, so the view
-is 17 ps optimistic there. The flat worst hold was +8.2 ps in shift at FF,
-against +9.8 ps. The top sign-off also compared the Liberty and the model of
-the tile with its LEF and found no difference. The timing views of the top
-have not been compared with any timing of the top.
+The top's SS view was compared arc by arc with flat timing of the routed top
+and its eight routed tiles in func_on at SS (``make check-views``, run
+records views and signoff-clean). Over 1,848 arcs of 571 ports the largest
+difference was 1.38 ps (setup at ``scan_in[24]``, whose first register is in
+tile 6), so the tile's view inside the top's view holds as well. The check
+fails above 5 ps. The top's TT and FF views, and the tile's views on their
+own, were not compared. The sign-off compared the Liberty and the model of
+the tile with its LEF and found no difference.
 
 11 Unchecked and Estimated
 ==========================
@@ -643,8 +650,8 @@ The following were not checked, or rest on an estimate.
   the 7.825 mW of the most active tile row at its supply pins (section 4).
 * Capture in test mode, which is timed but not simulated, and the
   transitions of ``scan_en`` and ``test_mode``, which no mode times.
-* The timing views of the top, which were not compared with any timing of
-  the top.
+* The top's TT and FF views and the tile's own views, which were not
+  compared with flat timing (section 10.3).
 * The crossing slacks of section 6.1, which come from flat timing on the
   parasitics of the layout flow and not from the sign-off's extraction.
 * The UPF, which the sign-off does not judge. Both files were read by the

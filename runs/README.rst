@@ -23,7 +23,17 @@ tile-route-first    tile       GDS, sign-off    +27.7        0         +10.1    
 top-route-first     top        GDS, sign-off    +41.0        0         +9.8      0      2,803 own
 tile-signoff        tile       SIGNOFF PASS     +27.7        0         +10.1     0      2,920
 top-signoff         top        SIGNOFF PASS     +41.0        0         +9.8      0      2,803 own
+own-checks          flat       own checks       +23.8        0         +8.2      n/a    n/a
+timer-func-off      top        timer study      +44.2 path   0         n/a       n/a    n/a
+ir-rows             both       power and IR     n/a          n/a       n/a       n/a    n/a
+capture-timing      flat       capture timed    +5224.2      0         +7.3      n/a    n/a
+views               top        views checked    n/a          n/a       n/a       n/a    n/a
 ==================  =========  ===============  ===========  ========  ========  =====  ===========
+
+The rows after top-signoff read the layouts of top-signoff and
+tile-signoff again and built none. Flat rows give the worst of every mode,
+the hold of own-checks leaving out the tiles in shift (run record
+capture-timing).
 
 DRC counts are given in the records of the runs that reached GDS. Both
 routed databases had no router violation and no DRC marker beyond the rules

@@ -22,13 +22,13 @@ ssr_top,bench_throughput_pct,100
 ssr_top,cell_area_um2,2803.14
 ssr_top,core_area_um2,45726
 ssr_top,die_area_um2,46289.3
-ssr_top,excepted_endpoints,1078
-ssr_top,exceptions,9
+ssr_top,excepted_endpoints,2120
+ssr_top,exceptions,11
 ssr_top,hold_slack_ns,0.009763
 ssr_top,max_delays_ns,9
 ssr_top,period_ns,1
-ssr_top,power_mw,70.9484
+ssr_top,power_mw,71.0684
 ssr_top,setup_slack_ns,0.041015
 ssr_top,synth_cells,13505
-ssr_top,timed_endpoints,17873
+ssr_top,timed_endpoints,24267
 ssr_top,wire_length_um,205695

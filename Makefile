@@ -44,20 +44,22 @@ ssr_top_RESETS  := core_rst_n cfg_rst_n
 # Tile views at the top
 # ------------------------------------------------------------------------------
 
-# The tile layout writes these. Until then the tile is a black box by its RTL.
+# The tile layout writes these, and the top is synthesized and proved
+# against them. They are prerequisites rather than tested for at parse time,
+# so that one make call from an empty build folder synthesizes the top with
+# the tile's views, as a second call would.
 TILE_LIB := $(BUILD)/ssr_tile/ssr_tile.lib
 TILE_LEF := $(BUILD)/ssr_tile/ssr_tile.lef
 
 ssr_tile_SYNTH_EXTRA := -resets "$(ssr_tile_RESETS)"
 ssr_top_SYNTH_EXTRA  := -resets "$(ssr_top_RESETS)" -blackbox ssr_tile \
-                        $(if $(wildcard $(TILE_LIB)),-macro_lib $(TILE_LIB)) \
-                        $(if $(wildcard $(TILE_LEF)),-macro_lef $(TILE_LEF))
+                        -macro_lib $(TILE_LIB) -macro_lef $(TILE_LEF)
 ssr_tile_VIEWS :=
-ssr_top_VIEWS  := $(wildcard $(TILE_LIB) $(TILE_LEF))
+ssr_top_VIEWS  := $(TILE_LIB) $(TILE_LEF)
 
 ssr_tile_EQUIV_EXTRA := -stages $(BUILD)/ssr_tile/stages
 ssr_top_EQUIV_EXTRA  := -stages $(BUILD)/ssr_top/stages -blackbox ssr_tile \
-                        $(if $(wildcard $(TILE_LIB)),-macro_lib $(TILE_LIB))
+                        -macro_lib $(TILE_LIB)
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -81,6 +83,8 @@ synth-top:  $(BUILD)/ssr_top/synth.v
 
 synth_command = $(call synthesize,$(1),$($(1)_SYNTH_SDC),$(BUILD)/$(1),$($(1)_RTL),$($(1)_SYNTH_EXTRA))
 
+$(BUILD)/ssr_top/synth.hash: $(ssr_top_VIEWS)
+
 $(BUILD)/%/synth.hash: FORCE
 	$(call stamp,$(call synth_command,$*) $(SYNTH_VERSION),$($*_RTL) $($*_SDC_FILES) $($*_VIEWS) $(SYNTH_SCRIPT) tools/tools.mk)
 
@@ -96,6 +100,8 @@ equiv-tile: $(BUILD)/ssr_tile/equiv.pass
 equiv-top:  $(BUILD)/ssr_top/equiv.pass
 
 equiv_command = $(call prove,$(1),$(BUILD)/$(1)/synth.v,$(BUILD)/$(1)/equiv,$($(1)_CLOCKS),$($(1)_RTL),$($(1)_EQUIV_EXTRA))
+
+$(BUILD)/ssr_top/equiv.hash: $(ssr_top_VIEWS)
 
 $(BUILD)/%/equiv.hash: $(BUILD)/%/synth.v FORCE
 	$(call stamp,$(call equiv_command,$*) $(EQUIV_VERSION),$(BUILD)/$*/synth.v $($*_RTL) $($*_VIEWS) $(EQUIV_SCRIPT) $(EQUIV_JOB))

@@ -28,10 +28,14 @@ timer-func-off      top        timer study      +44.2 path   0         n/a      
 ir-rows             both       power and IR     n/a          n/a       n/a       n/a    n/a
 capture-timing      flat       capture timed    +5224.2      0         +7.3      n/a    n/a
 views               top        views checked    n/a          n/a       n/a       n/a    n/a
+signoff-clean       both       SIGNOFF PASS     +41.0        0         +9.8      0      2,803 own
+release-1.0         both       release PASS     +41.0        0         +9.8      0      2,803 own
 ==================  =========  ===============  ===========  ========  ========  =====  ===========
 
-The rows after top-signoff read the layouts of top-signoff and
-tile-signoff again and built none. Flat rows give the worst of every mode,
+The rows from own-checks to views read the layouts of top-signoff and
+tile-signoff again and built none. signoff-clean rebuilt both levels from a
+clean checkout, byte for byte the same, and release-1.0 ran on that build;
+their figures are the top's, with the tile's in those records. Flat rows give the worst of every mode,
 the hold of own-checks leaving out the tiles in shift (run record
 capture-timing).
 

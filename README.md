@@ -12,62 +12,88 @@ on the switched rail VDD_SPLAT under an always-on top (`ssr_top`) on VDD.
 
 The Pitcairn-SSR Interface Specification (ports, formats, registers,
 behaviour), the Pitcairn-SSR Specification (units, pipeline, floorplan,
-budgets), the design review and the verification plan are in `doc/`. The run
-table and the run records are in `runs/`.
+budgets), the integration notes, the design review and the verification
+plan are in `doc/`. The run table and the run records are in `runs/`.
+
+## Release 1.0
+
+Release 1.0 is the build of commit `82c7f8d`. A `make signoff` from a clean
+checkout gave SIGNOFF PASS at both levels with every own check passing (run
+record signoff-clean), and `signoff run --release` on that build gave SIGNOFF
+PASS at both levels with nothing pending (run record release-1.0). The
+hand-off views of both levels and their manifest are built by `make
+handoff`, and `doc/integration.rst` is written for the SoC integrator.
 
 ## Status
 
-Both levels give SIGNOFF PASS (run records tile-signoff and top-signoff, on
-commit `7ab892c`, whose RTL is that of `7c88e85`). RTL freeze is declared at
-`7c88e85`. The project's own checks pass on the same layouts. The figures
-below come from those runs.
+The figures below come from the release-1.0 and signoff-clean runs on the
+build of commit `82c7f8d`, unless the Run column names another record. RTL
+freeze stands at `7c88e85`, and the outline is fixed in the layout settings
+and held by the locked goals.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS, every mode | >= 0 | tile +27.7 ps, top +41.0 ps | sign-off slack | met |
-| Hold at SS and FF, every mode | >= 0 | tile +10.1 ps, top +9.8 ps (FF) | sign-off slack | met |
-| Flat timing, top with tiles | >= 0 | +23.8 ps setup (func_on SS), +8.2 ps hold (shift FF) | check-flat | met |
-| Static IR drop, tile share | <= 0.4% | 0.352% | tile sign-off ir | met |
-| Static IR drop, top share | <= 2.0% | VDD 1.61%, VDD_SPLAT 1.15%, VSS 1.74% | top sign-off ir | met (estimate, see top-signoff) |
-| Cells | 46,000 tile, 30,000 top | 17,740 tile, 13,505 top at synthesis | sign-off size | met |
-| SLVT share | <= 32% a level | 15.3% tile, 4.4% top | check-slvt | met |
-| Starting utilization | 58% tile, 54% a top region | 57.9% tile, 32.3% west, 53.4% east | check-tile, check-top | met |
-| Channels | <= 12 um | spine 11.6 um, columns 4.0 um | check-top | met |
+| Setup at SS, every mode | >= 0 | tile +27.7 ps, top +41.0 ps | release-1.0 | met |
+| Hold at FF, every mode | >= 0 | tile +10.1 ps, top +9.8 ps | release-1.0 | met |
+| Flat timing, top with tiles, 4 modes | >= 0 | +23.8 ps setup (func_on SS), +7.3 ps hold (shift and capture FF) | signoff-clean | met |
+| Top timing view against flat timing | within 5 ps | 1.38 ps over 1,848 arcs | signoff-clean | met |
+| Static IR drop, tile share | <= 0.4% | 0.352% (VSS) | release-1.0 | met |
+| Static IR drop, top share | <= 2.0% | VDD 1.61%, VDD_SPLAT 1.15%, VSS 1.74% | release-1.0 | met (estimate) |
+| Combined IR drop at 1.25 x workload | <= 3% | VDD 2.01%, VDD_SPLAT 1.81%, VSS 2.62% | ir-rows | met (estimate) |
+| Tile power in the top's IR | most active row | u_tile3, 7.825 mW (rows 7.803 to 7.825) | ir-rows, signoff-clean | met |
+| Cells | 46,000 tile, 30,000 top | 17,740 tile, 13,505 top synthesized; 19,278 and 21,135 placed (175,359 in all) | release-1.0 | met |
+| Die area (outline goal) | 4,630 um2 tile, 46,300 um2 top | 4,629.6 and 46,289 um2 | release-1.0 | met |
+| Starting utilization | 58% tile, 54% a top block | 57.9% tile, 32.1% west, 53.5% east | signoff-clean | met |
+| Channels | <= 12 um | spine 11.61 um, columns 4.03 um | signoff-clean | met |
+| SLVT share | <= 32% a level | 15.3% tile, 4.4% top | signoff-clean | met |
 | Spine M4 and M6 use | <= 70% | 61.4% worst cut | top-route-first | met |
-| Surfel accepted to last update | <= 16 cycles | 13 (rows 0-3), 14 (rows 4-7) | interface 5.1, check-iso | met |
-| Tile output to pixel port | <= 14 cycles | 9 (rows 0-3), 8 (rows 4-7) | interface 5.1, check-iso | met |
-| Throughput | >= 100% | 100% | bench workload | met |
-| Isolation, final netlist | no unknown | none of 2,546 top storage cells or outputs | check-iso | met |
-| Scan shift | 36 chains | 36 chains, longest 818 | check-shift | met |
-| Coverage, lines and branches | >= 90% | 98.9% and 98.3% (top), 99.5% and 98.6% (tile) | sign-off coverage | met |
-| Mutants | 85% all, 70% control | 96.7% and 90% (top), 100% and 95% (tile) | sign-off mutants | met |
-| DRC, LVS, routing | clean | clean at both levels | sign-off | met |
+| Surfel accepted to last update | <= 16 cycles | 13 (rows 0-3, row 0 measured), 14 (rows 4-7) | signoff-clean | met |
+| Tile output to pixel port | <= 14 cycles | 9 (rows 0-3, row 0 measured), 8 (rows 4-7) | signoff-clean | met |
+| Throughput | >= 100% | 100% | release-1.0 | met |
+| Isolation, final netlist | no unknown | none of 2,546 top flip-flops or any output | signoff-clean | met |
+| Scan shift | 36 chains | 36 chains, longest 818 | signoff-clean | met |
+| Coverage, lines and branches | >= 90% | 98.9% and 98.3% (top), 99.5% and 98.6% (tile) | release-1.0 | met |
+| Mutants | 85% all, 70% control | 96.7% and 90% (top, main bench, as a release counts), 100% and 95% with the boundary bench; 100% and 95% (tile) | release-1.0 | met |
+| DRC, LVS, routing | clean | clean at both levels | release-1.0 | met |
 
 ## Open
 
-Nothing fails at either level. What was not checked, or rests on an
-estimate, is written in the run records and the verification plan: the
-VDD_SPLAT and VSS drop count each tile at its own run's power at its supply
-pins, the rtl checks rest some compare points on random cycles, DRC runs on
-a sample of windows, and three mutants survive with the reasons given in the
-verification plan.
+Nothing fails at either level, and `signoff/pending` does not exist.
+
+What was not checked, or rests on an estimate, is written in the run
+records, the verification plan and the integration notes:
+
+- The VDD_SPLAT and VSS drops count each tile at the most active row's
+  power, applied at its supply pins.
+- One mutant survives the sign-off's own runs (TILE_COUNT bit 21). The
+  project's check-count kills it on the RTL, and two others are killed only
+  by the extra boundary bench, which a release does not count.
+- The rtl check rests 307 of 8,980 compare points on random cycles, and DRC
+  runs on a sample of windows.
+- No simulation runs capture, and the transitions of `scan_en` and
+  `test_mode` are not timed.
+- The router's timer reads the func_off normalizer paths 193 ps worse than
+  the sign-off's timer because of a term of its own (`tools/README.rst`),
+  so flat timing runs in OpenSTA.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff`: only its
 SIGNOFF PASS signs a level off. Synthesis, layout, simulation and
 equivalence tools, their versions and the steps each runs are in
-`tools/README.rst`. Open tools draw the pictures, merge the GDS and time the
-flat netlist.
+`tools/README.rst`. Open tools draw the pictures, merge the GDS, time the
+flat netlist (OpenSTA) and run the one mutant proof (SBY).
 
 ## Building
 
-    make signoff        # both levels to GDS, the sign-off command, own checks
+    make signoff        # both levels to GDS, hand-off, the sign-off command, own checks
     make layout-tile    # the tile to GDS and its views
     make layout-top     # the top to GDS and its views
-    make checks         # own checks: X after reset, isolation, shift, SLVT
-    make check-flat     # flat timing of top and tiles in every mode
-    make handoff        # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+    make handoff        # views of both levels and build/handoff/MANIFEST.tsv
+    make checks         # own checks: X after reset, isolation, shift, SLVT, carries, proof
+    make check-flat     # flat timing of top and tiles in every mode (-j4)
+    make check-views    # the top's timing view against flat timing
+    make power-rows     # the tile's power and IR for every tile row
     bash .ci/run        # the checks of every landing
 
 `build/` holds every output and is never committed. A sign-off run with

@@ -475,7 +475,7 @@ Surfel input      s_axis_surfel_tvalid, _tdata,      clk_core  450, 0       n/a
 Surfel ready      s_axis_surfel_tready               clk_core  n/a          450, 0
 Pixel output      m_axis_pix_*                       clk_core  n/a          500, 0
 Registers         s_axil_*                           clk_cfg   900, 0       900, 0
-Chains, shift     scan_in, scan_out                  test_clk  4000, 0      4000, 0
+Chains, test      scan_in, scan_out                  test_clk  4000, 0      4000, 0
 Chains, func      scan_in, scan_out                  clk_core  100, 0       100, 0
 ================  =================================  ========  ===========  ===========
 
@@ -483,13 +483,14 @@ For an input, the clock-to-output and wire of the SoC must bring the data to
 the pin within the maximum after the edge and must not change it before the
 edge. For an output, the wire and setup of the SoC must fit in the maximum,
 and the data changes no earlier than the edge. In shift mode all interfaces
-are timed on test_clk with the same figures. The chain ports carry no data in
+are timed on test_clk with the same figures, and so is capture. The chain
+ports take 4000 ps in shift and capture. They carry no data in
 the functional modes, and their 100 ps keeps them constrained only.
 
 ``rail_pgood``, core_rst_n and cfg_rst_n have no outside timing, since they
 are synchronized. Inside the block each is bounded from its pin to the
 registers it reaches, 1000 ps for ``rail_pgood`` and core_rst_n and
-2000 ps for cfg_rst_n, and 6000 ps in shift mode. ``test_mode`` and
+2000 ps for cfg_rst_n, and 6000 ps in shift and capture. ``test_mode`` and
 ``scan_en`` are held by case analysis in all modes, so their changes are
 not timed.
 

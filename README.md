@@ -1,5 +1,12 @@
 # Pitcairn-SSR
 
+Release 1.0 is the build of commit `82c7f8d`. A `make signoff` from a clean
+checkout gave SIGNOFF PASS at both levels with every own check passing (run
+record signoff-clean), and `signoff run --release` on that build gave SIGNOFF
+PASS at both levels with nothing pending (run record release-1.0). The
+hand-off views of both levels and their manifest are built by `make
+handoff`, and `doc/integration.rst` is written for the SoC integrator.
+
 Pitcairn-SSR is the surfel splat renderer partition of a 3D-mapping SoC, in
 ASAP7 at 1.0 GHz. It renders 8x8-pixel screen tiles in two passes over a
 surfel list. Pass 1 keeps each pixel's nearest covered depth, pass 2 adds
@@ -14,15 +21,6 @@ The Pitcairn-SSR Interface Specification (ports, formats, registers,
 behaviour), the Pitcairn-SSR Specification (units, pipeline, floorplan,
 budgets), the integration notes, the design review and the verification
 plan are in `doc/`. The run table and the run records are in `runs/`.
-
-## Release 1.0
-
-Release 1.0 is the build of commit `82c7f8d`. A `make signoff` from a clean
-checkout gave SIGNOFF PASS at both levels with every own check passing (run
-record signoff-clean), and `signoff run --release` on that build gave SIGNOFF
-PASS at both levels with nothing pending (run record release-1.0). The
-hand-off views of both levels and their manifest are built by `make
-handoff`, and `doc/integration.rst` is written for the SoC integrator.
 
 ## Status
 
@@ -39,7 +37,7 @@ and held by the locked goals.
 | Top timing view against flat timing | within 5 ps | 1.38 ps over 1,848 arcs | signoff-clean | met |
 | Static IR drop, tile share | <= 0.4% | 0.352% (VSS) | release-1.0 | met |
 | Static IR drop, top share | <= 2.0% | VDD 1.61%, VDD_SPLAT 1.15%, VSS 1.74% | release-1.0 | met (estimate) |
-| Combined IR drop at 1.25 x workload | <= 3% | VDD 2.01%, VDD_SPLAT 1.81%, VSS 2.62% | ir-rows | met (estimate) |
+| Combined IR drop (tile plus top), workload and 1.25 x workload | <= 3% at 1.25 x | VDD 1.61% and 2.01%, VDD_SPLAT 1.45% and 1.81%, VSS 2.09% and 2.62% | ir-rows, release-1.0 | met (estimate) |
 | Tile power in the top's IR | most active row | u_tile3, 7.825 mW (rows 7.803 to 7.825) | ir-rows, signoff-clean | met |
 | Cells | 46,000 tile, 30,000 top | 17,740 tile, 13,505 top synthesized; 19,278 and 21,135 placed (175,359 in all) | release-1.0 | met |
 | Die area (outline goal) | 4,630 um2 tile, 46,300 um2 top | 4,629.6 and 46,289 um2 | release-1.0 | met |

@@ -244,28 +244,38 @@ handoff: $(handoff_files) scripts/manifest.py
 # Timing view against flat timing
 # ------------------------------------------------------------------------------
 
-# The top's SS view is read at the slews and loads of the flat run in
-# func_on, arc by arc, and must agree with it within VIEWS_BOUND ps. The
-# first session only records the slews that the input drivers give.
-VIEWS       := $(BUILD)/views
-VIEWS_LIB   := $(TOP_LIB)
-VIEWS_BOUND := 5
+# The top's SS and FF views are read at the slews and loads of the flat run
+# of their corner in func_on, arc by arc, and must agree with it within
+# VIEWS_BOUND ps. The first session of each corner only records the slews
+# that the input drivers give.
+VIEWS         := $(BUILD)/views
+VIEWS_BOUND   := 5
+VIEWS_CORNERS := SS FF
+SS_VIEW_LIB   := $(TOP_LIB)
+FF_VIEW_LIB   := $(TOP_LIB_FF)
 
-views_env = FLOW_HOME=$(FLOW_HOME) CORNER=SS MODE=func_on TILE_RESULTS=$(BUILD)/ssr_tile \
-            TOP_RESULTS=$(BUILD)/ssr_top SLEWS=$(VIEWS)/slews.tcl ARCS=$(VIEWS)/flat_arcs.tsv
+views_env = FLOW_HOME=$(FLOW_HOME) CORNER=$(1) MODE=func_on TILE_RESULTS=$(BUILD)/ssr_tile \
+            TOP_RESULTS=$(BUILD)/ssr_top SLEWS=$(VIEWS)/$(1)/slews.tcl ARCS=$(VIEWS)/$(1)/flat_arcs.tsv
 
-$(VIEWS)/flat_arcs.tsv: $(BUILD)/ssr_top/final.v $(BUILD)/ssr_tile/final.v $(BUILD)/ssr_top/final.spef \
-                        $(BUILD)/ssr_tile/final.spef flow/liberty_check.tcl $(ssr_top_SDC_FILES)
-	@mkdir -p $(@D)
-	$(views_env) STEP=slews $(STA) -threads $(PNR_THREADS) -exit -no_splash flow/liberty_check.tcl \
-	    > $(VIEWS)/slews.log 2>&1 || { tail -20 $(VIEWS)/slews.log; exit 1; }
-	$(views_env) STEP=arcs $(STA) -threads $(PNR_THREADS) -exit -no_splash flow/liberty_check.tcl \
-	    > $(VIEWS)/arcs.log 2>&1 || { tail -20 $(VIEWS)/arcs.log; exit 1; }
+define views_corner
+$(VIEWS)/$(1)/flat_arcs.tsv: $(BUILD)/ssr_top/final.v $(BUILD)/ssr_tile/final.v $(BUILD)/ssr_top/final.spef \
+                             $(BUILD)/ssr_tile/final.spef flow/liberty_check.tcl $(ssr_top_SDC_FILES)
+	@mkdir -p $$(@D)
+	$(call views_env,$(1)) STEP=slews $$(STA) -threads $$(PNR_THREADS) -exit -no_splash flow/liberty_check.tcl \
+	    > $(VIEWS)/$(1)/slews.log 2>&1 || { tail -20 $(VIEWS)/$(1)/slews.log; exit 1; }
+	$(call views_env,$(1)) STEP=arcs $$(STA) -threads $$(PNR_THREADS) -exit -no_splash flow/liberty_check.tcl \
+	    > $(VIEWS)/$(1)/arcs.log 2>&1 || { tail -20 $(VIEWS)/$(1)/arcs.log; exit 1; }
+
+.PHONY: check-views-$(1)
+check-views-$(1): $(VIEWS)/$(1)/flat_arcs.tsv $($(1)_VIEW_LIB) scripts/liberty_check.py
+	$$(PYTHON) scripts/liberty_check.py $($(1)_VIEW_LIB) $(VIEWS)/$(1)/flat_arcs.tsv \
+	    --bound $(VIEWS_BOUND) --report $(VIEWS)/$(1)/compare.tsv
+endef
+
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner,$(corner))))
 
 .PHONY: check-views
-check-views: $(VIEWS)/flat_arcs.tsv $(VIEWS_LIB) scripts/liberty_check.py
-	$(PYTHON) scripts/liberty_check.py $(VIEWS_LIB) $(VIEWS)/flat_arcs.tsv \
-	    --bound $(VIEWS_BOUND) --report $(VIEWS)/compare.tsv
+check-views: $(addprefix check-views-,$(VIEWS_CORNERS))
 
 # ------------------------------------------------------------------------------
 # Tile power by row

@@ -316,6 +316,25 @@ seen, because it then holds the synchronizer input low across at least one
 clock edge clear of the setup and hold window, whatever its phase. The PMIC
 must hold each low pulse for at least that long.
 
+When VDD_SPLAT is lost with ISO at 0, the PMIC must lower ``rail_pgood`` at
+least 6 clk_core cycles before the rail leaves its range. The clamps are then
+engaged before any tile output can be unknown, and every top flip-flop and
+output stays known. If the tiles fail in the cycle in which ``rail_pgood``
+falls, unknown values pass the open clamps into the return and normalizer
+data registers, up to 1,116 of their 1,747 flip-flops, from edge 1 to edge
+12 after the fall. TDATA is then unknown from edge 8 to edge 12, while TVALID
+is already 0, and ``scan_out`` is unknown from edge 1 to edge 8, because it
+passes the clamps and two of the top's chains end on data flip-flops. The
+control registers, the valid, TUSER and TLAST pipeline and every other output
+stay known. The clamps engage at edge 4 in this simulation, so an engagement
+at the 6 cycles allowed above can keep TDATA unknown until edge 14. With the
+tiles failing 2 edges before the fall, so that the clamps engage 6 cycles
+after the tiles fail, TDATA is unknown from edge 6 to edge 12 with TVALID 0
+and known from edge 13. These figures come from the rail loss runs of
+check-iso on the routed top netlist (loss_late with the tiles failing 6
+cycles after the fall, loss_early with the tiles failing at the fall, and
+loss_limit with the tiles failing 2 edges before it).
+
 5.5 Cold Boot and cfg_rst_n
 ---------------------------
 
@@ -339,6 +358,8 @@ Last hold condition cleared to READY         9 enabled edges         exact, bloc
                                                                                      (5.3)
 ``rail_pgood`` falling to clamps engaged     6 clk_core cycles       most, block     synchronizer, RAIL_LOST and
                                                                                      clamp enable (5.4)
+``rail_pgood`` falling to VDD_SPLAT leaving  6 clk_core cycles       least, PMIC     clamps engaged before a
+its range, ISO at 0                                                                  tile output is unknown (5.4)
 ===========================================  ======================  ==============  ===========================
 
 6 Clocks

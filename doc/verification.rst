@@ -86,7 +86,12 @@ check-xprop        four-state run of the RTL and the netlist from an unknown
                    start: no control output unknown after reset
 check-iso          four-state run of the top netlist with every tile output
                    unknown and the clamps engaged, from boot and after
-                   traffic: no unknown at any top flip-flop or output
+                   traffic: no unknown at any top flip-flop or output.
+                   Rail loss mid-flush with ISO at 0 (loss_late, tiles
+                   unknown 6 cycles after the fall): no unknown. Tiles
+                   unknown at the fall (loss_early): unknown only in the
+                   return and normalizer data, in TDATA while TVALID is 0
+                   and in ``scan_out``, and every port known by edge 15
 check-shift        a pattern shifted through each of the 36 chains
 check-slvt         SLVT share of cells at each level, at most 32%
 check-place-tile   placed tile: no unconstrained endpoint, no SDC name that
@@ -102,6 +107,62 @@ check-accum        proof that the clear priority mutant of one color sum
 power-rows         the tile's power and IR checks for every tile row, and
                    the top's tile power at least the highest row's
 =================  ==========================================================
+
+The rail loss runs count the unknown flip-flops of the top in four groups in
+every cycle. A flip-flop is placed in a group by the start of its instance
+name in the netlist, which keeps the RTL path of its register, as listed
+below. The run fails if a flip-flop matches no group, if a group is empty, or
+if the groups do not hold every flip-flop of the netlist.
+
+==============================  ============================================  ======
+Group                           Instance names starting with                  Cells
+==============================  ============================================  ======
+control                         ``u_control.``, ``u_core_reset_sync.``,       146
+                                ``u_cfg_reset_sync.``,
+                                ``u_flush.cmd_valid``,
+                                ``u_flush.cmd_pixel[``,
+                                ``u_flush.launch_count_q[``,
+                                ``u_flush.tile_count[``
+valid, TUSER and TLAST          ``u_flush.valid_line_q[``,                    57
+                                ``u_flush.first_line_q[``,
+                                ``u_flush.last_line_q[``,
+                                ``u_pixel_output.m_axis_pix_tvalid``,
+                                ``u_pixel_output.m_axis_pix_tuser``,
+                                ``u_pixel_output.m_axis_pix_tlast``
+return and normalizer data      ``u_return_merge.``, ``u_normalizer.``,       1,747
+                                ``u_pixel_output.m_axis_pix_tdata[``
+input and spine                 ``u_input.``, ``u_spine.``                    596
+==============================  ============================================  ======
+
+The run loss_early gave the results below, counted in clk_core edges after
+the fall of ``rail_pgood``. The limit of 15 is the edge 13 seen with the
+clamps engaging at edge 4, plus the 2 edges by which the 6 cycles of the
+Pitcairn-SSR Interface Specification (section 3.3) exceed that.
+
+==============================  ==========================  ===================
+Group or port                   Unknown                     Edges
+==============================  ==========================  ===================
+control                         never
+valid, TUSER and TLAST          never
+return and normalizer data      up to 1,116 of 1,747        1 to 12
+input and spine                 never
+``m_axis_pix_tdata``            at 5 edges, TVALID 0        8 to 12
+``scan_out[31:0]``              at 3 edges                  1 to 3
+``scan_out[35:32]``             at 6 edges                  3 to 8
+every other output              never
+==============================  ==========================  ===================
+
+The run prints ``FIGURE loss_unknown_cycles 5`` and ``FIGURE
+loss_known_edge 13``. A third run, loss_limit, makes the tiles unknown 2
+edges before the fall, so that the clamps engage 6 cycles after the tiles
+fail, as the specification allows. It holds to the same rules, with TDATA
+unknown at 7 edges (6 to 12) while TVALID is 0 and every port known from
+edge 13. Each rail loss run was seen to fail once on a bad input.
+loss_late failed with the tiles unknown from the fall, and loss_early failed
+with the tiles unknown 8 edges before it, when TDATA was unknown while TVALID
+was 1. Both failed on a groups file with one group removed and on one with a
+flip-flop renamed out of every group, and the target failed when no probe
+line of the netlist was parsed.
 
 3 Proofs and Assertions
 =======================
@@ -186,9 +247,14 @@ The bench does not run test_mode with capture, and never toggles test_clk.
 Shift mode is covered by check-shift alone. The boundary run models unknown
 tile outputs with random values in two states, and check-iso remains the
 four-state evidence on the final netlist. After a rail loss with ISO at 0 the
-tile pins are driven only from 6 cycles after the fall, the bound by which
-the clamps engage, so what crosses the open clamps before then is not
-checked. The boundary run and check-count do not count at a release, and the
+boundary run drives the tile pins only from 6 cycles after the fall. The
+cycles before that are checked in four states by the loss_early run of
+check-iso, in which every tile output is unknown from the fall. In that run
+the synchronizer never goes metastable, so the clamps engage at edge 4. An
+engagement 6 cycles after the tiles fail is simulated by loss_limit, which
+moves the failure earlier instead of delaying the synchronizer.
+The run also drops the rail at one phase, at a falling clk_core edge, in one
+flush. The boundary run and check-count do not count at a release, and the
 sign-off mutant runs still report the TILE_COUNT carry mutant as a survivor.
 The RAIL_LOST set and a software
 clear in exactly one cycle are covered by one sweep of eight offsets. The

@@ -63,7 +63,13 @@ check-xprop: $(CHECKS)/cells/cells.f $(ssr_top_CHECK_NETLIST)
 # written on every run, because the netlist under check can change by name.
 iso_working := $(CHECKS)/iso/ssr_tile_working.sv
 iso_flops   := $(CHECKS)/iso/ssr_top_flops.sv
+iso_groups  := $(CHECKS)/iso/ssr_top_flop_groups.sv
 iso_bench   := tests/cases/ssr_tile_off.sv tests/ssr_host.sv tests/ssr_iso_tb.sv
+
+# The rail loss runs sort the storage cells into groups by instance name. Each
+# probe line of the flop module becomes one call of the bench's tally(), and
+# the bench fails unless the calls cover every cell of the flop module.
+iso_probe := s/^    if \(\$$isunknown\((ssr_iso_tb\.dut\.(\\([^ ]+) |([^ .\\]+))\.QN?)\)\) begin$$/    ssr_iso_tb.tally("\3\4", $$isunknown(\1));/p
 
 check-iso: $(CHECKS)/cells/cells.f $(ssr_top_CHECK_NETLIST)
 	@mkdir -p $(CHECKS)/iso
@@ -72,10 +78,19 @@ check-iso: $(CHECKS)/cells/cells.f $(ssr_top_CHECK_NETLIST)
 	    || { echo "CHECK FAIL iso: rtl/ssr_tile.sv did not rename to ssr_tile_working"; exit 1; }
 	$(PYTHON) scripts/netlist_flops.py $(ssr_top_CHECK_NETLIST) --top ssr_top --scope ssr_iso_tb.dut \
 	    --module ssr_top_flops --out $(iso_flops)
+	{ printf '// %s    Storage cells of ssr_top by instance name\n\nmodule ssr_top_flop_groups;\n\n%s\n' \
+	      $(notdir $(iso_groups)) '  function automatic void sample();'; \
+	  sed -n -E '$(iso_probe)' $(iso_flops); \
+	  printf '  endfunction\n\nendmodule\n'; } > $(iso_groups)
+	@test "$$(grep -c 'ssr_iso_tb\.tally(' $(iso_groups))" -gt 0 \
+	    || { echo "CHECK FAIL iso: no storage cell probe in $(iso_flops) was parsed"; exit 1; }
 	$(call file_list,$(CHECKS)/iso/netlist.f,$(filter-out rtl/ssr_tile.sv,$(ssr_tile_RTL)) \
-	    $(iso_working) $(ssr_top_CHECK_NETLIST) $(iso_flops) $(iso_bench))
+	    $(iso_working) $(ssr_top_CHECK_NETLIST) $(iso_flops) $(iso_groups) $(iso_bench))
 	$(call sim_run,iso/boot,$(CHECKS)/iso/netlist.f,ssr_iso_tb,+run=boot)
 	$(call sim_run,iso/traffic,$(CHECKS)/iso/netlist.f,ssr_iso_tb,+run=traffic)
+	$(call sim_run,iso/loss_late,$(CHECKS)/iso/netlist.f,ssr_iso_tb,+run=loss_late)
+	$(call sim_run,iso/loss_early,$(CHECKS)/iso/netlist.f,ssr_iso_tb,+run=loss_early)
+	$(call sim_run,iso/loss_limit,$(CHECKS)/iso/netlist.f,ssr_iso_tb,+run=loss_early +dead_after=-2)
 
 # ------------------------------------------------------------------------------
 # TILE_COUNT carries

@@ -654,13 +654,13 @@ not its timing view.
 10.3 Checks of the Views
 ------------------------
 
-The top's SS view was compared arc by arc with flat timing of the routed top
-and its eight routed tiles in func_on at SS (``make check-views``, run
-records views and signoff-clean). Over 1,848 arcs of 571 ports the largest
-difference was 1.38 ps (setup at ``scan_in[24]``, whose first register is in
-tile 6), so the tile's view inside the top's view holds as well. The check
-fails above 5 ps. The top's TT and FF views, and the tile's views on their
-own, were not compared. The sign-off compared the Liberty and the model of
+The top's SS and FF views were compared arc by arc with flat timing of the
+routed top and its eight routed tiles in func_on at their corner (``make
+check-views``, run records views and signoff-clean). Over 1,848 arcs of 571
+ports the largest difference was 1.38 ps at SS (setup at ``scan_in[24]``,
+whose first register is in tile 6) and 0.74 ps at FF, so the tile's view
+inside the top's view holds as well. The check fails above 5 ps. The top's
+TT view, and the tile's views on their own, were not compared. The sign-off compared the Liberty and the model of
 the tile with its LEF and found no difference.
 
 11 Unchecked and Estimated
@@ -672,8 +672,8 @@ The following were not checked, or rest on an estimate.
   the 7.825 mW of the most active tile row at its supply pins (section 4).
 * Capture in test mode, which is timed but not simulated, and the
   transitions of ``scan_en`` and ``test_mode``, which no mode times.
-* The top's TT and FF views and the tile's own views, which were not
-  compared with flat timing (section 10.3).
+* The top's TT view and the tile's own views, which were not compared with
+  flat timing (section 10.3).
 * The crossing slacks of section 6.1, which come from flat timing on the
   parasitics of the layout flow and not from the sign-off's extraction.
 * The UPF, which the sign-off does not judge. Both files were read by the

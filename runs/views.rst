@@ -175,11 +175,12 @@ fails as an unfinished session.
 3 Not Checked
 ==============
 
-- ``make handoff`` was not run from a clean checkout, and the layouts were
-  not rebuilt. The stamps of the layouts in the build differ from the
-  current scripts, so a plain ``make handoff`` rebuilds both levels first.
-- Only the top's SS view in func_on was compared. Its TT and FF views, the
-  func_off and shift modes and the tile's own views were not.
+- ``make handoff`` was run from a clean checkout later, in run record
+  signoff-clean, and not in this run.
+- Only the top's SS view in func_on was compared here. The FF view was added
+  to check-views afterwards (largest difference 0.74 ps at FF on the same
+  layouts). The TT view, the func_off and shift modes and the tile's own
+  views were not compared.
 - The view's clock tree arcs, which a level above with ideal clocks
   subtracts, were not compared. The comparison assumes a level above that
   propagates its clocks and sets the same cell derates.

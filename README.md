@@ -34,7 +34,7 @@ and held by the locked goals.
 | Setup at SS, every mode | >= 0 | tile +27.7 ps, top +41.0 ps | release-1.0 | met |
 | Hold at FF, every mode | >= 0 | tile +10.1 ps, top +9.8 ps | release-1.0 | met |
 | Flat timing, top with tiles, 4 modes | >= 0 | +23.8 ps setup (func_on SS), +7.3 ps hold (shift and capture FF) | signoff-clean | met |
-| Top timing view against flat timing | within 5 ps | 1.38 ps over 1,848 arcs | signoff-clean | met |
+| Top timing views against flat timing | within 5 ps | SS 1.38 ps over 1,848 arcs; FF 0.74 ps on the same layouts at commit `247212d` | signoff-clean, views | met |
 | Static IR drop, tile share | <= 0.4% | 0.352% (VSS) | release-1.0 | met |
 | Static IR drop, top share | <= 2.0% | VDD 1.61%, VDD_SPLAT 1.15%, VSS 1.74% | release-1.0 | met (estimate) |
 | Combined IR drop (tile plus top), workload and 1.25 x workload | <= 3% at 1.25 x | VDD 1.61% and 2.01%, VDD_SPLAT 1.45% and 1.81%, VSS 2.09% and 2.62% | ir-rows, release-1.0 | met (estimate) |
@@ -48,7 +48,7 @@ and held by the locked goals.
 | Surfel accepted to last update | <= 16 cycles | 13 (rows 0-3, row 0 measured), 14 (rows 4-7) | signoff-clean | met |
 | Tile output to pixel port | <= 14 cycles | 9 (rows 0-3, row 0 measured), 8 (rows 4-7) | signoff-clean | met |
 | Throughput | >= 100% | 100% | release-1.0 | met |
-| Isolation, final netlist | no unknown | none of 2,546 top flip-flops or any output | signoff-clean | met |
+| Isolation, final netlist | no unknown | none of 2,546 top flip-flops or any output; rail loss with ISO at 0 known by edge 13 (TDATA unknown only with TVALID 0), run at commit `247212d` | signoff-clean | met |
 | Scan shift | 36 chains | 36 chains, longest 818 | signoff-clean | met |
 | Coverage, lines and branches | >= 90% | 98.9% and 98.3% (top), 99.5% and 98.6% (tile) | release-1.0 | met |
 | Mutants | 85% all, 70% control | 96.7% and 90% (top, main bench, as a release counts), 100% and 95% with the boundary bench; 100% and 95% (tile) | release-1.0 | met |

@@ -63,9 +63,11 @@ records, the verification plan and the integration notes:
 
 - The VDD_SPLAT and VSS drops count each tile at the most active row's
   power, applied at its supply pins.
-- One mutant survives the sign-off's own runs (TILE_COUNT bit 21). The
-  project's check-count kills it on the RTL, and two others are killed only
-  by the extra boundary bench, which a release does not count.
+- At the top one mutant survives the sign-off's own runs (TILE_COUNT bit
+  21), which the project's check-count kills on the RTL, and two clamp
+  mutants are killed only by the extra boundary bench, which a release does
+  not count. The tile's one survivor is proved to change no output for the
+  tile resets that the top makes (check-accum).
 - The rtl check rests 307 of 8,980 compare points on random cycles, and DRC
   runs on a sample of windows.
 - No simulation runs capture, and the transitions of `scan_en` and

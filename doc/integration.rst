@@ -263,16 +263,24 @@ the top joins each tile VDD pin to VDD_SPLAT.
 
 VDD_SPLAT is switched off as follows.
 
-1. Software stops the binner and writes CTRL.ISO = 1.
-2. Software reads STATUS until CLAMPED (bit 3) is 1, or waits at least
+1. Software stops the binner, so that no further beat is sent.
+2. Software reads STATUS until IDLE (bit 4) is 1. Every screen tile that the
+   block accepted has then left ``m_axis_pix``, and TILE_COUNT counts it. At
+   L = 2 this takes at most 87 clk_core cycles after the last beat.
+3. Software writes CTRL.ISO = 1.
+4. Software reads STATUS until CLAMPED (bit 3) is 1, or waits at least
    3 clk_core cycles after the write response. The clamps are then engaged,
    the tiles are in reset and TREADY is 0.
-3. Software tells the PMIC to switch VDD_SPLAT off. The PMIC lowers
+5. Software tells the PMIC to switch VDD_SPLAT off. The PMIC lowers
    ``rail_pgood`` no later than the rail leaves its range. RAIL_LOST stays 0,
    because ISO is 1. The tile clock stops within 3 clk_core cycles of the
    fall of ``rail_pgood``.
 
-The 3 cycles of step 2 follow from the control logic. ISO and BVALID are set
+With release 1.0, which has no IDLE, software must instead compare TILE_COUNT
+with the binner's own count of screen tiles before step 3, or lose the screen
+tile in progress.
+
+The 3 cycles of step 4 follow from the control logic. ISO and BVALID are set
 at the same clk_cfg edge, and the clamp enable, tile reset and TREADY
 registers all take the new state at the next clk_core edge. The tile logic
 enters reset one edge later, because the tile registers its reset pin once.

@@ -168,10 +168,11 @@ in the same cycle leave it set.
 
 The power-down sequence is:
 
-1. Software stops the binner and writes CTRL.ISO = 1. The clamps engage, the
-   tiles enter reset and TREADY falls within 3 clk_core cycles of the write
-   response.
-2. The PMIC switches VDD_SPLAT off. ``pgood`` falls and the tile clock stops.
+1. Software stops the binner and polls STATUS until IDLE is 1 (section 7.1).
+   Every screen tile that the block processed has then left ``m_axis_pix``.
+2. Software writes CTRL.ISO = 1. The clamps engage, the tiles enter reset and
+   TREADY falls within 3 clk_core cycles of the write response.
+3. The PMIC switches VDD_SPLAT off. ``pgood`` falls and the tile clock stops.
    RAIL_LOST stays 0, because ISO is 1.
 
 The power-up sequence is:
@@ -440,14 +441,15 @@ Address   Name        Access  Reset         Fields
 0x00      CTRL        RW      0x00000000    [0] ISO, clamp enable request
 0x04      BAND        RW      0x00000100    [11:0] band width in depth codes
 0x08      STATUS      R/W1C   see fields    [0] PGOOD, [1] READY, [2] RAIL_LOST
-                                            (W1C), [3] CLAMPED
+                                            (W1C), [3] CLAMPED, [4] IDLE
 0x0C      TILE_COUNT  RO      0x00000000    [31:0] screen tiles flushed
 ========  ==========  ======  ============  ======================================
 
-STATUS shows the synchronized power-good, the tiles' ready state, RAIL_LOST
-and the clamp enable register. PGOOD, READY, RAIL_LOST and CLAMPED follow the
-core domain, and TILE_COUNT counts each flush whose 64th pixel left; both are
-reset only by core_rst_n. Unwritten bits read 0.
+STATUS shows the synchronized power-good, the tiles' ready state, RAIL_LOST,
+the clamp enable register and IDLE (section 7.1). PGOOD, READY, RAIL_LOST,
+CLAMPED and IDLE follow the core domain, and TILE_COUNT counts each flush
+whose 64th pixel left; both are reset only by core_rst_n. Unwritten bits read
+0. Release 1.0 has no IDLE and reads bit 4 as 0.
 
 The write channel accepts an address and its data together: AWREADY and
 WREADY are 1 together in one cycle when AWVALID and WVALID are both 1 and no
@@ -458,6 +460,63 @@ before the write. A write lands at the clk_cfg edge of its transfer, and the
 core domain acts on it from the next clk_core edge, so a first beat
 transferred at the write's edge latches the old BAND. A write to TILE_COUNT
 or to a read-only bit of STATUS returns OKAY and changes nothing.
+
+7.1 STATUS.IDLE
+---------------
+
+IDLE is 1 when no screen tile is open and no surfel, command or pixel is in
+flight in the top or the tiles. It is a clk_core register. A screen tile is
+open from the transfer of its first processed beat until its flush sends its
+first command, and a flush is in flight until its 64th pixel has left
+``m_axis_pix``. A processed beat is one that the input does not discard
+(section 4.3). Discarded beats never change IDLE.
+
+The edges at which IDLE changes in normal operation are listed below, for a
+processed beat transferred at edge n and a flush that starts at edge f
+(section 5.1: f = n + P after a beat marked ``pass2`` and ``last``, f = n
+after an empty beat).
+
+===================================  =========================================
+Event                                IDLE
+===================================  =========================================
+processed beat transferred at n      0 from edge n + 1
+beats of one screen tile, the gap    stays 0
+between pass 1 and pass 2, the
+flush
+64th pixel of the flush in the port  1 from edge f + 2S + 81 (f + 83 at S =
+register at edge f + 2S + 80         1), the edge at which the receiver takes
+                                     that pixel, unless a later processed beat
+                                     was transferred by edge f + 2S + 80
+===================================  =========================================
+
+At L = 2 and S = 1, IDLE rises 87 edges after a beat marked ``pass2`` and
+``last`` and 83 edges after an empty beat. The earliest next first beat
+(section 4.3) transfers before the flush's last pixel leaves, so IDLE stays 0
+between screen tiles that the binner sends back to back.
+
+IDLE is loaded with 1 at every edge at which the flush sequencer is cleared:
+
+* in core reset, from the first edge at which the core logic is in reset
+  (section 3.2), so that IDLE reads 1 during and after core_rst_n;
+* at every edge at which the clamp enable register is loaded with 1 (section
+  3.3), so that IDLE is 1 whenever CLAMPED is 1: with ISO set, with the tiles
+  off or not ready, and after a rail loss.
+
+When the clamps open again IDLE stays 1 until the next processed beat. After
+an abort IDLE = 1 does not mean that the screen tile in progress was sent:
+its remaining pixels are lost (section 5.5), and RAIL_LOST or TILE_COUNT tell
+software so. Beats that were in the trunk and spine at the abort reach tiles
+held in reset and have no effect. cfg_rst_n does not change IDLE.
+
+A read returns IDLE as it stood in the last clk_core cycle before the clk_cfg
+edge at which the read address transfers. A change at clk_core edge e is
+therefore seen by every read whose address transfers at a clk_cfg edge after
+e. When a read returns IDLE = 1 with CLAMPED = 0, every pixel of every
+processed screen tile has left the block and TILE_COUNT includes it.
+
+In shift and capture IDLE is clocked by test_clk. Its register is not on a
+scan chain, and its value is undefined until core_rst_n is asserted after
+``test_mode`` returns to 0.
 
 8 Tile Ports
 ============

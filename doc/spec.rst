@@ -314,3 +314,108 @@ buffers, clock tree and repair) and 7,630 at the top, of which about 5,560
 are repeaters on the spine and the long port nets, 1,168 hold buffers, 431
 clock buffers and 420 port buffers.
 
+
+10 STATUS.IDLE Change
+=====================
+
+Release 1.1 adds STATUS.IDLE (Interface Specification, section 7.1) to the
+signed-off release 1.0. The change is made as an ECO on the routed top, so
+the released RTL, layout scripts and constraints stay as they are and still
+rebuild release 1.0. The RTL, model and testbench changes are patches that
+make applies to a copy. The tile does not change.
+
+10.1 Logic
+----------
+
+IDLE summarizes state in the surfel input, the trunk and spine, the tiles,
+the return, the normalizer and the pixel output register. Most of that state
+lies in the spine and the east block, but none of it has to be read there.
+The flush sequencer's flag delay line in the west block is a cycle-exact copy
+of each command's trip from the trunk through the spine, the tiles, the
+return and the normalizer into the port register, since it already makes
+TVALID, TUSER and TLAST. Every command of a flush also follows the last
+surfel of its screen tile through the same trunk and spine. IDLE is
+therefore combined and registered in the flush sequencer from the registers
+below, and no signal crosses the die.
+
+======================  ===================================================
+Register                Meaning in the IDLE term
+======================  ===================================================
+u_input.geom_select_q   a processed surfel was accepted at the last edge
+u_flush.open_q (new)    a screen tile is open: set by the register above,
+                        cleared once a command is sent
+u_flush.cmd_valid       a flush command is being sent
+u_flush.valid_line_q    18 flag stages, one for each command in flight from
+                        the trunk to the port register
+u_flush.idle_q (new)    1 when all of the above are 0, or when the flush
+                        sequencer is cleared (core reset, clamps engaged)
+======================  ===================================================
+
+The STATUS read multiplexer in ``ssr_control`` takes ``idle_q`` as bit 4.
+Both new registers are in the flush sequencer and the read data register is
+in the control unit, all three in the west block's fence.
+
+10.2 Timing
+-----------
+
+The change makes three register-to-register paths and lengthens a fourth. No
+timing exception is needed.
+
+=====================================  ===================  ===============
+Path                                   Clocks               Logic
+=====================================  ===================  ===============
+flag line, command, select to idle_q   clk_core, clk_core   AND tree, OR
+select, command, open_q to open_q      clk_core, clk_core   three gates
+idle_q to s_axil_rdata[4]              clk_core, clk_cfg    four gates
+read address, ARVALID to rdata[4]      clk_cfg, clk_cfg     one more gate
+=====================================  ===================  ===============
+
+clk_cfg is a generated clock of clk_core (section 4), so the path from
+``idle_q`` to the read data register is timed as a synchronous transfer, as
+the other STATUS bits are. All of these paths stay inside the 6.8 um west
+block, so their wire delay is a few picoseconds.
+
+10.3 ECO
+--------
+
+The gate-level change is written in the ECO script rather than copied from
+the synthesis of the patched RTL. It has 15 cells, it reads released nets
+only at register pins that the script finds by instance name, and it leaves
+every released gate in place. Its two registers take the names that the
+synthesis of the patched RTL gives them, so that the equivalence checks pair
+them. The changed cells are listed below.
+
+=======================  =====  ==========================================
+Function                 Cells  Kit cells
+=======================  =====  ==========================================
+open_q and idle_q        2      DFFHQNx1
+open_q next state        3      INVx1, NAND2xp33, AOI21xp33
+idle_q next state        6      five AND5x1, OR2x2
+STATUS bit 4 read term   4      NOR3xp33, two AND5x1, AO21x1
+=======================  =====  ==========================================
+
+The script removes the filler cells, adds the cells to the west block's
+group, puts each at the free site nearest the pins that it joins and
+legalizes with every released instance locked. Each new register's clock pin
+joins the nearest leaf net of the existing clk_core tree. The nets whose pins
+changed are rerouted by incremental global and detailed routing, the rows are
+refilled, and the script writes its own database, DEF, netlist and SPEF. The
+GDS, LEF and timing views are then written as for the release, one corner a
+session.
+
+The new registers are not stitched into a scan chain. Stitching them would
+reroute a released chain and change the chain lengths that the test program
+expects, so the IDLE logic is not tested by scan.
+
+The sign-off configuration of the ECO keeps the release's ports, pin shapes,
+pin order, outline and placement (no released cell moved or removed). It does
+not keep the netlist, logic or clock tree, which the change alters, nor the
+base layers, since new cells take the place of fillers. Filler cells are not
+counted as cells. Its goals are derived as follows:
+
+* cells added: at most 24, the 15 cells of the change and up to three buffer
+  or delay cells for each of its three new or changed endpoints (open_q,
+  idle_q and s_axil_rdata[4]), for hold or slew;
+* cells removed and cells moved: 0;
+* nets rerouted: recorded, about 30 (the new nets and the released nets that
+  gain or lose a pin).

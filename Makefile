@@ -120,6 +120,7 @@ $(BUILD)/%/equiv.pass: $(BUILD)/%/equiv.hash
 # final files. The tile views it writes are TILE_LIB and TILE_LEF.
 -include flow/flow.mk
 include tests/checks.mk
+include flow/eco.mk
 
 layout-tile: $(ssr_tile_LAYOUT)
 layout-top:  $(ssr_top_LAYOUT)
@@ -166,15 +167,19 @@ FLAT_CORNERS := SS FF
 
 # Every mode and corner is a run of its own, so that make -j runs them side
 # by side. Each is redone on every call, and its log is kept only on a pass.
-flat_runs   := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(BUILD)/flat/$(mode)_$(corner).log))
+# FLAT_TOP is the top's layout folder under check, and FLAT_DIR the runs'.
+FLAT_TOP ?= $(BUILD)/ssr_top
+FLAT_DIR ?= $(BUILD)/flat
+
+flat_runs   := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).log))
 flat_corner  = $(lastword $(subst _, ,$(1)))
 flat_mode    = $(patsubst %_$(call flat_corner,$(1)),%,$(1))
 
-$(BUILD)/flat/%.log: $(BUILD)/ssr_top/final.v $(BUILD)/ssr_tile/final.v flow/flat_timing.tcl FORCE
+$(FLAT_DIR)/%.log: $(FLAT_TOP)/final.v $(BUILD)/ssr_tile/final.v flow/flat_timing.tcl FORCE
 	@mkdir -p $(@D)
 	@rm -f $@
 	FLOW_HOME=$(FLOW_HOME) CORNER=$(call flat_corner,$*) MODE=$(call flat_mode,$*) TILE_RESULTS=$(BUILD)/ssr_tile \
-	    TOP_RESULTS=$(BUILD)/ssr_top THREADS=$(PNR_THREADS) $(STA) -exit -no_splash flow/flat_timing.tcl \
+	    TOP_RESULTS=$(FLAT_TOP) THREADS=$(PNR_THREADS) $(STA) -exit -no_splash flow/flat_timing.tcl \
 	    > $@.run 2>&1 || { grep -h '^FAIL' $@.run; exit 1; }
 	@grep -q '^PASS' $@.run || { echo "FAIL: $@.run has no PASS line"; exit 1; }
 	@mv $@.run $@
@@ -248,17 +253,17 @@ handoff: $(handoff_files) scripts/manifest.py
 # of their corner in func_on, arc by arc, and must agree with it within
 # VIEWS_BOUND ps. The first session of each corner only records the slews
 # that the input drivers give.
-VIEWS         := $(BUILD)/views
+VIEWS         ?= $(BUILD)/views
 VIEWS_BOUND   := 5
 VIEWS_CORNERS := SS FF
-SS_VIEW_LIB   := $(TOP_LIB)
-FF_VIEW_LIB   := $(TOP_LIB_FF)
+SS_VIEW_LIB   := $(FLAT_TOP)/ssr_top.lib
+FF_VIEW_LIB   := $(FLAT_TOP)/ssr_top_ff.lib
 
 views_env = FLOW_HOME=$(FLOW_HOME) CORNER=$(1) MODE=func_on TILE_RESULTS=$(BUILD)/ssr_tile \
-            TOP_RESULTS=$(BUILD)/ssr_top SLEWS=$(VIEWS)/$(1)/slews.tcl ARCS=$(VIEWS)/$(1)/flat_arcs.tsv
+            TOP_RESULTS=$(FLAT_TOP) SLEWS=$(VIEWS)/$(1)/slews.tcl ARCS=$(VIEWS)/$(1)/flat_arcs.tsv
 
 define views_corner
-$(VIEWS)/$(1)/flat_arcs.tsv: $(BUILD)/ssr_top/final.v $(BUILD)/ssr_tile/final.v $(BUILD)/ssr_top/final.spef \
+$(VIEWS)/$(1)/flat_arcs.tsv: $(FLAT_TOP)/final.v $(BUILD)/ssr_tile/final.v $(FLAT_TOP)/final.spef \
                              $(BUILD)/ssr_tile/final.spef flow/liberty_check.tcl $(ssr_top_SDC_FILES)
 	@mkdir -p $$(@D)
 	$(call views_env,$(1)) STEP=slews $$(STA) -threads $$(PNR_THREADS) -exit -no_splash flow/liberty_check.tcl \
@@ -286,7 +291,7 @@ check-views: $(addprefix check-views-,$(VIEWS_CORNERS))
 # least the most active row's power.
 .PHONY: power-rows
 power-rows: layout-tile
-	$(PYTHON) scripts/tile_row_power.py --out $(BUILD)/power_rows --jobs 4 --against signoff/ssr_top.toml
+	$(PYTHON) scripts/tile_row_power.py --out $(BUILD)/power_rows --jobs 4 --against signoff/ssr_top_common.toml
 
 # ------------------------------------------------------------------------------
 # Sign-off

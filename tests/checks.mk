@@ -16,6 +16,7 @@ ssr_tile_SCAN_NETLIST  ?= $(BUILD)/ssr_tile/final.v
 ssr_top_SCAN_NETLIST   ?= $(BUILD)/ssr_top/final.v
 ssr_tile_SCAN_CHAINS   ?= $(BUILD)/ssr_tile/scan_chains.txt
 ssr_top_SCAN_CHAINS    ?= $(BUILD)/ssr_top/scan_chains.txt
+ssr_top_CHECK_RTL      ?= $(ssr_top_RTL)
 
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
@@ -49,7 +50,7 @@ $(CHECKS)/cells/cells.f: scripts/cell_models.sh
 xprop_bench := tests/ssr_host.sv tests/ssr_xprop_tb.sv
 
 check-xprop: $(CHECKS)/cells/cells.f $(ssr_top_CHECK_NETLIST)
-	$(call file_list,$(CHECKS)/xprop/rtl.f,$(ssr_top_RTL) $(xprop_bench))
+	$(call file_list,$(CHECKS)/xprop/rtl.f,$(ssr_top_CHECK_RTL) $(xprop_bench))
 	$(call file_list,$(CHECKS)/xprop/netlist.f,$(ssr_tile_RTL) $(ssr_top_CHECK_NETLIST) $(xprop_bench))
 	$(call sim_run,xprop/rtl,$(CHECKS)/xprop/rtl.f,ssr_xprop_tb,)
 	$(call sim_run,xprop/netlist,$(CHECKS)/xprop/netlist.f,ssr_xprop_tb,)

@@ -193,7 +193,8 @@ check-flat: $(flat_runs)
 # ------------------------------------------------------------------------------
 
 # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the resolved SDC of
-# every mode and the UPF of each level, gathered in $(HANDOFF)/NAME with a
+# every mode and the UPF of each level, the IR map of each rail of the level,
+# and for the top the isolation runs, gathered in $(HANDOFF)/NAME with a
 # manifest of every file. The manifest step removes any file there that the
 # list no longer names.
 ssr_tile_MODES := func shift
@@ -203,46 +204,125 @@ HANDOFF        := $(BUILD)/handoff
 ssr_tile_SHORT := tile
 ssr_top_SHORT  := top
 
+# Sign-off runs of each configuration. The top's configurations read the
+# tile's report in $(BUILD)/so_tile.
+SIGNOFF_OUT_ssr_tile     := $(BUILD)/so_tile
+SIGNOFF_OUT_ssr_top      := $(BUILD)/so_top
+SIGNOFF_OUT_ssr_top_eco  := $(BUILD)/so_eco
+
+# Release 1.1 delivers the tile of release 1.0 and the top of the STATUS.IDLE
+# ECO, each with the build folder, sign-off run and checks that made it.
+HANDOFF_FROM_ssr_tile    := $(BUILD)/ssr_tile
+HANDOFF_FROM_ssr_top     := $(ECO_TOP)
+HANDOFF_SIGNOFF_ssr_tile := $(SIGNOFF_OUT_ssr_tile)
+HANDOFF_SIGNOFF_ssr_top  := $(SIGNOFF_OUT_ssr_top_eco)
+HANDOFF_CHECKS           := $(ECO)/checks
+HANDOFF_BUILD_ssr_tile   := release 1.0
+HANDOFF_BUILD_ssr_top    := release 1.1, ECO
+
+# The tile's rails are its own supply pins, which the top joins to VDD_SPLAT
+# and VSS.
+ssr_tile_RAILS := VDD VSS
+ssr_top_RAILS  := VDD VDD_SPLAT VSS
+GROUND_RAILS   := VSS
+ssr_tile_JOINS := VDD=VDD_SPLAT VSS=VSS
+
+iso_handoff := $(foreach run,$(iso_runs),$(run).log $(run).summary) netlist.f inputs.sha256 settings.txt
+
 # handoff_copies(level): hand-off name|file it copies|target that makes it
-handoff_copies = $(1).gds|$(BUILD)/$(1)/final.gds|gds-$($(1)_SHORT) \
-                 $(1).v|$(BUILD)/$(1)/final.v|final-$($(1)_SHORT) \
-                 $(1).spef|$(BUILD)/$(1)/final.spef|final-$($(1)_SHORT) \
-                 $(1).lef|$(BUILD)/$(1)/$(1).lef|views-$($(1)_SHORT) \
-                 $(1).lib|$(BUILD)/$(1)/$(1).lib|views-$($(1)_SHORT) \
-                 $(1)_tt.lib|$(BUILD)/$(1)/$(1)_tt.lib|views-$($(1)_SHORT) \
-                 $(1)_ff.lib|$(BUILD)/$(1)/$(1)_ff.lib|views-$($(1)_SHORT) \
-                 $(1).upf|upf/$(1).upf|handoff
+handoff_copies = $(1).gds|$(HANDOFF_FROM_$(1))/final.gds|gds-$($(1)_SHORT) \
+                 $(1).v|$(HANDOFF_FROM_$(1))/final.v|final-$($(1)_SHORT) \
+                 $(1).spef|$(HANDOFF_FROM_$(1))/final.spef|final-$($(1)_SHORT) \
+                 $(1).lef|$(HANDOFF_FROM_$(1))/$(1).lef|views-$($(1)_SHORT) \
+                 $(1).lib|$(HANDOFF_FROM_$(1))/$(1).lib|views-$($(1)_SHORT) \
+                 $(1)_tt.lib|$(HANDOFF_FROM_$(1))/$(1)_tt.lib|views-$($(1)_SHORT) \
+                 $(1)_ff.lib|$(HANDOFF_FROM_$(1))/$(1)_ff.lib|views-$($(1)_SHORT)
+handoff_upf    = $(1).upf|upf/$(1).upf|handoff
 handoff_sdcs   = $(foreach mode,$($(1)_MODES),$(1)_$(mode).sdc|constraints/$(1)_$(mode).sdc|handoff)
-handoff_list   = $(foreach level,ssr_tile ssr_top,\
-                   $(addprefix $(level)/,$(call handoff_copies,$(level)) $(call handoff_sdcs,$(level))))
+handoff_irs    = $(foreach rail,$($(1)_RAILS),$(1)_ir_$(rail).png|$(HANDOFF_SIGNOFF_$(1))/ir/$(rail).voltage.csv|signoff)
+handoff_isos   = $(if $(filter ssr_top,$(1)),$(foreach file,$(iso_handoff),iso/$(file)|$(HANDOFF_CHECKS)/iso/$(file)|check-iso))
+handoff_list   = $(foreach level,ssr_tile ssr_top,$(addprefix $(level)/,$(call handoff_copies,$(level)) \
+                   $(call handoff_upf,$(level)) $(call handoff_sdcs,$(level)) $(call handoff_irs,$(level)) \
+                   $(call handoff_isos,$(level))))
 handoff_field  = $(word $(2),$(subst |, ,$(1)))
 handoff_files  = $(foreach entry,$(handoff_list),$(HANDOFF)/$(call handoff_field,$(entry),1))
 
+# Every file is written under a new name and then renamed, so that a build
+# folder made of hard links never has a file changed in place.
 define handoff_copy
 $(HANDOFF)/$(1): $(2)
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	cp $$< $$@.new
+	mv -f $$@.new $$@
 endef
 
 # The mode file sources shared pieces and the sign-off helper, so each
 # hand-off SDC is written out resolved by the router from the final database.
 define handoff_sdc
-$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(BUILD)/$(1)/final.odb flow/write_sdc.tcl $($(1)_SDC_FILES) \
-                               $(if $(filter ssr_top,$(1)),$(TILE_LEF) $(TILE_LIB))
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF_FROM_$(1))/final.odb flow/write_sdc.tcl $($(1)_SDC_FILES) \
+                               $(if $(filter ssr_top,$(1)),$(HANDOFF_FROM_ssr_tile)/ssr_tile.lef \
+                               $(HANDOFF_FROM_ssr_tile)/ssr_tile.lib)
 	@mkdir -p $$(@D)
-	FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow LEVEL=$(1) RESULTS=$(BUILD)/$(1) THREADS=$(PNR_THREADS) \
-	    TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) SDC=constraints/$(1)_$(2).sdc SDC_OUT=$$@ \
+	@rm -f $$@ $(BUILD)/$(1)/handoff_$(2).log
+	FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow LEVEL=$(1) RESULTS=$(HANDOFF_FROM_$(1)) THREADS=$(PNR_THREADS) \
+	    TILE_LEF=$(HANDOFF_FROM_ssr_tile)/ssr_tile.lef TILE_LIB=$(HANDOFF_FROM_ssr_tile)/ssr_tile.lib \
+	    SDC=constraints/$(1)_$(2).sdc SDC_OUT=$$@ \
 	    $$(PNR) $$(PNR_FLAGS) flow/write_sdc.tcl > $(BUILD)/$(1)/handoff_$(2).log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/handoff_$(2).log; exit 1; }
 endef
 
-$(foreach entry,$(filter-out %.sdc|handoff,$(handoff_list)),\
+# The UPF of the RTL names the clamp enable as an RTL signal. The hand-off
+# copy names the pin of the register that the netlist keeps instead, so that
+# it can be applied to the netlist that it is delivered with.
+define handoff_upf_rule
+$(HANDOFF)/$(1)/$(1).upf: upf/$(1).upf upf/netlist_names.txt $(HANDOFF)/$(1)/$(1).v \
+                          scripts/upf_netlist.py scripts/upf_check.py scripts/netlist.py
+	$$(PYTHON) scripts/upf_netlist.py --level $(1) --upf upf/$(1).upf --names upf/netlist_names.txt \
+	    --netlist $(HANDOFF)/$(1)/$(1).v --out $$@.new
+	mv -f $$@.new $$@
+endef
+
+define handoff_ir
+$(HANDOFF)/$(1)/$(1)_ir_$(2).png: $(HANDOFF_SIGNOFF_$(1))/ir/$(2).voltage.csv $(HANDOFF_SIGNOFF_$(1))/report.json \
+                                 $(HANDOFF)/$(1)/$(1).gds scripts/ir_handoff.py scripts/ir_map.py
+	$$(PYTHON) scripts/ir_handoff.py --signoff $(HANDOFF_SIGNOFF_$(1)) --net $(2) --gds $(HANDOFF)/$(1)/$(1).gds \
+	    --out $$@ \
+	    $(if $(filter $(2),$(GROUND_RAILS)),--ground) \
+	    $(patsubst $(2)=%,--joins %,$(filter $(2)=%,$($(1)_JOINS)))
+endef
+
+handoff_copied = $(foreach level,ssr_tile ssr_top,$(addprefix $(level)/,$(call handoff_copies,$(level)) \
+                   $(filter-out iso/inputs.sha256|%,$(call handoff_isos,$(level)))))
+
+$(foreach entry,$(handoff_copied),\
   $(eval $(call handoff_copy,$(call handoff_field,$(entry),1),$(call handoff_field,$(entry),2))))
 $(foreach level,ssr_tile ssr_top,$(foreach mode,$($(level)_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+$(foreach level,ssr_tile ssr_top,$(eval $(call handoff_upf_rule,$(level))))
+$(foreach level,ssr_tile ssr_top,$(foreach rail,$($(level)_RAILS),$(eval $(call handoff_ir,$(level),$(rail)))))
+
+# The isolation runs must have read the netlist that is delivered.
+$(HANDOFF)/ssr_top/iso/inputs.sha256: $(HANDOFF_CHECKS)/iso/inputs.sha256 $(HANDOFF)/ssr_top/ssr_top.v
+	@mkdir -p $(@D)
+	@grep -q "^$$(sha256sum < $(HANDOFF)/ssr_top/ssr_top.v | cut -c1-64) " $< \
+	    || { echo "FAIL: the isolation runs did not read the netlist of $(HANDOFF)/ssr_top/ssr_top.v"; exit 1; }
+	cp $< $@.new
+	mv -f $@.new $@
+
+# The sign-off runs and the project checks make these. make handoff does not
+# run them, and stops where one is missing.
+$(SIGNOFF_OUT_ssr_tile)/% $(SIGNOFF_OUT_ssr_top)/% $(SIGNOFF_OUT_ssr_top_eco)/%:
+	@echo "FAIL: $@ is missing. It is written by the sign-off run of the level (make signoff)."; exit 1
+
+$(HANDOFF_CHECKS)/iso/%:
+	@echo "FAIL: $@ is missing. It is written by a passing make check-iso on the delivered netlist."; exit 1
 
 .PHONY: handoff
-handoff: $(handoff_files) scripts/manifest.py
+handoff: $(handoff_files) scripts/manifest.py scripts/upf_check.py
+	$(PYTHON) scripts/upf_check.py $(HANDOFF)/ssr_tile/ssr_tile.upf $(HANDOFF)/ssr_tile/ssr_tile.v
+	$(PYTHON) scripts/upf_check.py $(HANDOFF)/ssr_top/ssr_top.upf $(HANDOFF)/ssr_top/ssr_top.v
+	@rm -f $(HANDOFF)/MANIFEST.tsv
 	$(PYTHON) scripts/manifest.py --base $(HANDOFF) --out $(HANDOFF)/MANIFEST.tsv \
+	    $(foreach level,ssr_tile ssr_top,--build $(level) '$(HANDOFF_BUILD_$(level))') \
 	    $(foreach entry,$(handoff_list),--file $(subst |, ,$(entry)))
 
 # ------------------------------------------------------------------------------
@@ -298,13 +378,17 @@ power-rows: layout-tile
 # ------------------------------------------------------------------------------
 
 # Both levels from the sources to GDS, then the sign-off command on each
-# level, the tile first since the top's levels check reads its report, and
-# the project's own checks.
+# level, the tile first since the top's levels check reads its report, the
+# project's own checks, and last the hand-off, which takes the IR maps and
+# the isolation runs from them.
 .PHONY: signoff
-signoff: layout-tile layout-top handoff
-	signoff run signoff/ssr_tile.toml --out $(BUILD)/so_tile
-	signoff run signoff/ssr_top.toml  --out $(BUILD)/so_top
+signoff: layout-tile layout-top eco-layout
+	signoff run signoff/ssr_tile.toml    --out $(SIGNOFF_OUT_ssr_tile)
+	signoff run signoff/ssr_top.toml     --out $(SIGNOFF_OUT_ssr_top)
+	signoff run signoff/ssr_top_eco.toml --out $(SIGNOFF_OUT_ssr_top_eco)
 	$(MAKE) -j4 checks check-flat check-views check-place-tile check-tile check-top power-rows
+	$(MAKE) eco-equiv eco-checks check-eco-mutants
+	$(MAKE) handoff
 
 # ------------------------------------------------------------------------------
 # Housekeeping

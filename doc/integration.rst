@@ -609,7 +609,8 @@ logic.
 ``make handoff`` gathers the views of each level in ``build/handoff/NAME``,
 with ``build/handoff/MANIFEST.tsv``, which gives every file with its size,
 SHA-256, the commit it was built from and the make target that built it.
-They are listed below, where NAME is ssr_tile or ssr_top.
+They are listed below, where NAME is ssr_tile or ssr_top and RAIL is a
+supply net of the level.
 
 ==============  ==============================  ===================================================
 View            Files                           Written by
@@ -624,8 +625,24 @@ Parasitics      NAME.spef                       the extraction of the finish sta
                                                 rules for all corners
 Constraints     NAME_MODE.sdc                   the mode files read on the final database and
                                                 written out resolved, clocks propagated
-Power intent    NAME.upf                        the power intent of the level in ``upf/``
+Power intent    NAME.upf                        the power intent of the level in ``upf/``, with
+                                                each isolation signal named by its register pin
+                                                in NAME.v (section 10.4)
+IR maps         NAME_ir_RAIL.png                the static IR drop of each rail from the sign-off
+                                                run of the level, with its worst drop, the power
+                                                it was computed at and the run (section 10.5)
+Isolation       iso/RUN.log, iso/RUN.summary,   the four-state isolation runs on the top netlist
+                iso/netlist.f,                  (ssr_top only), with the files they read, their
+                iso/inputs.sha256,              SHA-256 and the command of each run (section 10.6)
+                iso/settings.txt
 ==============  ==============================  ===================================================
+
+The views, SDC and UPF are made from the build folder of each level, the IR
+maps from the out folder of its sign-off run, and the isolation results from
+the project's check-iso. ``make signoff`` therefore makes the hand-off last,
+after the sign-off runs and the project's checks. ``make handoff`` on its
+own makes none of those runs, and stops with an error naming the file where
+one of their outputs is missing.
 
 10.2 Corners, Modes and Use
 ---------------------------
@@ -645,6 +662,10 @@ Constraints   n/a                     tile func and shift, top    the block netl
                                       func_on, func_off, shift,
                                       capture
 Power intent  n/a                     all modes                   the supplies, domains and clamps
+IR maps       TT power                tile func, top func_on      the drop of each rail at the
+                                                                  workload power
+Isolation     untimed cells           func_on with ISO, rail      the clamps of the delivered top
+                                      loss with ISO at 0          netlist
 ============  ======================  ==========================  ====================================
 
 The timing views carry no arcs on test_clk, ``test_mode`` or ``scan_en``,
@@ -671,6 +692,87 @@ inside the top's view holds as well. The check fails above 5 ps. The top's
 TT view, and the tile's views on their own, were not compared. The sign-off compared the Liberty and the model of
 the tile with its LEF and found no difference.
 
+10.4 Power Intent
+-----------------
+
+The UPF in ``upf/`` is written against the RTL, in which the isolation
+signal of the top is the net ``clamp_en``. Synthesis keeps the clamp enable
+as the register ``u_control.clamp_en$_SDFF_PP1_`` with its stored polarity,
+and its scan flip-flop has only a QN output, so the netlist has no net of
+that name and the clamps see the enable inverted. The hand-off UPF of each
+level is therefore generated from the RTL UPF by ``scripts/upf_netlist.py``,
+which replaces each isolation signal listed in ``upf/netlist_names.txt`` by
+the output pin of its register and inverts the sense for a QN pin. Its first
+lines say so. The isolation signal of the delivered top UPF is given below.
+
+=============  ============================================  ======  ==============
+UPF            Isolation signal                              Sense   Clamps when
+=============  ============================================  ======  ==============
+RTL            ``clamp_en``                                  high    ``clamp_en`` 1
+hand-off       ``u_control.clamp_en$_SDFF_PP1_/QN``          low     QN 0
+=============  ============================================  ======  ==============
+
+``make handoff`` then checks that every design object that each hand-off
+UPF names is found in the delivered netlist of its level: the design top,
+the elements of each domain, each isolation signal as a net or a connected
+instance pin, and each clamp cell as a cell in use. It fails on a command or
+an option that it does not know, and on a supply or domain name that the UPF
+uses before making it. The RTL UPF of the top fails this check on
+``clamp_en``. Note that ``test_mode`` opens the clamps whatever the
+register holds (section 6.2), which neither UPF expresses.
+
+10.5 IR Maps
+------------
+
+Each map colours the voltage at the supply pins of the cells, as the
+sign-off's IR check wrote it, from blue for no drop to red for the worst.
+Below the map it gives the check's worst drop and its place, the power of
+the rail that the check applied, the workload run, mode and corner of that
+power, and the sign-off run with its verdict and the SHA-256 of its report.
+The map is not written when the sign-off run read another GDS than the
+delivered one, or when the worst drop of the pins differs from the check's
+by more than 2%. VDD_SPLAT reaches the top's analysis only at the
+supply pins of the eight tiles, so its map shows those eight points. The
+tile's VDD and VSS are its own supply pins, which the top joins to VDD_SPLAT
+and VSS. The maps of release 1.0 give the figures below, from the sign-off
+runs of run record signoff-clean.
+
+=====  =========  ==================  ========  ===========================
+Level  Rail       Worst drop          Power     Worst place
+=====  =========  ==================  ========  ===========================
+top    VDD        11.27 mV (1.610%)   8.47 mW   ``clkbuf_leaf_100__03828_``
+top    VDD_SPLAT  8.08 mV (1.154%)    62.60 mW  ``u_tile6``
+top    VSS        12.18 mV (1.740%)   71.10 mW  ``u_tile0``
+tile   VDD        2.07 mV (0.296%)    7.81 mW   ``clkbuf_leaf_5_clk``
+tile   VSS        2.47 mV (0.352%)    7.81 mW   ``clkbuf_leaf_5_clk``
+=====  =========  ==================  ========  ===========================
+
+The drops are shares of 0.7 V at the power of the workload run. Section 4
+adds the drops of both levels and holds them to the specification's target.
+
+10.6 Isolation Results
+----------------------
+
+The isolation results are those of the five runs of check-iso on the top
+netlist, from an unknown start and with the kit's cell models untimed. The
+tiles are replaced by their RTL behind a stand-in that drives every output
+unknown while the tile is off. Each run's summary holds the lines that the
+check printed, and is kept only when the run passed. ``inputs.sha256`` gives
+every file that the runs read, and ``make handoff`` stops unless the netlist
+among them is the delivered ``ssr_top.v``. The runs are listed below.
+
+==========  ===================================================================
+Run         Case
+==========  ===================================================================
+boot        reset with the rail off, then the rail on with ISO still set
+traffic     one screen tile with working tiles, then the power-down sequence
+loss_late   rail loss with ISO at 0, tiles failing 6 cycles after the fall
+loss_early  rail loss with ISO at 0, tiles failing at the fall
+loss_limit  rail loss with ISO at 0, tiles failing 2 edges before the fall
+==========  ===================================================================
+
+The figures of the rail loss runs are given in section 5.4.
+
 11 Unchecked and Estimated
 ==========================
 
@@ -684,13 +786,15 @@ The following were not checked, or rest on an estimate.
   flat timing (section 10.3).
 * The crossing slacks of section 6.1, which come from flat timing on the
   parasitics of the layout flow and not from the sign-off's extraction.
-* The UPF, which the sign-off does not judge. Both files were read by the
-  router's UPF reader on the routed databases of their levels without error,
-  and their supply ports match the supply pins in the LEF of each level and
-  the special nets of its DEF. OpenROAD's ``read_upf`` takes only a subset of
-  the commands and stops at ``upf_version`` in both files. The isolation
-  signal ``clamp_en`` of the top UPF is the net of the RTL, which the
-  routed netlist does not keep under that name. No simulation has read the
+* The UPF, which the sign-off does not judge. Both RTL files were read by
+  the router's UPF reader on the routed databases of their levels without
+  error, and their supply ports match the supply pins in the LEF of each
+  level and the special nets of its DEF. OpenROAD's ``read_upf`` takes only
+  a subset of the commands and stops at ``upf_version`` in both files. The
+  hand-off UPF names only objects of the delivered netlist (section 10.4).
+  The router's reader also accepts the top's hand-off UPF, but it accepted
+  ``clamp_en`` as well, so it does not resolve the isolation signal, and no
+  tool has applied either UPF to the netlist. No simulation has read the
   UPF.
 * Behaviour and leakage with VDD_SPLAT off, apart from the isolation
   simulation, which forces all tile outputs unknown.

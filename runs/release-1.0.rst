@@ -127,7 +127,94 @@ TILE_COUNT bit 21 mutant, which check-count kills on the RTL. The tile's one
 survivor is the accumulator clear priority, which check-accum proves to
 change no output for the tile resets that the top makes.
 
-3 Not Checked
+3 Worst Paths
+=============
+
+The paths below are taken from the timing reports of the two release runs,
+the path reports and the endpoint table of each mode at SS and FF. The
+endpoint table keeps the worst path of each endpoint, so each row is a
+different endpoint. Slacks are in ps, and a mode column lists every mode that reads
+the same slack.
+
+3.1 Top Setup at SS
+-------------------
+
+The five worst setup paths of the top are listed below.
+
+==========================  =============================  =================  =====
+Start                       End                            Modes              Slack
+==========================  =============================  =================  =====
+``s_axis_surfel_tuser[3]``  ``u_input.band_in_use[6]``     func_on, func_off  +41.0
+``s_axis_surfel_tuser[3]``  ``u_input.band_in_use[11]``    func_on, func_off  +41.5
+``s_axis_surfel_tuser[3]``  ``u_flush.launch_count_q[1]``  func_on, func_off  +44.2
+``s_axis_surfel_tuser[3]``  ``u_input.band_in_use[5]``     func_on, func_off  +45.8
+``s_axis_surfel_tuser[3]``  ``u_input.band_in_use[1]``     func_on, func_off  +47.0
+==========================  =============================  =================  =====
+
+All five start at the ``empty`` marker of TUSER, which arrives 450 ps
+after the mean clock arrival and is decoded before any register (an OR2,
+two AO32 and an inverter), and the worst path also carries five hold
+buffers of about 160 ps (``hold8503`` and ``hold8504`` at the port,
+``hold8438``, ``hold8439`` and ``hold9749`` before the D pin). The first
+thing to try for margin is to remove the hold buffers that the sign-off's
+own FF hold reading does not need, because the router reads port hold up to
+60 ps more pessimistically (Pitcairn-SSR Tools, section 6.2), and the next
+is a register on TUSER ahead of the decode, which is an RTL change for a
+later release.
+
+The paths that follow, from ``u_normalizer.normal_low[2][0]`` to
+``u_normalizer.normal_mean[2][19]`` and ``[2][8]``, read +48.2 and +48.5 ps.
+
+3.2 Tile Setup at SS
+--------------------
+
+The five worst setup paths of the tile are listed below. The tile has one
+functional mode (func).
+
+=============================  ====================================  ====  =====
+Start                          End                                   Mode  Slack
+=============================  ====================================  ====  =====
+``cfg_band[2]``                ``g_lane[1].u_lane.sum_wr5``          func  +27.7
+``g_lane[1].u_lane.dx1[7]``    ``g_lane[1].u_lane.zx_high2[16]``     func  +38.0
+``g_lane[1].u_lane.dx1[7]``    ``g_lane[1].u_lane.zx_high2[21]``     func  +38.9
+``g_lane[0].u_lane.dxx_low2``  ``g_lane[0].u_lane.form_a_low3[13]``  func  +39.9
+``g_lane[0].u_lane.dxx_low2``  ``g_lane[0].u_lane.form_a_low3[14]``  func  +40.5
+=============================  ====================================  ====  =====
+
+The worst path is the depth band test of stage 5, a 12-bit compare of the
+depth difference against ``cfg_band`` feeding the pass 2 write enable, and
+its start takes the whole 650 ps input budget of the spine ports. The band
+width is a control register that changes only between screen tiles, so a
+budget of its own at both levels, or a register on ``cfg_band`` inside the
+tile, would be tried next. The lane paths behind it (the depth product of
+stage 2 and the conic product of stage 3) are 10 to 13 ps better and would
+then bound the tile.
+
+3.3 Hold at FF
+--------------
+
+The three worst hold paths of each level are listed below.
+
+=====  ====================================  ======================================  ===========  =====
+Level  Start                                 End                                     Modes        Slack
+=====  ====================================  ======================================  ===========  =====
+top    ``u_input.beat_q[168]``               ``u_input.beat_q[42]`` (SI)             all four     +9.8
+top    ``u_input.trunk_data[53]``            ``u_input.trunk_data[6]`` (SI)          all four     +9.9
+top    ``u_normalizer.field_delay[3][126]``  ``u_normalizer.u_recip.recip[1]`` (SI)  all four     +9.9
+tile   ``u_accum.read_data[47]``             ``u_accum.dsum[6][15]`` (SI)            func, shift  +10.1
+tile   ``in_data[51]``                       ``u_input.in_data_q[51]``               func, shift  +10.3
+tile   ``u_accum.read_data[138]``            ``u_accum.csum[3][1][15]`` (SI)         func, shift  +10.3
+=====  ====================================  ======================================  ===========  =====
+
+All but one are scan links from a register to the scan input of its
+neighbour in the chain, and the other is the spine port ``in_data[51]``
+into the input register of the tile. The flow repairs hold to a margin of
+10 ps at both levels, so these paths sit at that margin by design. The
+links have 0.83 to 0.87 ns of setup slack at SS, so a larger hold margin
+in the repair (15 to 20 ps) would be tried next, at the cost of hold
+buffers and area only.
+
+4 Not Checked
 =============
 
 DRC ran on 36 of the tile's 60 windows and on 99 of the top's 492, and the

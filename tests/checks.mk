@@ -72,8 +72,27 @@ iso_bench   := tests/cases/ssr_tile_off.sv tests/ssr_host.sv tests/ssr_iso_tb.sv
 # the bench fails unless the calls cover every cell of the flop module.
 iso_probe := s/^    if \(\$$isunknown\((ssr_iso_tb\.dut\.(\\([^ ]+) |([^ .\\]+))\.QN?)\)\) begin$$/    ssr_iso_tb.tally("\3\4", $$isunknown(\1));/p
 
+# Each run keeps the lines that it printed as NAME.summary, written only on a
+# pass, so that the hand-off never takes the summary of a failed or older run.
+# settings.txt holds the command of each run, and inputs.sha256 the files that
+# the runs read.
+iso_runs := boot traffic loss_late loss_early loss_limit
+
+iso_plusargs_boot       := +run=boot
+iso_plusargs_traffic    := +run=traffic
+iso_plusargs_loss_late  := +run=loss_late
+iso_plusargs_loss_early := +run=loss_early
+iso_plusargs_loss_limit := +run=loss_early +dead_after=-2
+
+iso_command = $(call simulate,$(CHECKS)/iso/netlist.f,ssr_iso_tb,$(CHECK_SEED),$(iso_plusargs_$(1)))
+
+iso_run = $(call sim_run,iso/$(1),$(CHECKS)/iso/netlist.f,ssr_iso_tb,$(iso_plusargs_$(1))) \
+          > $(CHECKS)/iso/$(1).run; status=$$?; cat $(CHECKS)/iso/$(1).run; \
+          test $$status -eq 0 && mv -f $(CHECKS)/iso/$(1).run $(CHECKS)/iso/$(1).summary
+
 check-iso: $(CHECKS)/cells/cells.f $(ssr_top_CHECK_NETLIST)
 	@mkdir -p $(CHECKS)/iso
+	@rm -f $(CHECKS)/iso/*.summary $(CHECKS)/iso/inputs.sha256 $(CHECKS)/iso/settings.txt
 	sed -E 's/^(\s*module\s+)ssr_tile\b/\1ssr_tile_working/' rtl/ssr_tile.sv > $(iso_working)
 	@test "$$(grep -c '^\s*module\s\+ssr_tile_working\b' $(iso_working))" = 1 \
 	    || { echo "CHECK FAIL iso: rtl/ssr_tile.sv did not rename to ssr_tile_working"; exit 1; }
@@ -87,11 +106,15 @@ check-iso: $(CHECKS)/cells/cells.f $(ssr_top_CHECK_NETLIST)
 	    || { echo "CHECK FAIL iso: no storage cell probe in $(iso_flops) was parsed"; exit 1; }
 	$(call file_list,$(CHECKS)/iso/netlist.f,$(filter-out rtl/ssr_tile.sv,$(ssr_tile_RTL)) \
 	    $(iso_working) $(ssr_top_CHECK_NETLIST) $(iso_flops) $(iso_groups) $(iso_bench))
-	$(call sim_run,iso/boot,$(CHECKS)/iso/netlist.f,ssr_iso_tb,+run=boot)
-	$(call sim_run,iso/traffic,$(CHECKS)/iso/netlist.f,ssr_iso_tb,+run=traffic)
-	$(call sim_run,iso/loss_late,$(CHECKS)/iso/netlist.f,ssr_iso_tb,+run=loss_late)
-	$(call sim_run,iso/loss_early,$(CHECKS)/iso/netlist.f,ssr_iso_tb,+run=loss_early)
-	$(call sim_run,iso/loss_limit,$(CHECKS)/iso/netlist.f,ssr_iso_tb,+run=loss_early +dead_after=-2)
+	sha256sum $$(cat $(CHECKS)/iso/netlist.f) > $(CHECKS)/iso/inputs.sha256
+	{ printf '%-11s %s\n' simulator '$(SIM_VERSION)' states 'four, from an unknown start' \
+	      'cell models' 'untimed' seed '$(CHECK_SEED)' 'time limit' '$(CHECK_SECONDS) s'; \
+	  $(foreach run,$(iso_runs),printf '%-11s %s\n' $(run) '$(call iso_command,$(run))';) } > $(CHECKS)/iso/settings.txt
+	$(call iso_run,boot)
+	$(call iso_run,traffic)
+	$(call iso_run,loss_late)
+	$(call iso_run,loss_early)
+	$(call iso_run,loss_limit)
 
 # ------------------------------------------------------------------------------
 # TILE_COUNT carries

@@ -15,7 +15,11 @@ depth band behind it, and a flush normalizes every pixel and streams it
 east. Eight hardened tiles (`ssr_tile`, one pixel row each, L = 2 lanes) sit
 on the switched rail VDD_SPLAT under an always-on top (`ssr_top`) on VDD.
 
-![Routed top, 405 x 114 um](runs/img/top-route-first.png)
+![Routed top and tile of release 1.0](runs/img/release-1.0-layout.png)
+
+*Release 1.0, drawn from the final databases of run record signoff-clean,
+which release-1.0 signed off: the routed top (405.3 x 114.2 um, left) and
+one routed tile (91.2 x 50.8 um, right, at a larger scale).*
 
 The Pitcairn-SSR Interface Specification (ports, formats, registers,
 behaviour), the Pitcairn-SSR Specification (units, pipeline, floorplan,

@@ -91,7 +91,7 @@ eco_env = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow LEVEL=ssr_top START=$(top) RESULT
 $(ECO_TOP)/final.hash: $(top)/final.odb FORCE
 	$(call stamp,$(PNR_VERSION) eco flow/eco_idle.tcl $(repair_corners),$(top)/final.hash flow/eco_idle.tcl $(call flow_common,ssr_top))
 
-$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef &: $(ECO_TOP)/final.hash
+$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef $(ECO_TOP)/eco_cells.txt &: $(ECO_TOP)/final.hash
 	@mkdir -p $(ECO_TOP)
 	$(eco_env) CORNERS="$(repair_corners)" $(PNR) $(PNR_FLAGS) flow/eco_idle.tcl > $(ECO_TOP)/eco.log 2>&1 \
 	    || { tail -20 $(ECO_TOP)/eco.log; exit 1; }
@@ -136,12 +136,16 @@ $(eval $(call eco_view,FF,$(ECO_TOP)/ssr_top_ff.lib))
 $(ECO_TOP)/picture.hash: $(ECO_TOP)/final.def FORCE
 	$(call stamp,picture final,$(ECO_TOP)/final.hash flow/picture.tcl flow/picture_eco.tcl)
 
-$(ECO_TOP)/final.png $(ECO_TOP)/eco_region.png &: $(ECO_TOP)/picture.hash
-	@for script in picture picture_eco; do \
-	    STAGE=final LEVEL=ssr_top RESULTS=$(ECO_TOP) START=$(top) TILE_LEF=$(TILE_LEF) FLOW_HOME=$(FLOW_HOME) \
-	        QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/$$script.tcl > $(ECO_TOP)/$$script.log 2>&1 \
-	        || { tail -20 $(ECO_TOP)/$$script.log; exit 1; }; \
-	done
+# The region picture highlights the new cells, which needs the GUI, so it
+# runs on an offscreen display and exits by itself.
+eco_picture_env = STAGE=final LEVEL=ssr_top RESULTS=$(ECO_TOP) TILE_LEF=$(TILE_LEF) FLOW_HOME=$(FLOW_HOME) \
+                  QT_QPA_PLATFORM=offscreen
+
+$(ECO_TOP)/final.png $(ECO_TOP)/eco_region.png &: $(ECO_TOP)/picture.hash $(ECO_TOP)/eco_cells.txt
+	$(eco_picture_env) $(OPENROAD) -exit -no_splash flow/picture.tcl > $(ECO_TOP)/picture.log 2>&1 \
+	    || { tail -20 $(ECO_TOP)/picture.log; exit 1; }
+	$(eco_picture_env) $(OPENROAD) -gui -no_splash flow/picture_eco.tcl > $(ECO_TOP)/picture_eco.log 2>&1 \
+	    || { tail -20 $(ECO_TOP)/picture_eco.log; exit 1; }
 
 eco-layout: $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds $(ECO_TOP)/final.png $(ECO_VIEWS)
 eco-views:  $(ECO_VIEWS)

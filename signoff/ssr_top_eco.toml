@@ -20,8 +20,10 @@ gds   = "build/eco/ssr_top/final.gds"
 # Frozen release
 # ------------------------------------------------------------------------------
 
+# The start is the released top's routed database as its DEF, since the
+# sign-off reads DEF and not the router's database revision.
 [frozen]
-start  = "build/ssr_top/final.odb"
+start  = "build/ssr_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the change is an ECO on the routed release 1.0 top: new cells go into free sites and no released cell moves"
 

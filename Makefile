@@ -121,6 +121,7 @@ $(BUILD)/%/equiv.pass: $(BUILD)/%/equiv.hash
 -include flow/flow.mk
 include tests/checks.mk
 include flow/eco.mk
+include tests/eco.mk
 
 layout-tile: $(ssr_tile_LAYOUT)
 layout-top:  $(ssr_top_LAYOUT)

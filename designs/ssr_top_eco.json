@@ -73,7 +73,9 @@
       "+test=registers",
       "+test=edges",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=idle",
+      "+test=idle_power"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,13 @@
+The last stage of the flag delay line is left out of IDLE.
+Runs: idle
+--- a/rtl/ssr_flush_seq.sv
++++ b/rtl/ssr_flush_seq.sv
+@@ -131,7 +131,7 @@
+     if (clear) begin
+       idle_q <= 1'b1;
+     end else begin
+-      idle_q <= !(surfel_taken || open_q || cmd_valid || (|valid_line_q));
++      idle_q <= !(surfel_taken || open_q || cmd_valid || (|valid_line_q[RETURN_EDGES-2:0]));
+     end
+   end
+ 

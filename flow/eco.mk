@@ -11,7 +11,7 @@ ECO_TOP     := $(ECO)/ssr_top
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 eco_copy     = $(patsubst %,$(ECO_SRC)/%,$(1))
-eco_sources  = $(wildcard rtl/*.sv model/*.sv tb/*.sv)
+eco_sources  = $(wildcard rtl/*.sv model/*.sv tb/*.sv tests/*.sv)
 ssr_top_ECO_RTL := $(call eco_copy,$(ssr_top_RTL))
 
 .PHONY: eco-src eco-synth eco-equiv eco-layout eco-views eco
@@ -24,9 +24,9 @@ $(ECO_SRC)/patch.hash: FORCE
 	$(call stamp,eco sources,$(ECO_PATCHES) $(eco_sources))
 
 $(ECO_SRC)/applied: $(ECO_SRC)/patch.hash
-	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests
 	@mkdir -p $(ECO_SRC)
-	cp -r rtl model tb $(ECO_SRC)/
+	cp -r rtl model tb tests $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do \
 	    echo "patch $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \
 	done
@@ -157,7 +157,9 @@ eco-views:  $(ECO_VIEWS)
 # The release's checks, run on the patched RTL and the ECO netlist in their
 # own folders: unknowns after reset, isolation, scan shift, SLVT share, flat
 # timing in every mode and corner, and the ECO views against flat timing.
+# The X-after-reset bench reads STATUS whole, so it runs from the patched copy.
 eco_check_vars = CHECKS=$(ECO)/checks ssr_top_CHECK_NETLIST=$(ECO_TOP)/final.v \
+                 xprop_bench="$(ECO_SRC)/tests/ssr_host.sv $(ECO_SRC)/tests/ssr_xprop_tb.sv" \
                  ssr_top_SCAN_NETLIST=$(ECO_TOP)/final.v ssr_top_CHECK_RTL="$(ssr_top_ECO_RTL)" \
                  FLAT_TOP=$(ECO_TOP) FLAT_DIR=$(ECO)/flat VIEWS=$(ECO)/views
 

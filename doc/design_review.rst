@@ -104,3 +104,60 @@ change the latencies of every row, the flush order against the last pass-2
 updates and the next screen tile's first updates in every row, the early
 NEAR read, the band latch in each half, aborts with beats in the spine
 stages, release and power-up, and the four-state isolation rule held.
+
+4 Review of the STATUS.IDLE ECO
+===============================
+
+The plan of the STATUS.IDLE change (Pitcairn-SSR Specification, section 10,
+and Interface Specification, section 7.1) was reviewed by reading before the
+release 1.1 build, with the RTL patch, the ECO configuration and directed
+simulation of the patched RTL. Findings on the working files at the time,
+which were fixed before the review ended, are numbered with the rest.
+
+====  ==================================================  ========  ==================================================  ===============================
+No.   Failing case                                        Severity  Fix                                                 Covered by
+====  ==================================================  ========  ==================================================  ===============================
+23    The X-after-reset bench reads STATUS whole after    serious   A patch of that bench in the ECO expects 0x13, and  ``make eco-checks``
+      reset and expects 0x03, so the own check fails on             the ECO checks run it from the patched copy.        (check-xprop on the patched
+      the patched RTL (IDLE reads 1 there).                                                                             RTL and the ECO netlist)
+24    The frozen start named the router's database,       serious   The start is the released top's DEF.                ECO sign-off ``frozen``
+      whose revision the sign-off cannot read, so the
+      frozen check could not run.
+25    New cells and nets shared names, which the          serious   New names are checked against both kinds before     ECO sign-off (every netlist
+      sign-off's netlist reader refuses.                            they are made.                                      check reads the ECO netlist)
+26    The release bench fails on the patched RTL (STATUS  serious   Model and bench patches predict and check IDLE in   ECO sign-off ``bench`` (11
+      reads 0x13 where 0x03 was expected).                          every STATUS read.                                  runs)
+27    A binner stopped inside a screen tile leaves IDLE   moderate  Section 7.1 says that an unfinished screen tile     ``idle`` (binner stops
+      at 0, so a power-down that polls IDLE never ends,             keeps IDLE at 0. The power-down stops the binner    mid-tile)
+      and "87 cycles after the last beat" is false.                 at a screen tile's end, and a time-out then
+                                                                    aborts an unfinished one.
+28    An empty beat at edge n and a read at edge n + 1    moderate  Section 7.1 states that only reads whose address    ``idle`` (each edge read at
+      return IDLE = 1 while that screen tile's 64                   transfers at n + 2 or later see the beat, and the   all six read phases)
+      pixels are still to leave.                                    power-down polls only after the binner holds
+                                                                    TVALID at 0.
+29    "IDLE reads 1 during and after core_rst_n" is       minor     IDLE is 1 from the second clk_core edge after       ``idle`` (each reset, read in
+      false for reads in the first edges of the reset.              core_rst_n falls, as section 7.1 now says.          the first allowed cycle)
+30    The path table left out the clear (ISO, RAIL_LOST,  minor     Row added. The clear is taken from its first copy   ECO sign-off ``slack`` in
+      ready, core reset), and a tap at the clamp enable             in the west fence, found by walking back the        every mode and corner
+      register's D pin puts a 150 um branch on it.                  buffers from that D pin.
+31    The cell table named reduced cells (``*xp*``),      minor     Table corrected to NAND2x1, AOI21x1 and NOR3x1,     ECO script log (masters of
+      which the top does not use.                                   which the script places.                            the new cells)
+32    "Nearest leaf of the clk_core tree" does not        minor     The rule names the candidates: leaves of the        ECO script log (leaf and
+      exclude a clk_cfg leaf or the gated tile clock,               released flush and input registers.                 distance), sign-off
+      which stand as near in the west block.                                                                            ``clocks``
+33    The plan estimated about 30 rerouted nets, and      minor     The plan counts the 49.                             ECO sign-off ``frozen``
+      the frozen check measured 49.                                                                                     (nets_rerouted)
+====  ==================================================  ========  ==================================================  ===============================
+
+The following cases held: the edges of section 7.1 after a pass-2 last beat
+(IDLE 1 at n + 87, the edge at which TLAST is taken) and after an empty beat
+(n + 83), back-to-back screen tiles, the pass gap, ISO written mid-tile, the
+clamps reopening, discarded beats after an abort, a rail loss with ISO at 0
+(IDLE 1 within the 6 cycles), RAIL_LOST cleared, the tiles not ready during
+and after core reset (STATUS 0x19), a rail loss with ISO at 1, cfg_rst_n
+alone, both resets, test_mode entry and exit, nothing in flight when IDLE
+rises, the clk_core to clk_cfg transfer timed without an exception, the new
+cells inside the west fence with no released cell moved, the new registers
+off the chains in shift, isolation and X-after-reset, fillers not counted by
+the frozen check, the 24-cell ceiling, and the register names that pair the
+proofs.

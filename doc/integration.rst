@@ -263,10 +263,14 @@ the top joins each tile VDD pin to VDD_SPLAT.
 
 VDD_SPLAT is switched off as follows.
 
-1. Software stops the binner, so that no further beat is sent.
+1. Software stops the binner at the end of a screen tile, and the binner
+   then holds TVALID at 0.
 2. Software reads STATUS until IDLE (bit 4) is 1. Every screen tile that the
    block accepted has then left ``m_axis_pix``, and TILE_COUNT counts it. At
-   L = 2 this takes at most 87 clk_core cycles after the last beat.
+   L = 2 this takes at most 87 clk_core cycles after the last beat of the
+   screen tile (its pass-2 last beat or its empty beat). A binner stopped
+   inside a screen tile leaves IDLE at 0. Software then writes ISO after a
+   time-out of its own, and that screen tile is aborted.
 3. Software writes CTRL.ISO = 1.
 4. Software reads STATUS until CLAMPED (bit 3) is 1, or waits at least
    3 clk_core cycles after the write response. The clamps are then engaged,

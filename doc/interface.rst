@@ -168,8 +168,11 @@ in the same cycle leave it set.
 
 The power-down sequence is:
 
-1. Software stops the binner and polls STATUS until IDLE is 1 (section 7.1).
+1. Software stops the binner at the end of a screen tile and, once the
+   binner holds TVALID at 0, polls STATUS until IDLE is 1 (section 7.1).
    Every screen tile that the block processed has then left ``m_axis_pix``.
+   A binner stopped inside a screen tile leaves IDLE at 0, and that screen
+   tile is aborted by step 2.
 2. Software writes CTRL.ISO = 1. The clamps engage, the tiles enter reset and
    TREADY falls within 3 clk_core cycles of the write response.
 3. The PMIC switches VDD_SPLAT off. ``pgood`` falls and the tile clock stops.
@@ -469,7 +472,9 @@ flight in the top or the tiles. It is a clk_core register. A screen tile is
 open from the transfer of its first processed beat until its flush sends its
 first command, and a flush is in flight until its 64th pixel has left
 ``m_axis_pix``. A processed beat is one that the input does not discard
-(section 4.3). Discarded beats never change IDLE.
+(section 4.3). Discarded beats never change IDLE. A screen tile whose last
+pass-2 beat has not been sent stays open, so IDLE stays 0 for as long as the
+binner leaves it unfinished.
 
 The edges at which IDLE changes in normal operation are listed below, for a
 processed beat transferred at edge n and a flush that starts at edge f
@@ -496,8 +501,9 @@ between screen tiles that the binner sends back to back.
 
 IDLE is loaded with 1 at every edge at which the flush sequencer is cleared:
 
-* in core reset, from the first edge at which the core logic is in reset
-  (section 3.2), so that IDLE reads 1 during and after core_rst_n;
+* in core reset, from the first edge at which the core logic is in reset,
+  the second clk_core edge after core_rst_n falls (section 3.2), and after it
+  until the next processed beat;
 * at every edge at which the clamp enable register is loaded with 1 (section
   3.3), so that IDLE is 1 whenever CLAMPED is 1: with ISO set, with the tiles
   off or not ready, and after a rail loss.
@@ -511,8 +517,12 @@ held in reset and have no effect. cfg_rst_n does not change IDLE.
 A read returns IDLE as it stood in the last clk_core cycle before the clk_cfg
 edge at which the read address transfers. A change at clk_core edge e is
 therefore seen by every read whose address transfers at a clk_cfg edge after
-e. When a read returns IDLE = 1 with CLAMPED = 0, every pixel of every
-processed screen tile has left the block and TILE_COUNT includes it.
+e. A beat that transfers at edge n makes IDLE 0 from edge n + 1, so only
+reads whose address transfers at edge n + 2 or later see it. When such a read
+returns IDLE = 1 with CLAMPED = 0, every pixel of every screen tile processed
+up to edge n has left the block and TILE_COUNT includes it. A read that
+overlaps the binner's last transfers can still return 1, which is why the
+power-down sequence stops the binner first.
 
 In shift and capture IDLE is clocked by test_clk. Its register is not on a
 scan chain, and its value is undefined until core_rst_n is asserted after

@@ -358,30 +358,38 @@ in the control unit, all three in the west block's fence.
 10.2 Timing
 -----------
 
-The change makes three register-to-register paths and lengthens a fourth. No
-timing exception is needed.
+The change makes four groups of register-to-register paths and lengthens a
+fifth. No timing exception is needed.
 
-=====================================  ===================  ===============
+=====================================  ===================  ====================
 Path                                   Clocks               Logic
-=====================================  ===================  ===============
+=====================================  ===================  ====================
 flag line, command, select to idle_q   clk_core, clk_core   AND tree, OR
 select, command, open_q to open_q      clk_core, clk_core   three gates
+ISO, RAIL_LOST, ready, core reset to   clk_cfg or clk_core  the released clear,
+open_q and idle_q (the clear)          to clk_core          then one gate
 idle_q to s_axil_rdata[4]              clk_core, clk_cfg    four gates
 read address, ARVALID to rdata[4]      clk_cfg, clk_cfg     one more gate
-=====================================  ===================  ===============
+=====================================  ===================  ====================
 
 clk_cfg is a generated clock of clk_core (section 4), so the path from
 ``idle_q`` to the read data register is timed as a synchronous transfer, as
 the other STATUS bits are. All of these paths stay inside the 6.8 um west
-block, so their wire delay is a few picoseconds.
+block, so their wire delay is a few picoseconds. The clear is taken from
+its first copy in the west fence. The released netlist also carries it
+through a buffer chain to the clamp enable register in the middle of the
+spine, and a tap there would add a branch of about 150 um.
 
 10.3 ECO
 --------
 
 The gate-level change is written in the ECO script rather than copied from
-the synthesis of the patched RTL. It has 15 cells, it reads released nets
-only at register pins that the script finds by instance name, and it leaves
-every released gate in place. Its two registers take the names that the
+the synthesis of the patched RTL. It has 15 cells and leaves every released
+gate in place. It reads released nets at register pins that the script finds
+by instance name, at the output of the cfg reset synchronizer, after the
+input buffers of ``s_axil_arvalid``, and at the clear, which the script
+finds by walking back from the clamp enable register's D pin through the
+buffers to their first input. Its two registers take the names that the
 synthesis of the patched RTL gives them, so that the equivalence checks pair
 them. The changed cells are listed below.
 
@@ -389,15 +397,19 @@ them. The changed cells are listed below.
 Function                 Cells  Kit cells
 =======================  =====  ==========================================
 open_q and idle_q        2      DFFHQNx1
-open_q next state        3      INVx1, NAND2xp33, AOI21xp33
+open_q next state        3      INVx1, NAND2x1, AOI21x1
 idle_q next state        6      five AND5x1, OR2x2
-STATUS bit 4 read term   4      NOR3xp33, two AND5x1, AO21x1
+STATUS bit 4 read term   4      NOR3x1, two AND5x1, AO21x1
 =======================  =====  ==========================================
 
 The script removes the filler cells, adds the cells to the west block's
 group, puts each at the free site nearest the pins that it joins and
-legalizes with every released instance locked. Each new register's clock pin
-joins the nearest leaf net of the existing clk_core tree. The nets whose pins
+legalizes with every released instance locked. The top does not use the
+kit's reduced cells (``*xp*``), so none is added. Each new register's clock
+pin joins the leaf net, among those that clock the released ``u_flush`` and
+``u_input`` registers, whose driving buffer is nearest. Only these leaves are
+candidates, because a clk_cfg leaf or the gated tile clock can stand as near
+in the west block. The nets whose pins
 changed are rerouted by incremental global and detailed routing, the rows are
 refilled, and the script writes its own database, DEF, netlist and SPEF. The
 GDS, LEF and timing views are then written as for the release, one corner a
@@ -417,5 +429,7 @@ counted as cells. Its goals are derived as follows:
   or delay cells for each of its three new or changed endpoints (open_q,
   idle_q and s_axil_rdata[4]), for hold or slew;
 * cells removed and cells moved: 0;
-* nets rerouted: recorded, about 30 (the new nets and the released nets that
-  gain or lose a pin).
+* nets rerouted: recorded. The 15 new nets and the 34 released nets that gain
+  or lose a pin make 49. The released ones are the 20 busy terms, the 11
+  read terms, the clear, the old D net of ``s_axil_rdata[4]`` and the one
+  clock leaf that both registers share.

@@ -263,3 +263,83 @@ and its independent evidence is the exponential table against its formula
 and one pixel worked by hand. Only L = 2 and S = 1 are run, because the
 bench takes no parameter. The latency figures of check-iso are measured on
 tile row 0 with one surfel.
+
+6 STATUS.IDLE
+=============
+
+Release 1.1 adds STATUS.IDLE (Interface Specification, section 7.1). The
+model and bench changes are patches applied with the RTL patch to a copy of
+the sources, and were written from the specification, not from the RTL
+patch. The model predicts IDLE after every edge from the core resets, rail
+losses, ISO writes, clamp openings and processed beats that it is told of,
+and discarded beats leave it unchanged. Every STATUS read of every run
+compares bit 4 with the model, and also fails if CLAMPED = 1 is read with
+IDLE = 0, or IDLE = 1 with CLAMPED = 0 while a flush's pixels are still in
+flight.
+
+The ECO configuration runs the nine runs of section 1 and the two runs
+below. Together the eleven simulate in about 1.5 s.
+
+==========  ==================================================================
+Run         Content
+==========  ==================================================================
+idle        IDLE at the exact edges of section 7.1 after a first beat, through
+            pass 1, the pass gap and pass 2, at the last pixel, for an empty
+            screen tile and for screen tiles back to back; each reset alone
+            and both, with a STATUS read in the first cycle that ARREADY
+            allows after each; a binner that stops mid-tile
+idle_power  CTRL.ISO written mid-tile, a rail loss mid-tile, beats discarded
+            after the abort, and the power-down sequence of the integration
+            notes: stop, poll IDLE, check the last pixel and TILE_COUNT, write
+            ISO, drop ``rail_pgood``, then power up and render again
+==========  ==================================================================
+
+The workload run also reads STATUS around its first and last screen tiles,
+outside the pass-2 power window, and checks the edge at which IDLE falls and
+the edge at which it rises.
+
+ARREADY is registered, so back-to-back reads are accepted every 6 clk_core
+edges, and a read samples IDLE after an edge that is never a clk_cfg edge.
+Each exact-edge case is therefore repeated at all 6 phases of the read stream
+by shifting the first beat or the pin change, and a check fails unless both
+the edge before a change and the edge of the change were read. A change that
+lasts one cycle and starts on a clk_cfg edge cannot be seen by any read.
+
+6.1 Mutants of the IDLE Logic
+-----------------------------
+
+``make check-eco-mutants`` applies each mutant below to a copy of the patched
+RTL and runs the bench runs named with it. It first runs the unmutated copy,
+which must pass, and fails unless every mutant is caught. It was seen to fail
+on a mutant that changes only a comment, on one that does not compile, on a
+patch that does not apply and on the release RTL as the unmutated copy.
+
+=====================  ================================================  ==========
+Mutant                 Change                                            Caught by
+=====================  ================================================  ==========
+clamp_not_forced       IDLE loaded with 1 in core reset only             idle_power
+command_left_out       the flush command left out of IDLE                idle
+idle_inverted          IDLE read inverted                                idle
+idle_reset_zero        a clear loads IDLE with 0                         idle
+last_stage_left_out    the last flag stage left out of IDLE              idle
+open_never_cleared     an open screen tile stays open after its flush    idle
+open_never_set         a processed surfel opens no screen tile           idle
+status_bit_at_ctrl     IDLE also read at the CTRL address                registers
+status_bit_from_clamp  STATUS bit 4 reads the clamp enable register      idle
+surfel_left_out        the surfel of the last edge left out of IDLE      idle
+=====================  ================================================  ==========
+
+A mutant that clears the open screen tile one command late changes no
+output and is not in the list. IDLE is already held at 0 by the command
+valid register during the first command, and a clear of the flush sequencer
+resets both registers, so the open flag's extra cycle is never seen.
+
+6.2 ECO Netlist
+---------------
+
+The ECO netlist is proved equal to the synthesis of the patched RTL and to
+the patched RTL by the sign-off's equiv and rtl checks of the ECO
+configuration, and to the patched RTL by the flow's own equivalence run
+(``make eco-equiv``). The X-after-reset, isolation and shift checks, the SLVT
+share, flat timing in all four modes at SS and FF and the view check run on
+the ECO netlist by ``make eco-checks``, in their own build folders.

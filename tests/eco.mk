@@ -8,6 +8,6 @@ ECO_MUTANTS := $(sort $(wildcard eco/mutants/*.patch))
 .PHONY: check-eco-mutants
 
 check-eco-mutants: $(ECO_SRC)/applied $(CHECKS)/cells/cells.f
-	ECO_SRC=$(ECO_SRC) WORK=$(CHECKS)/eco_mutants CELLS=$(CHECKS)/cells/cells.f RTL="$(ssr_top_RTL)" \
+	ECO_SRC=$(ECO_SRC) WORK=$(abspath $(CHECKS)/eco_mutants) CELLS=$(CHECKS)/cells/cells.f RTL="$(ssr_top_RTL)" \
 	    LIMIT=$(CHECK_SECONDS) SIMULATE='$(call simulate,bench.f,ssr_tb,$(CHECK_SEED),)' \
 	    sh tests/eco_mutants.sh $(ECO_MUTANTS)

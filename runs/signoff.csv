@@ -32,3 +32,20 @@ ssr_top,setup_slack_ns,0.041015
 ssr_top,synth_cells,13505
 ssr_top,timed_endpoints,24267
 ssr_top,wire_length_um,205695
+ssr_top_eco,bench_cycles,8016
+ssr_top_eco,bench_pass2_from_ns,3698.5
+ssr_top_eco,bench_pass2_to_ns,5742.5
+ssr_top_eco,bench_throughput_pct,100
+ssr_top_eco,cell_area_um2,2805.12
+ssr_top_eco,core_area_um2,45726
+ssr_top_eco,die_area_um2,46289.3
+ssr_top_eco,excepted_endpoints,2128
+ssr_top_eco,exceptions,11
+ssr_top_eco,hold_slack_ns,0.009764
+ssr_top_eco,max_delays_ns,9
+ssr_top_eco,period_ns,1
+ssr_top_eco,power_mw,71.0727
+ssr_top_eco,setup_slack_ns,0.04085
+ssr_top_eco,synth_cells,13484
+ssr_top_eco,timed_endpoints,24275
+ssr_top_eco,wire_length_um,205866

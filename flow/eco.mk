@@ -157,9 +157,11 @@ eco-views:  $(ECO_VIEWS)
 # The release's checks, run on the patched RTL and the ECO netlist in their
 # own folders: unknowns after reset, isolation, scan shift, SLVT share, flat
 # timing in every mode and corner, and the ECO views against flat timing.
-# The X-after-reset bench reads STATUS whole, so it runs from the patched copy.
+# The X-after-reset bench reads STATUS whole and the isolation bench sorts
+# every register into a group, so both run from the patched copy.
 eco_check_vars = CHECKS=$(ECO)/checks ssr_top_CHECK_NETLIST=$(ECO_TOP)/final.v \
                  xprop_bench="$(ECO_SRC)/tests/ssr_host.sv $(ECO_SRC)/tests/ssr_xprop_tb.sv" \
+                 iso_bench="$(addprefix $(ECO_SRC)/tests/,cases/ssr_tile_off.sv ssr_host.sv ssr_iso_tb.sv)" \
                  ssr_top_SCAN_NETLIST=$(ECO_TOP)/final.v ssr_top_CHECK_RTL="$(ssr_top_ECO_RTL)" \
                  FLAT_TOP=$(ECO_TOP) FLAT_DIR=$(ECO)/flat VIEWS=$(ECO)/views
 

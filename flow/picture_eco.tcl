@@ -55,7 +55,7 @@ set options {}
 foreach layer {M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend options -display_option [list "Layers/$layer" false]
 }
-save_image {*}$options -width 600 \
+save_image {*}$options -width 300 \
     -area [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
     [file normalize $results/eco_region.png]
 exit

@@ -612,9 +612,13 @@ logic.
 
 ``make handoff`` gathers the views of each level in ``build/handoff/NAME``,
 with ``build/handoff/MANIFEST.tsv``, which gives every file with its size,
-SHA-256, the commit it was built from and the make target that built it.
-They are listed below, where NAME is ssr_tile or ssr_top and RAIL is a
-supply net of the level.
+SHA-256, the commit it was built from, the build that it comes from and the
+make target that built it. Release 1.1 delivers the tile of release 1.0 and
+the top of the STATUS.IDLE ECO (Pitcairn-SSR Specification, section 10), so
+the top's views come from ``build/eco/ssr_top``, its IR maps from the ECO
+configuration's sign-off run and its isolation runs from the checks on the
+ECO netlist. The views are listed below, where NAME is ssr_tile or ssr_top
+and RAIL is a supply net of the level.
 
 ==============  ==============================  ===================================================
 View            Files                           Written by

@@ -378,12 +378,13 @@ power-rows: layout-tile
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Both levels from the sources to GDS, then the sign-off command on each
-# level, the tile first since the top's levels check reads its report, the
-# project's own checks, and last the hand-off, which takes the IR maps and
-# the isolation runs from them.
+# Both levels from the sources to GDS, the patched sources and their
+# synthesis, and the ECO on the routed top. Then the sign-off command on each
+# configuration, the tile first since the top's levels check reads its
+# report, the project's own checks, and last the hand-off, which takes the
+# IR maps and the isolation runs from them.
 .PHONY: signoff
-signoff: layout-tile layout-top eco-layout
+signoff: layout-tile layout-top eco-src eco-synth eco-layout
 	signoff run signoff/ssr_tile.toml    --out $(SIGNOFF_OUT_ssr_tile)
 	signoff run signoff/ssr_top.toml     --out $(SIGNOFF_OUT_ssr_top)
 	signoff run signoff/ssr_top_eco.toml --out $(SIGNOFF_OUT_ssr_top_eco)

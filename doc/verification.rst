@@ -342,4 +342,5 @@ the patched RTL by the sign-off's equiv and rtl checks of the ECO
 configuration, and to the patched RTL by the flow's own equivalence run
 (``make eco-equiv``). The X-after-reset, isolation and shift checks, the SLVT
 share, flat timing in all four modes at SS and FF and the view check run on
-the ECO netlist by ``make eco-checks``, in their own build folders.
+the ECO netlist by ``make eco-checks``, in their own build folders. Their
+results on the release build are in run record release-1.1, section 5.

@@ -32,11 +32,19 @@ signoff-clean     tile   SIGNOFF PASS   +27.7       0     +10.1  0      0 / 10,1
 signoff-clean     top    SIGNOFF PASS   +41.0       0     +9.8   0      0 / 124,946     2,803 own
 release-1.0       tile   release PASS   +27.7       0     +10.1  0      0 / 10,168      2,920
 release-1.0       top    release PASS   +41.0       0     +9.8   0      0 / 124,946     2,803 own
+eco-idle          top    SIGNOFF PASS   +40.9       0     +9.8   0      0 / 125,855     2,805 own
+release-1.1       tile   release PASS   +27.7       0     +10.1  0      0 / 10,168      2,920
+release-1.1       top    release PASS   +40.9       0     +9.8   0      0 / 125,855     2,805 own
 ================  =====  =============  ==========  ====  =====  =====  ==============  ==========
 
 The rows from own-checks to views read the layouts of top-signoff and
 tile-signoff again and built none. signoff-clean rebuilt both levels from a
 clean checkout, byte for byte the same, and release-1.0 ran on that build.
+eco-idle is the STATUS.IDLE ECO on the routed top, signed off in its own
+configuration, and release-1.1 rebuilt release 1.0 and the ECO from a clean
+checkout and ran the release bars on the tile and the ECO top. Its top row
+is the ECO configuration's. The release 1.0 top configuration also passed on
+that build, with the figures of release-1.0.
 Flat rows give the worst of every mode, the hold of own-checks leaving out
 the tiles in shift (run record capture-timing).
 

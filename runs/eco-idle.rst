@@ -100,7 +100,8 @@ Cell area                         2,803.1 um2     2,805.1 um2
 Die area                          46,289 um2      46,289 um2
 Throughput                        100%            100%
 DRC markers, judged and stock     0 and 124,946   0 and 125,855
-Mutants, all and control          96.7% and 90%   100% and 95%
+Mutants, main bench alone         96.7% and 90%   96.7% and 90%
+Mutants, with the boundary bench  100% and 95%    100% and 95%
 Coverage, lines and branches      98.9%, 98.3%    99.0%, 98.3%
 rtl compare points on random      307 of 8,980    306 of 8,986
 ================================  ==============  ==============

@@ -120,6 +120,7 @@ $(BUILD)/%/equiv.pass: $(BUILD)/%/equiv.hash
 # final files. The tile views it writes are TILE_LIB and TILE_LEF.
 -include flow/flow.mk
 include tests/checks.mk
+include tests/test_mode.mk
 include flow/eco.mk
 include tests/eco.mk
 

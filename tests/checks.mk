@@ -159,14 +159,15 @@ check-accum:
 # ------------------------------------------------------------------------------
 
 shift_stitched = is written by the layout flow after scan stitching
+shift_bench    := tests/ssr_test_mode_check.sv tests/ssr_shift_tb.sv
 
 check-shift: $(CHECKS)/cells/cells.f
 	$(call require,$(ssr_tile_SCAN_NETLIST),shift,The tile netlist $(shift_stitched).)
 	$(call require,$(ssr_top_SCAN_NETLIST),shift,The top netlist $(shift_stitched).)
 	$(call require,$(ssr_tile_SCAN_CHAINS),shift,The tile chain report $(shift_stitched).)
 	$(call require,$(ssr_top_SCAN_CHAINS),shift,The top chain report $(shift_stitched).)
-	$(call file_list,$(CHECKS)/shift/tile.f,$(ssr_tile_SCAN_NETLIST) tests/ssr_shift_tb.sv)
-	$(call file_list,$(CHECKS)/shift/top.f,$(ssr_tile_SCAN_NETLIST) $(ssr_top_SCAN_NETLIST) tests/ssr_shift_tb.sv)
+	$(call file_list,$(CHECKS)/shift/tile.f,$(ssr_tile_SCAN_NETLIST) $(shift_bench))
+	$(call file_list,$(CHECKS)/shift/top.f,$(ssr_tile_SCAN_NETLIST) $(ssr_top_SCAN_NETLIST) $(shift_bench))
 	$(call sim_run,shift/tile,$(CHECKS)/shift/tile.f,ssr_tile_shift_tb,+tile_chains=$(ssr_tile_SCAN_CHAINS))
 	$(call sim_run,shift/top,$(CHECKS)/shift/top.f,ssr_shift_tb,+tile_chains=$(ssr_tile_SCAN_CHAINS) +top_chains=$(ssr_top_SCAN_CHAINS))
 

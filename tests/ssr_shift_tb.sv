@@ -39,12 +39,38 @@ module ssr_shift_tb #(
     );
     assign scan_out[35:4] = '0;
   end else begin : g_top
+    logic clk_core;
+    logic clk_cfg;
+    logic core_rst_n;
+    logic cfg_rst_n;
+    logic test_mode;
+
+    // Test mode is set with every clock low, before the first test_clk edge
+    initial begin
+      clk_core   = 1'b0;
+      clk_cfg    = 1'b0;
+      core_rst_n = 1'b1;
+      cfg_rst_n  = 1'b1;
+      test_mode  = 1'b0;
+      #(HALF_PERIOD / 2.0);
+      test_mode  = 1'b1;
+    end
+
+    ssr_test_mode_check test_mode_rule (
+      .clk_core   (clk_core),
+      .clk_cfg    (clk_cfg),
+      .test_clk   (test_clk),
+      .test_mode  (test_mode),
+      .core_rst_n (core_rst_n),
+      .cfg_rst_n  (cfg_rst_n)
+    );
+
     ssr_top dut (
-      .clk_core             (1'b0),
-      .clk_cfg              (1'b0),
+      .clk_core             (clk_core),
+      .clk_cfg              (clk_cfg),
       .test_clk             (test_clk),
-      .core_rst_n           (1'b1),
-      .cfg_rst_n            (1'b1),
+      .core_rst_n           (core_rst_n),
+      .cfg_rst_n            (cfg_rst_n),
       .s_axis_surfel_tvalid (1'b0),
       .s_axis_surfel_tready (),
       .s_axis_surfel_tdata  (256'd0),
@@ -71,7 +97,7 @@ module ssr_shift_tb #(
       .s_axil_rdata         (),
       .s_axil_rresp         (),
       .rail_pgood           (1'b1),
-      .test_mode            (1'b1),
+      .test_mode            (test_mode),
       .scan_en              (1'b1),
       .scan_in              (scan_in),
       .scan_out             (scan_out)

@@ -31,8 +31,12 @@ ssr_tile_SDC       := constraints/ssr_tile_func.sdc constraints/ssr_tile_shift.s
 ssr_top_SDC        := constraints/ssr_top_func_on.sdc constraints/ssr_top_func_off.sdc constraints/ssr_top_shift.sdc
 ssr_tile_SYNTH_SDC := constraints/ssr_tile_func.sdc
 ssr_top_SYNTH_SDC  := constraints/ssr_top_func_on.sdc
-ssr_tile_SDC_FILES := $(sort $(wildcard constraints/ssr_tile_*.sdc))
-ssr_top_SDC_FILES  := $(sort $(wildcard constraints/ssr_top_*.sdc))
+# The files that the flow's stamps hash. The scan enable mode of release 1.2
+# is read by sign-off and flat timing only, so it stays out of this list and
+# the release 1.0 and 1.1 databases rebuild unchanged.
+ssr_tile_SDC_FILES := constraints/ssr_tile_common.sdc constraints/ssr_tile_func.sdc constraints/ssr_tile_shift.sdc
+ssr_top_SDC_FILES  := constraints/ssr_top_capture.sdc constraints/ssr_top_common.sdc constraints/ssr_top_func_off.sdc \
+                      constraints/ssr_top_func_on.sdc constraints/ssr_top_functional.sdc constraints/ssr_top_shift.sdc
 
 ssr_tile_CLOCKS := clk
 ssr_top_CLOCKS  := clk_core clk_cfg test_clk
@@ -122,6 +126,7 @@ $(BUILD)/%/equiv.pass: $(BUILD)/%/equiv.hash
 include tests/checks.mk
 include tests/test_mode.mk
 include flow/eco.mk
+include flow/eco_scan.mk
 include tests/eco.mk
 
 layout-tile: $(ssr_tile_LAYOUT)
@@ -199,8 +204,8 @@ check-flat: $(flat_runs)
 # and for the top the isolation runs, gathered in $(HANDOFF)/NAME with a
 # manifest of every file. The manifest step removes any file there that the
 # list no longer names.
-ssr_tile_MODES := func shift
-ssr_top_MODES  := func_on func_off shift capture
+ssr_tile_MODES := func shift scan_enable
+ssr_top_MODES  := func_on func_off shift capture scan_enable
 
 HANDOFF        := $(BUILD)/handoff
 ssr_tile_SHORT := tile
@@ -211,16 +216,17 @@ ssr_top_SHORT  := top
 SIGNOFF_OUT_ssr_tile     := $(BUILD)/so_tile
 SIGNOFF_OUT_ssr_top      := $(BUILD)/so_top
 SIGNOFF_OUT_ssr_top_eco  := $(BUILD)/so_eco
+SIGNOFF_OUT_ssr_top_scan := $(BUILD)/so_scan
 
-# Release 1.1 delivers the tile of release 1.0 and the top of the STATUS.IDLE
+# Release 1.2 delivers the tile of release 1.0 and the top of the test mode
 # ECO, each with the build folder, sign-off run and checks that made it.
 HANDOFF_FROM_ssr_tile    := $(BUILD)/ssr_tile
-HANDOFF_FROM_ssr_top     := $(ECO_TOP)
+HANDOFF_FROM_ssr_top     := $(SCAN_TOP)
 HANDOFF_SIGNOFF_ssr_tile := $(SIGNOFF_OUT_ssr_tile)
-HANDOFF_SIGNOFF_ssr_top  := $(SIGNOFF_OUT_ssr_top_eco)
-HANDOFF_CHECKS           := $(ECO)/checks
+HANDOFF_SIGNOFF_ssr_top  := $(SIGNOFF_OUT_ssr_top_scan)
+HANDOFF_CHECKS           := $(SCAN)/checks
 HANDOFF_BUILD_ssr_tile   := release 1.0
-HANDOFF_BUILD_ssr_top    := release 1.1, ECO
+HANDOFF_BUILD_ssr_top    := release 1.2, test mode ECO on release 1.1
 
 # The tile's rails are its own supply pins, which the top joins to VDD_SPLAT
 # and VSS.
@@ -312,7 +318,7 @@ $(HANDOFF)/ssr_top/iso/inputs.sha256: $(HANDOFF_CHECKS)/iso/inputs.sha256 $(HAND
 
 # The sign-off runs and the project checks make these. make handoff does not
 # run them, and stops where one is missing.
-$(SIGNOFF_OUT_ssr_tile)/% $(SIGNOFF_OUT_ssr_top)/% $(SIGNOFF_OUT_ssr_top_eco)/%:
+$(SIGNOFF_OUT_ssr_tile)/% $(SIGNOFF_OUT_ssr_top)/% $(SIGNOFF_OUT_ssr_top_eco)/% $(SIGNOFF_OUT_ssr_top_scan)/%:
 	@echo "FAIL: $@ is missing. It is written by the sign-off run of the level (make signoff)."; exit 1
 
 $(HANDOFF_CHECKS)/iso/%:
@@ -380,18 +386,25 @@ power-rows: layout-tile
 # ------------------------------------------------------------------------------
 
 # Both levels from the sources to GDS, the patched sources and their
-# synthesis, and the ECO on the routed top. Then the sign-off command on each
-# configuration, the tile first since the top's levels check reads its
-# report, the project's own checks, and last the hand-off, which takes the
-# IR maps and the isolation runs from them.
-.PHONY: signoff
-signoff: layout-tile layout-top eco-src eco-synth eco-layout
-	signoff run signoff/ssr_tile.toml    --out $(SIGNOFF_OUT_ssr_tile)
-	signoff run signoff/ssr_top.toml     --out $(SIGNOFF_OUT_ssr_top)
-	signoff run signoff/ssr_top_eco.toml --out $(SIGNOFF_OUT_ssr_top_eco)
+# synthesis, and both ECOs on the routed top. Then the sign-off command on
+# the tile and the release 1.2 top, the tile first since the top's levels
+# check reads its report, the project's own checks, and last the hand-off,
+# which takes the IR maps and the isolation runs from them.
+.PHONY: signoff signoff-release-1.0 signoff-release-1.1
+signoff: layout-tile layout-top eco-src eco-synth eco-layout scan-layout
+	signoff run signoff/ssr_tile.toml     --out $(SIGNOFF_OUT_ssr_tile)
+	signoff run signoff/ssr_top_scan.toml --out $(SIGNOFF_OUT_ssr_top_scan)
 	$(MAKE) -j4 checks check-flat check-views check-place-tile check-tile check-top power-rows
-	$(MAKE) eco-equiv eco-checks check-eco-mutants
+	$(MAKE) eco-equiv scan-equiv scan-checks check-eco-mutants
 	$(MAKE) handoff
+
+# The tops of releases 1.0 and 1.1, each with its own configuration. Both
+# read the tile's report, so the tile's run comes first.
+signoff-release-1.0: layout-tile layout-top
+	signoff run signoff/ssr_top.toml     --out $(SIGNOFF_OUT_ssr_top)
+
+signoff-release-1.1: layout-tile layout-top eco-src eco-synth eco-layout
+	signoff run signoff/ssr_top_eco.toml --out $(SIGNOFF_OUT_ssr_top_eco)
 
 # ------------------------------------------------------------------------------
 # Housekeeping

@@ -161,3 +161,57 @@ cells inside the west fence with no released cell moved, the new registers
 off the chains in shift, isolation and X-after-reset, fillers not counted by
 the frozen check, the 24-cell ceiling, and the register names that pair the
 proofs.
+
+5 Review of the Test Mode Change
+================================
+
+The plan of the test mode change (Pitcairn-SSR Specification, section 11)
+was reviewed by reading before the release 1.2 build, with the constraints
+of the new mode, the ECO script and the log of its first trial on the
+release 1.1 top. The reviewer had no part in the plan. The findings and
+their fixes are listed below.
+
+====  ==================================================  ========  ==================================================  ===============================
+No.   Failing case                                        Severity  Fix                                                 Covered by
+====  ==================================================  ========  ==================================================  ===============================
+34    The sign-off pairs start and final cells by name.   serious   The scan flip-flops take new names                  ECO sign-off ``frozen`` and
+      The swapped registers kept theirs, so open_q,                 (``u_flush.open_q_scan``, ``u_flush.idle_q_scan``)  ``goals``
+      legalized 1.9 um away, counted as moved against a             and count as two removed and two added cells. The
+      goal of 0, and idle_q, which did not move, left an            except list names both registers by pattern.
+      except entry that matched no change.
+35    The ceiling of 12 added cells left out the hold     moderate  The ceiling is 21, derived from the release's       ECO script log, ECO sign-off
+      buffer for the 11 SE pins that missed the margin,             timing in section 11.3, and the script stops        ``goals``
+      counted three changed SI pins where the trial                 before it passes a goal.
+      changed four, and the script had no cap.
+36    The tile views carry no scan_en arcs, so the hold   moderate  The script checks the top's SE pins only. Flat      ``check-flat`` in scan_enable
+      check of the tile pins in the ECO session and in              timing of the scan_enable mode covers the path      at SS and FF on the release
+      the top's sign-off judged nothing.                            from the top's tree to every tile SE pin.           1.2 netlists
+37    The evaluator finds the clocked flip-flops in the   moderate  The evaluator traces every chain flip-flop's clock  ``check-capture``
+      same netlist, so a root mux or clock gate whose               pin to test_clk with the capture values of the
+      select takes scan_en loses a chain's capture in               controls, and fails one that is not clocked once a
+      both, and the check passes.                                   pulse, unless the specification lists it.
+38    The hold margin was judged on placement estimates   moderate  After extraction the script checks D, SI and SE of  ECO script log, ECO sign-off
+      only, and the sinks of the rerouted clock leaf                every flip-flop on a changed net against the        ``slack`` in every mode
+      were not checked.                                             margin, or the release's slack where that was
+                                                                    less, and fails below it.
+39    The documents kept the falling-edge rule for        moderate  Interface Specification 3.1 and 7.1, integration    documentation;
+      ``scan_en``, "not timed", "no capture simulation",            notes 6.2, 6.3, 9 and 11 and the README are         ``check-shift`` with the ECO's
+      "IDLE is not on a chain" and the old chain                    updated. Chain 32 has 819 flip-flops, so a shift    chain report
+      lengths.                                                      takes 819 cycles.
+40    The tile budget's reason (a route over the tile)    minor     The reason is the top's tree ahead of the tile pin  documentation
+      does not hold for ``scan_en``, flat timing runs               (section 11.1). Flat timing runs SS and FF, and
+      only SS and FF, and the SE hold misses were                   the figures are the sign-off's.
+      quoted from three different sources.
+41    The capture bench tied ``test_mode`` to 1 from      minor     The capture bench enters test mode with every       ``check-capture``,
+      time 0, so its test mode assertion could never                clock low, as the shift bench does.                 ``check-test-mode-rule``
+      fire.
+====  ==================================================  ========  ==================================================  ===============================
+
+The review found sound: one input delay on ``scan_en`` checked at the SE
+pins covers both transitions, since ``scan_en`` reaches only the SE pins
+and the tile ports (the root muxes, the clock gate, the reset bypass and the
+clamps take ``test_mode``); the top's budget and the tile's 0 ps minimum;
+the port buffer and the east group of the new cells; both registers in one
+clk_core chain of the always-on domain, with the chain's output polarity
+kept; the Manhattan cost rule with both orders and the two-link option; and
+the frozen start, keep list and equivalence with ``scan_en`` at 0.

@@ -428,11 +428,12 @@ clock muxes are plain AND-OR gates of the kit, so ``test_mode`` must change
 only while clk_core, clk_cfg and test_clk are all low, to avoid a runt pulse
 at the roots. It is static in all modes, and the constraints hold it by
 case analysis. VDD_SPLAT must be on while ``test_mode`` is 1, because the
-clamps are then open. ``scan_en`` is also held by case analysis in every
-mode, so its own transitions are not timed. With ``scan_en`` changing at a
-rising edge of test_clk, hold fails by up to 30.8 ps at FF (run record
-capture-timing), so the tester must change it away from the rising edges,
-for example on the falling edge.
+clamps are then open. Both port resets must be 1 from before
+``test_mode`` rises until after it falls. The shift and capture simulations
+check both rules at the block ports. ``scan_en`` is timed as a test_clk
+input in the scan_enable mode of each level (section 9.2), so it may change
+anywhere in the chain ports' window of 0 ps to 4000 ps after a rising edge
+of test_clk.
 
 6.3 Latency and Skew
 --------------------
@@ -523,9 +524,11 @@ the functional modes, and their 100 ps keeps them constrained only.
 ``rail_pgood``, core_rst_n and cfg_rst_n have no outside timing, since they
 are synchronized. Inside the block each is bounded from its pin to the
 registers it reaches, 1000 ps for ``rail_pgood`` and core_rst_n and
-2000 ps for cfg_rst_n, and 6000 ps in shift and capture. ``test_mode`` and
-``scan_en`` are held by case analysis in all modes, so their changes are
-not timed.
+2000 ps for cfg_rst_n, and 6000 ps in shift and capture. ``test_mode`` is
+held by case analysis in every mode, since it is static through a test
+session. ``scan_en`` has the chain ports' 4000 ps and 0 ps against test_clk
+in the scan_enable mode, where it is timed to every SE pin on both edges,
+and is held by case analysis in the other modes.
 
 9 Test
 ======

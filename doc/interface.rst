@@ -98,9 +98,11 @@ shift      1          1        forced open                 test_clk only
 capture    1          0        forced open                 test_clk only
 =========  =========  =======  ==========================  ====================
 
-In shift and capture the tester holds both port resets high, changes
-``test_mode`` only while every clock is low, and changes ``scan_en`` away
-from the rising edges of test_clk (on its falling edge, for example).
+In shift and capture the tester holds both port resets high from before
+``test_mode`` rises until after it falls, and changes ``test_mode`` only
+while every clock is low. ``scan_en`` is a test_clk input like the chain
+ports. It may change from 0 ps to 4000 ps after a rising edge of test_clk,
+from shift into capture and back.
 
 3.2 Resets
 ----------
@@ -524,9 +526,9 @@ up to edge n has left the block and TILE_COUNT includes it. A read that
 overlaps the binner's last transfers can still return 1, which is why the
 power-down sequence stops the binner first.
 
-In shift and capture IDLE is clocked by test_clk. Its register is not on a
-scan chain, and its value is undefined until core_rst_n is asserted after
-``test_mode`` returns to 0.
+In shift and capture IDLE is clocked by test_clk. From release 1.2 its two
+registers are on chain 32, and their values are undefined until core_rst_n
+is asserted after ``test_mode`` returns to 0.
 
 8 Tile Ports
 ============

@@ -433,3 +433,119 @@ counted as cells. Its goals are derived as follows:
   or lose a pin make 49. The released ones are the 20 busy terms, the 11
   read terms, the clear, the old D net of ``s_axil_rdata[4]`` and the one
   clock leaf that both registers share.
+
+11 Test Mode Change
+===================
+
+Release 1.2 completes the test mode of release 1.1. ``scan_en`` is timed as
+the data input that it is, the top's ``scan_en`` gets a buffer at its port
+and hold buffers where it needs them, the two IDLE registers are swapped
+for scan flip-flops and stitched into a top chain, and a capture simulation
+checks the chains, the capture clocking and the test controls on the final
+netlists. The top change is an ECO on the routed release 1.1 top. The RTL
+does not change, and the tile of release 1.0 is kept.
+
+11.1 scan_en Timing
+-------------------
+
+Each level gets a fourth kind of mode, ``scan_enable``, in its sign-off
+configuration, in flat timing and in the hand-off SDC. It is capture mode
+with ``scan_en`` left free. Every scan flip-flop then times both its D and
+its SI path, and ``scan_en`` is timed to every SE pin on both edges. The
+falling edge is the change from shift into capture and the rising edge the
+change from capture back into shift. Setup is checked against the next
+test_clk edge and hold against the same edge, at SS, TT and FF. The shift,
+capture and functional modes and their files are not changed, so the
+release 1.0 and 1.1 flows read exactly the files they read before.
+
+The budget is the chain ports' budget. The table below lists it as the
+input delay of ``scan_en``, counted from the mean clock arrival at the
+registers.
+
+=======  ========================  =========  ==========================================
+Level    Clock on the scan flops   Min, max   Reason
+=======  ========================  =========  ==========================================
+top      test_clk at both roots    0, 4000    tester window after the rising test_clk edge
+tile     test_clk through the top  0, 5000    the top's 4000 plus 1000 for the route over
+                                              the tile, as for the tile's chain ports
+=======  ========================  =========  ==========================================
+
+The tile's minimum of 0 ps leaves out the delay of the top's ``scan_en``
+buffers ahead of the tile pin, so the tile is held to a stricter hold check
+than it sees at the top. ``test_mode`` keeps its case analysis at 1 in this
+mode. It is static through a test session and changes only while clk_core,
+clk_cfg and test_clk are all low, with both port resets at 1 from before it
+rises until after it falls. The shift and capture benches check this rule
+with an assertion.
+
+11.2 scan_en Buffers
+--------------------
+
+The tile's ``scan_en`` port drives two cells of a buffer tree that the
+tile's repair built, and the tile meets hold in the new mode without a
+change (worst 10.1 ps at FF, an SI path). The released top's port drives
+two tree buffers and one SE pin, ``u_normalizer.color_high[2][2]``, placed
+next to the port. With the new mode that pin misses hold by 36.7 ps at SS
+and 30.1 ps at FF, and 10 more SE pins behind the first tree buffer miss by
+4.2 ps at FF. The ECO puts one BUFx4 at the port, which takes all three
+loads, so no SE pin remains on the port net. It then checks the hold slack
+of every SE pin and of every tile ``scan_en`` pin in the new mode, and puts
+a BUFx2 ahead of the pins of a net that fall short of the 10 ps margin, in
+up to three rounds. Slew, capacitance and fanout are checked in the new mode
+at every corner.
+
+11.3 ECO
+--------
+
+``u_flush.open_q`` and ``u_flush.idle_q`` are DFFHQNx1 cells of RVT. Each is
+replaced by a new SDFHx1 of RVT (the same drive and threshold voltage) with
+the same name, nets and origin. The database does not swap a master for one
+with more pins, so each is a removed and an added cell. The wider cell is
+legalized into free sites next to its old place with every released cell
+locked. Each swapped register keeps the clk_core leaf rule of section 10.3.
+Its SE pin joins the leaf net of the top's ``scan_en`` tree whose driver
+stands nearest.
+
+The two registers join one clk_core chain of the top, chain 32, 33 or 34.
+Chain 35 is clocked by clk_cfg, and the tile chains lie in the switched
+domain. For each link of those chains, from a scan output or buffer to the
+next SI pin, the script computes the wire that inserting a register would
+add, as the Manhattan distance from the link's driver to the register and
+on to the sink minus the old link. It inserts both registers where the sum
+is least, in one chain, either one after the other in one link or in two
+links. Two added stages keep the inversion count of the chain, so its
+output polarity is unchanged. The chain grows from 817 or 818 to 819 or 820
+flip-flops.
+
+The goals are derived as follows:
+
+* cells added: at most 12, the two scan flip-flops, the port buffer, three
+  hold buffers for the SE pin on the port net, and up to two hold buffers
+  for each of the three changed SI links;
+* cells removed: at most 2, the two plain registers;
+* cells moved: 0;
+* nets rerouted: recorded.
+
+The configuration includes the top's limits and every mode of release 1.1
+with the new one. It keeps ports, pins, pin order, outline, placement and
+the clock tree of the release 1.1 top's final DEF, with the two swapped
+registers excepted, because each is a new cell of the same name in a new
+place and on its clock leaf. The ECO netlist is proved equal to the patched
+RTL of release 1.1 with ``scan_en`` at 0.
+
+11.4 Capture Simulation
+-----------------------
+
+The capture simulation shifts random data, an all-zero and an all-one load
+into all 36 chains at test_clk, applies one capture pulse (two for some
+patterns) with ``scan_en`` at 0 and random functional inputs, strobes the
+outputs before the capture edge, and shifts the result out while the next
+load shifts in. The expected response is computed without the serial path,
+by an evaluator of the same netlist that reads each cell's function from
+the kit's Liberty and starts from the loaded state. It sees no chain and no
+clock tree: it gives every flip-flop whose clock pin traces back to
+test_clk through an enabled path one new state a pulse. A broken or
+reordered chain fails the unload, and a capture pulse that is lost,
+doubled or gated off leaves a state that differs from the expected one in
+most flip-flops. It runs on the tile netlist, the top netlist with its tiles
+as stubs, and the top with its eight tile netlists.

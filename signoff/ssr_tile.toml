@@ -26,6 +26,11 @@ sdc  = ["constraints/ssr_tile_func.sdc"]
 name = "shift"
 sdc  = ["constraints/ssr_tile_shift.sdc"]
 
+# scan_en free, so that it is timed to every SE pin in both directions
+[[mode]]
+name = "scan_enable"
+sdc  = ["constraints/ssr_tile_scan_enable.sdc"]
+
 # ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
@@ -49,9 +54,14 @@ output_ns = [0.0, 0.75]
 
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
-modes     = ["shift"]
+modes     = ["shift", "scan_enable"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name     = ["scan_en"]
+modes    = ["scan_enable"]
+input_ns = [0.0, 5.0]
 
 # ------------------------------------------------------------------------------
 # Scan

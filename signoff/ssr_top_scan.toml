@@ -1,0 +1,100 @@
+# ------------------------------------------------------------------------------
+# ssr_top_scan.toml    Top sign-off of the test mode ECO
+# ------------------------------------------------------------------------------
+
+include = ["signoff/ssr_top.limits.toml", "signoff/ssr_top_common.toml"]
+design  = "designs/ssr_top_eco.json"
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# The RTL is that of release 1.1, so the synthesized netlist is the one of
+# the patched RTL. The tile is the release's macro with its views.
+[files]
+synth = "build/eco/ssr_top/synth.v"
+def   = "build/eco_scan/ssr_top/final.def"
+gds   = "build/eco_scan/ssr_top/final.gds"
+
+# ------------------------------------------------------------------------------
+# Scan enable switching
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "scan_enable"
+sdc  = ["constraints/ssr_top_scan_enable.sdc"]
+
+# The functional interfaces keep their budgets against test_clk, as in
+# capture, and scan_en has the chain ports' tester window.
+[[timing.port]]
+name      = ["s_axis_surfel_*"]
+modes     = ["scan_enable"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["m_axis_pix_*"]
+modes     = ["scan_enable"]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name      = ["s_axil_*"]
+modes     = ["scan_enable"]
+input_ns  = [0.0, 0.90]
+output_ns = [0.0, 0.90]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "scan_en"]
+modes     = ["scan_enable"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# In this mode, as in capture, test_mode bypasses the reset synchronizers.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["scan_enable"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets steady while scan_en switches"
+
+# ------------------------------------------------------------------------------
+# Frozen release
+# ------------------------------------------------------------------------------
+
+# The start is the release 1.1 top's routed database as its DEF. Each IDLE
+# register is removed and a scan flip-flop of a new name takes its nets,
+# next to its old place and on its clock leaf, so both names are listed.
+[frozen]
+start  = "build/eco/ssr_top/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_flush.open_q*", "u_flush.idle_q*"]
+reason = "the ECO replaces the two plain IDLE registers by scan flip-flops of the same drive and Vt; no other released cell moves or leaves its clock leaf"
+
+# Two scan flip-flops, the port buffer, three hold buffers for the SE pin
+# that hung on the port net, up to three for the other SE net that missed
+# the margin in release 1.1, and up to two for each of the four changed SI
+# pins and the two D pins.
+[[goal]]
+figure = "cells_added"
+max    = 21
+
+[[goal]]
+figure = "cells_removed"
+max    = 2
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
+# ------------------------------------------------------------------------------
+# Extra bench
+# ------------------------------------------------------------------------------
+
+[[extra_bench]]
+top       = "ssr_tb"
+files     = ["build/eco/src/model/ssr_model.sv", "build/eco/src/tb/ssr_tb_stim.sv", "build/eco/src/tb/ssr_tb.sv",
+             "build/eco/src/tb/ssr_tb_boundary.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=boundary"]

@@ -88,8 +88,24 @@ scan-views:  $(SCAN_VIEWS)
 # ------------------------------------------------------------------------------
 
 # The RTL does not change, so the ECO netlist is proved against the patched
-# RTL of release 1.1, with scan_en at 0 as for every layout netlist.
-$(SCAN_TOP)/equiv_final.pass: $(SCAN_TOP)/final.v $(ECO_SRC)/applied $(EQUIV_SCRIPT) $(EQUIV_JOB)
+# RTL of release 1.1, with scan_en at 0 as for every layout netlist. The two
+# scan flip-flops have names of their own, so that the frozen check counts
+# each as a removed and an added cell. The proof reads a copy in which they
+# take the synthesized registers' names again, because registers are paired
+# by name, and the copy must hold each exactly once.
+scan_renames := u_flush.open_q_scan=u_flush.open_q\$$_SDFF_PP0_ u_flush.idle_q_scan=u_flush.idle_q\$$_SDFF_PP1_
+
+$(SCAN_TOP)/equiv_names.v: $(SCAN_TOP)/final.v
+	cp $< $@.new
+	@for pair in $(scan_renames); do \
+	    new=$${pair%%=*}; old=$${pair#*=}; \
+	    count=$$(grep -c -F "\\$$new " $@.new); \
+	    if [ "$$count" != 1 ]; then echo "FAIL: $$new stands $$count times in $<"; rm -f $@.new; exit 1; fi; \
+	    sed -i "s/\\\\$$new /\\\\$$old /" $@.new; \
+	done
+	mv -f $@.new $@
+
+$(SCAN_TOP)/equiv_final.pass: $(SCAN_TOP)/equiv_names.v $(ECO_SRC)/applied $(EQUIV_SCRIPT) $(EQUIV_JOB)
 	@rm -f $@
 	$(call eco_prove,$<,$(SCAN_TOP)/equiv_final) > $(SCAN_TOP)/equiv_final.log 2>&1 \
 	    || { tail -5 $(SCAN_TOP)/equiv_final.log; exit 1; }

@@ -132,6 +132,35 @@ foreach {from to} {clk_cfg clk_core clk_core clk_cfg} {
 }
 
 # ----------------------------------------------------------------------------
+# scan_en
+# ----------------------------------------------------------------------------
+
+# Where scan_en is free, its worst paths into the top's SE pins and into the
+# tiles' are given apart, since the tile views carry no scan_en arcs and
+# only this run times the tiles' part.
+set enable_loads [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
+if {[llength $enable_loads] && [sta::pin_sim_logic_value [lindex $enable_loads 0]] ni {0 1}} {
+    foreach {delay check} {max setup min hold} {
+        set worst [dict create top "" tiles ""]
+        foreach path [find_timing_paths -from [get_ports scan_en] -path_delay $delay \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+            set part [expr {[string match u_tile* [get_full_name [$path pin]]] ? "tiles" : "top"}]
+            set slack [expr {[$path slack] * 1e12}]
+            if {[dict get $worst $part] eq "" || $slack < [lindex [dict get $worst $part] 0]} {
+                dict set worst $part [list $slack [get_full_name [$path pin]]]
+            }
+        }
+        foreach part {top tiles} {
+            if {[dict get $worst $part] eq ""} {
+                puts "FAIL: no scan_en $check path into the $part"
+                exit 1
+            }
+            puts [format "flat %s %s scan_en %s %s %.1f ps at %s" $mode $corner $check $part {*}[dict get $worst $part]]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 

@@ -13,7 +13,7 @@ ssr_tile,period_ns,1
 ssr_tile,power_mw,7.81469
 ssr_tile,setup_slack_ns,0.027714
 ssr_tile,synth_cells,17740
-ssr_tile,timed_endpoints,11108
+ssr_tile,timed_endpoints,19359
 ssr_tile,wire_length_um,83750
 ssr_top,bench_cycles,8016
 ssr_top,bench_pass2_from_ns,3690.5

@@ -32,6 +32,17 @@ name = "scan_enable"
 sdc  = ["constraints/ssr_tile_scan_enable.sdc"]
 
 # ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+# In the scan_enable mode the tile clock is test_clk, as in shift.
+[[timing.clock]]
+name           = ["test_clk"]
+modes          = ["scan_enable"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
 

@@ -124,6 +124,7 @@ $(BUILD)/%/equiv.pass: $(BUILD)/%/equiv.hash
 # final files. The tile views it writes are TILE_LIB and TILE_LEF.
 -include flow/flow.mk
 include tests/checks.mk
+include tests/capture.mk
 include tests/test_mode.mk
 include flow/eco.mk
 include flow/eco_scan.mk
@@ -396,6 +397,7 @@ signoff: layout-tile layout-top eco-src eco-synth eco-layout scan-layout
 	signoff run signoff/ssr_top_scan.toml --out $(SIGNOFF_OUT_ssr_top_scan)
 	$(MAKE) -j4 checks check-flat check-views check-place-tile check-tile check-top power-rows
 	$(MAKE) eco-equiv scan-equiv scan-checks check-eco-mutants
+	$(MAKE) check-capture check-capture-fault
 	$(MAKE) handoff
 
 # The tops of releases 1.0 and 1.1, each with its own configuration. Both

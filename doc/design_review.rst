@@ -176,7 +176,7 @@ No.   Failing case                                        Severity  Fix         
 ====  ==================================================  ========  ==================================================  ===============================
 34    The sign-off pairs start and final cells by name.   serious   The scan flip-flops take new names                  ECO sign-off ``frozen`` and
       The swapped registers kept theirs, so open_q,                 (``u_flush.open_q_scan``, ``u_flush.idle_q_scan``)  ``goals``
-      legalized 1.9 um away, counted as moved against a             and count as two removed and two added cells. The
+      legalized one row away, counted as moved against a            and count as two removed and two added cells. The
       goal of 0, and idle_q, which did not move, left an            except list names both registers by pattern.
       except entry that matched no change.
 35    The ceiling of 12 added cells left out the hold     moderate  The ceiling is 21, derived from the release's       ECO script log, ECO sign-off

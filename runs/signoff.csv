@@ -49,3 +49,20 @@ ssr_top_eco,setup_slack_ns,0.04085
 ssr_top_eco,synth_cells,13484
 ssr_top_eco,timed_endpoints,24275
 ssr_top_eco,wire_length_um,205866
+ssr_top_scan,bench_cycles,8016
+ssr_top_scan,bench_pass2_from_ns,3698.5
+ssr_top_scan,bench_pass2_to_ns,5742.5
+ssr_top_scan,bench_throughput_pct,100
+ssr_top_scan,cell_area_um2,2805.66
+ssr_top_scan,core_area_um2,45726
+ssr_top_scan,die_area_um2,46289.3
+ssr_top_scan,excepted_endpoints,3174
+ssr_top_scan,exceptions,12
+ssr_top_scan,hold_slack_ns,0.009764
+ssr_top_scan,max_delays_ns,9
+ssr_top_scan,period_ns,1
+ssr_top_scan,power_mw,71.0727
+ssr_top_scan,setup_slack_ns,0.040832
+ssr_top_scan,synth_cells,13484
+ssr_top_scan,timed_endpoints,33221
+ssr_top_scan,wire_length_um,205881

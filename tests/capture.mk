@@ -1,0 +1,188 @@
+# ==============================================================================
+# capture.mk    Scan capture simulation and sampled fault coverage
+# ==============================================================================
+
+CAPTURE_NAME    ?= capture
+CAPTURE         := $(CHECKS)/$(CAPTURE_NAME)
+CAPTURE_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Netlists under check: the tile of release 1.0 and the top of release 1.2.
+# The 1.1 ECO kept the chains of release 1.0, so for that top the chain
+# report is read from the release 1.0 folder.
+CAPTURE_TILE        ?= $(BUILD)/ssr_tile
+CAPTURE_TOP         ?= $(SCAN_TOP)
+CAPTURE_TOP_CHAINS  ?= $(firstword $(wildcard $(CAPTURE_TOP)/scan_chains.txt) $(BUILD)/ssr_top/scan_chains.txt)
+
+CAPTURE_PATTERNS ?= 32
+CAPTURE_SEED     ?= 1
+
+# Storage off the chains whose state may reach a compared bit. The
+# specification lists each with its reason, and any other unknown fails.
+# From release 1.2 the IDLE registers are on chain 32 and the list is
+# empty. The release 1.1 top needs u_flush.open_q* u_flush.idle_q* here.
+CAPTURE_UNCONTROLLED ?=
+
+# The tile reset is a functional input in capture. It is low with a
+# probability of one quarter, so that most patterns exercise the datapath.
+CAPTURE_TILE_WEIGHTS := rst_n=0.75
+
+CAPTURE_MODE_CHECK := tests/ssr_test_mode_check.sv
+
+.PHONY: check-capture check-capture-tile check-capture-top check-capture-full check-capture-short \
+        check-capture-fault fault-sample
+
+check-capture: check-capture-tile check-capture-top check-capture-full
+
+# ------------------------------------------------------------------------------
+# Configurations
+# ------------------------------------------------------------------------------
+
+# tile: the tile netlist alone, clocked at clk
+# top:  the top netlist, each tile a stand-in whose outputs are random inputs
+#       of the patterns and whose inputs are strobed as outputs
+# full: the top netlist with its eight tile netlists
+capture_test_mode = --clock test_clk --hold clk_core=0 --hold clk_cfg=0 --hold test_mode=1 --enter test_mode \
+                    --hold core_rst_n=1 --hold cfg_rst_n=1 $(addprefix --uncontrolled ,$(CAPTURE_UNCONTROLLED)) \
+                    --mode-check
+
+capture_args_tile = --netlist $(CAPTURE_TILE)/final.v --top ssr_tile --clock clk \
+                    $(addprefix --weight ,$(CAPTURE_TILE_WEIGHTS)) --chains $(CAPTURE_TILE)/scan_chains.txt
+capture_args_top  = --netlist $(CAPTURE_TOP)/final.v --netlist $(CAPTURE_TILE)/final.v --box ssr_tile --top ssr_top \
+                    $(capture_test_mode) --chains $(CAPTURE_TOP_CHAINS)
+capture_args_full = --netlist $(CAPTURE_TOP)/final.v --netlist $(CAPTURE_TILE)/final.v --top ssr_top \
+                    $(capture_test_mode) --chains $(CAPTURE_TOP_CHAINS) --tile-chains $(CAPTURE_TILE)/scan_chains.txt
+
+capture_netlists_tile = $(CAPTURE_TILE)/final.v
+capture_netlists_top  = $(CAPTURE_TOP)/final.v
+capture_netlists_full = $(CAPTURE_TOP)/final.v $(CAPTURE_TILE)/final.v
+
+capture_checker_tile =
+capture_checker_top  = $(CAPTURE_MODE_CHECK)
+capture_checker_full = $(CAPTURE_MODE_CHECK)
+
+capture_inputs_tile = $(CAPTURE_TILE)/final.v $(CAPTURE_TILE)/scan_chains.txt
+capture_inputs_top  = $(CAPTURE_TOP)/final.v $(CAPTURE_TILE)/final.v $(CAPTURE_TOP_CHAINS)
+capture_inputs_full = $(capture_inputs_top) $(CAPTURE_TILE)/scan_chains.txt
+
+# expect(config, folder, extra): patterns and expected files of one
+# configuration, and the harness that binds the netlist to the bench
+define capture_expect
+	@mkdir -p $(2)
+	@for file in $(capture_inputs_$(1)); do test -s $$file \
+	    || { echo "CHECK FAIL capture $(1): $$file is missing. It is written by the layout flow."; exit 1; }; done
+	$(PYTHON) scripts/scan_capture.py $(capture_args_$(1)) --liberty $(CAPTURE_LIBERTY) \
+	    --patterns $(CAPTURE_PATTERNS) --seed $(CAPTURE_SEED) --out $(2) $(3) > $(2)/expected.log 2>&1; \
+	    status=$$?; grep -E '^(CHECK|FIGURE|note) ' $(2)/expected.log; \
+	    test $$status -eq 0 || { tail -5 $(2)/expected.log; echo "CHECK FAIL capture $(1): expected files, log $(2)/expected.log"; exit 1; }
+endef
+
+# run(config, name, folder, netlists, plusargs)
+define capture_run
+	$(call file_list,$(CAPTURE)/$(2).f,$(4) $(capture_checker_$(1)) $(3)/harness.sv tests/ssr_capture_tb.sv)
+	$(call sim_run,$(CAPTURE_NAME)/$(2),$(CAPTURE)/$(2).f,ssr_capture_tb,$(5))
+endef
+
+check-capture-tile check-capture-top check-capture-full: check-capture-%: $(CHECKS)/cells/cells.f
+	$(call capture_expect,$*,$(CAPTURE)/$*,)
+	$(call capture_run,$*,$*,$(CAPTURE)/$*,$(capture_netlists_$*),)
+
+# The whole tile set runs in seconds, so continuous integration takes it.
+check-capture-short: check-capture-tile
+
+# ------------------------------------------------------------------------------
+# Failing runs
+# ------------------------------------------------------------------------------
+
+# Each run reads the expected files of the good netlist and must fail with
+# a line that names a pattern and a flop. The stuck net is the one at the D
+# pin of the middle flop of the first chain, tied to the complement of its
+# value in pattern 2. The reordered chain swaps three flops in the middle of
+# the first chain. The last tile run leaves out the capture pulses.
+CAPTURE_FAULT := $(CAPTURE)/fault
+capture_named := ^CHECK FAIL capture: pattern [0-9]+ (flop|output) [^ ]+
+
+# must_fail(config, name, folder, netlists, plusargs)
+define capture_must_fail
+	$(call file_list,$(CAPTURE)/fault/$(2).f,$(4) $(capture_checker_$(1)) $(3)/harness.sv tests/ssr_capture_tb.sv)
+	@if $(call sim_run,$(CAPTURE_NAME)/fault/$(2),$(CAPTURE)/fault/$(2).f,ssr_capture_tb,$(5)) > /dev/null; then \
+	    echo "CHECK FAIL capture fault $(2): the bench passes, log $(CAPTURE)/fault/$(2).log"; exit 1; fi
+	@grep -E -m1 '$(capture_named)' $(CAPTURE)/fault/$(2).log \
+	    || { echo "CHECK FAIL capture fault $(2): no failing flop or pattern named, log $(CAPTURE)/fault/$(2).log"; exit 1; }
+	@echo "CHECK PASS capture fault $(2): the bench fails as it must"
+endef
+
+check-capture-fault: $(CHECKS)/cells/cells.f
+	@rm -f $(CAPTURE_FAULT)/*.log
+	$(call capture_expect,tile,$(CAPTURE_FAULT)/tile_stuck,--plant stuck --plant-from $(CAPTURE_TILE)/final.v \
+	    --plant-out $(CAPTURE_FAULT)/tile_stuck.v)
+	$(call capture_must_fail,tile,tile_stuck,$(CAPTURE_FAULT)/tile_stuck,$(CAPTURE_FAULT)/tile_stuck.v,)
+	$(call capture_expect,tile,$(CAPTURE_FAULT)/tile_order,--plant order --plant-from $(CAPTURE_TILE)/final.v \
+	    --plant-out $(CAPTURE_FAULT)/tile_order.v)
+	$(call capture_must_fail,tile,tile_order,$(CAPTURE_FAULT)/tile_order,$(CAPTURE_FAULT)/tile_order.v,)
+	$(call capture_must_fail,tile,tile_no_capture,$(CAPTURE_FAULT)/tile_order,$(CAPTURE_TILE)/final.v,+skip_capture)
+	$(call capture_expect,top,$(CAPTURE_FAULT)/top_stuck,--plant stuck --plant-from $(CAPTURE_TOP)/final.v \
+	    --plant-out $(CAPTURE_FAULT)/top_stuck.v)
+	$(call capture_must_fail,top,top_stuck,$(CAPTURE_FAULT)/top_stuck,$(CAPTURE_FAULT)/top_stuck.v,)
+	$(call capture_lost_edge)
+
+# ------------------------------------------------------------------------------
+# Sampled stuck-at coverage
+# ------------------------------------------------------------------------------
+
+# Each sampled fault is a copy of the netlist with one pin or net tied, run
+# through the capture bench until its first wrong bit. The tile's faults run
+# on the tile netlist and the top's on the top with tile stand-ins. Every run
+# has one simulator thread, whose build takes a second process for a
+# moment, and FAULT_JOBS run at a time.
+FAULT         := $(BUILD)/fault
+FAULT_SAMPLE  ?= 1000
+FAULT_SEED    ?= 1
+FAULT_JOBS    ?= 5
+FAULT_SECONDS ?= 120
+FAULT_LEVELS  := tile top
+
+fault_netlist_tile := $(CAPTURE_TILE)/final.v
+fault_netlist_top  := $(CAPTURE_TOP)/final.v
+fault_top_tile     := ssr_tile
+fault_top_top      := ssr_top
+
+fault-sample: SIM_THREADS := 1
+fault-sample: $(CHECKS)/cells/cells.f
+	$(foreach level,$(FAULT_LEVELS),$(call fault_level,$(level)))
+
+define fault_level
+	@mkdir -p $(FAULT)/$(1)
+	@for file in $(capture_inputs_$(1)); do test -s $$file \
+	    || { echo "CHECK FAIL faults $(1): $$file is missing. It is written by the layout flow."; exit 1; }; done
+	@rm -rf $(FAULT)/$(1)/runs $(FAULT)/$(1)/summary.txt
+	$(PYTHON) scripts/scan_faults.py prepare $(capture_args_$(1)) --liberty $(CAPTURE_LIBERTY) \
+	    --patterns $(CAPTURE_PATTERNS) --seed $(CAPTURE_SEED) --sample $(FAULT_SAMPLE) --fault-seed $(FAULT_SEED) \
+	    --out $(FAULT)/$(1) > $(FAULT)/$(1)/prepare.log 2>&1 \
+	    || { tail -5 $(FAULT)/$(1)/prepare.log; echo "CHECK FAIL faults $(1): log $(FAULT)/$(1)/prepare.log"; exit 1; }
+	$(call file_list,$(FAULT)/$(1)/sim.f,$(capture_netlists_$(1)) $(capture_checker_$(1)) $(FAULT)/$(1)/harness.sv \
+	    tests/ssr_capture_tb.sv)
+	$(PYTHON) scripts/scan_faults.py run --level $(1) --out $(FAULT)/$(1) --jobs $(FAULT_JOBS) \
+	    --seconds $(FAULT_SECONDS) --list $(FAULT)/$(1)/sim.f --netlist $(fault_netlist_$(1)) --top $(fault_top_$(1)) \
+	    -- $(call simulate,$(FAULT)/$(1)/sim.f,ssr_capture_tb,$(CHECK_SEED),) 2>&1 | tee $(FAULT)/$(1)/run.log; \
+	    test -s $(FAULT)/$(1)/summary.txt
+
+endef
+
+# A clk_cfg root mux whose select takes scan_en in place of test_mode still
+# shifts, but gives chain 35 no capture edge. The evaluator must refuse it.
+define capture_lost_edge
+	@mkdir -p $(CAPTURE_FAULT)/mux_select
+	@sed -e '/u_clock_mux_cfg\.u_mux /,/;/ s/\.A2([^)]*)/.A2(scan_en)/' \
+	     -e '/u_clock_mux_cfg\.u_select_inv /,/;/ s/\.A([^)]*)/.A(scan_en)/' \
+	     $(CAPTURE_TOP)/final.v > $(CAPTURE_FAULT)/mux_select/final.v
+	@if cmp -s $(CAPTURE_TOP)/final.v $(CAPTURE_FAULT)/mux_select/final.v; then \
+	    echo "CHECK FAIL capture fault mux_select: the clk_cfg root mux was not found"; exit 1; fi
+	@cp $(CAPTURE_TOP_CHAINS) $(CAPTURE_FAULT)/mux_select/scan_chains.txt
+	@if $(PYTHON) scripts/scan_capture.py $(subst $(CAPTURE_TOP)/,$(CAPTURE_FAULT)/mux_select/,$(capture_args_full)) \
+	        --liberty $(CAPTURE_LIBERTY) --patterns $(CAPTURE_PATTERNS) --seed $(CAPTURE_SEED) \
+	        --out $(CAPTURE_FAULT)/mux_select > $(CAPTURE_FAULT)/mux_select.log 2>&1; then \
+	    echo "CHECK FAIL capture fault mux_select: the evaluator accepts a lost capture edge"; exit 1; fi
+	@grep -m1 'sees no rising test clock edge in capture' $(CAPTURE_FAULT)/mux_select.log \
+	    || { echo "CHECK FAIL capture fault mux_select: failed for another reason, log $(CAPTURE_FAULT)/mux_select.log"; exit 1; }
+	@echo "CHECK PASS capture fault mux_select: the evaluator refuses the lost edge"
+endef

@@ -540,28 +540,32 @@ The block has 36 scan chains, four in each tile and four in the logic of the
 top. Chain ``4r+c`` is chain ``c`` of tile row ``r``, and chains 32 to 35
 are the top's. No chain crosses a power domain, and the top keeps its
 clk_core and clk_cfg flip-flops on separate chains. The lengths below are
-those of the stitch reports ``build/ssr_tile/scan_chains.txt`` and
-``build/ssr_top/scan_chains.txt``.
+those of release 1.2, from the stitch report of the tile
+(``build/ssr_tile/scan_chains.txt``) and the chain report of the test mode
+ECO (``build/eco_scan/ssr_top/scan_chains.txt``). The ECO put the two IDLE
+registers on chain 32, which had 817 flip-flops in releases 1.0 and 1.1.
 
 ===========================  ==============  ========  ==========  ===============
 Chains                       Bits of scan_*  Clock     Length      Leaves inverted
 ===========================  ==============  ========  ==========  ===============
 tile row r, chains 0 to 2    4r to 4r+2      tile      674 each    no
 tile row r, chain 3          4r+3            tile      675         yes
-top                          32              clk_core  817         yes
+top                          32              clk_core  819         yes
 top                          33, 34          clk_core  818 each    no
 top                          35              clk_cfg   85          yes
 ===========================  ==============  ========  ==========  ===============
 
-The chains hold 24,114 flip-flops, and a shift through all of them in
-parallel takes 818 cycles. The kit's scan flip-flop has only an inverted
+The chains hold 24,116 flip-flops, and a shift through all of them in
+parallel takes 819 cycles (818 before release 1.2). The kit's scan flip-flop has only an inverted
 output, so each stage inverts. A bit shifted in is held inverted once for
 each stage before it, and leaves at ``scan_out`` inverted when the chain
 length is odd. The clamps at the tile outputs do not invert. The shift
 simulation of the routed netlists passed with this rule (run record
-own-checks, 36 chains, longest 818, 64 bits each). The chain
-order is found only in the routed netlist ``final.v``, and no separate scan
-description is delivered.
+release-1.2, 36 chains, longest 819, 64 bits each). In chain 32,
+``u_flush.open_q_scan`` is the first flip-flop after ``scan_in[32]``, and
+``u_flush.idle_q_scan`` stands just before ``u_flush.tile_count[5]``. The
+chain order is found only in the routed netlist ``final.v``, and no
+separate scan description is delivered.
 
 9.2 scan_en and test_mode
 -------------------------
@@ -573,8 +577,21 @@ test_clk at up to 100 MHz and both port resets held at 1. Capture is
 ``test_mode`` = 1 and ``scan_en`` = 0, with one or more test_clk pulses.
 Capture is timed flat across the hierarchy at SS and FF and in the top's
 sign-off as a mode of its own (run records capture-timing and
-signoff-clean), with the functional port budgets against test_clk. No
-simulation runs capture.
+signoff-clean), with the functional port budgets against test_clk.
+
+``scan_en`` may change from 0 ps to 4000 ps after a rising edge of
+test_clk, from shift into capture and from capture back into shift. This
+budget is timed to every SE pin in the scan_enable mode at both levels and
+flat (run record scan-enable-timing). The top's port drives one buffer, and
+the worst ``scan_en`` hold slack at FF is 24.2 ps into the top's SE pins
+and 189.7 ps into the tiles' in flat timing. The hand-off SDC of each level
+includes this mode.
+
+A capture simulation runs on the final netlists, through all 36 chains,
+with 34 loads and random functional inputs (run record capture-sim). Its
+expected response comes from an evaluator of the netlist, not from the
+serial path, and no compared bit may be unknown. The reset synchronizer
+flip-flops are the only storage off the chains.
 
 9.3 Access from the SoC Test Access Port
 ----------------------------------------
@@ -616,11 +633,12 @@ logic.
 ``make handoff`` gathers the views of each level in ``build/handoff/NAME``,
 with ``build/handoff/MANIFEST.tsv``, which gives every file with its size,
 SHA-256, the commit it was built from, the build that it comes from and the
-make target that built it. Release 1.1 delivers the tile of release 1.0 and
-the top of the STATUS.IDLE ECO (Pitcairn-SSR Specification, section 10), so
-the top's views come from ``build/eco/ssr_top``, its IR maps from the ECO
-configuration's sign-off run and its isolation runs from the checks on the
-ECO netlist. The views are listed below, where NAME is ssr_tile or ssr_top
+make target that built it. Release 1.2 delivers the tile of release 1.0 and
+the top of the test mode ECO (Pitcairn-SSR Specification, section 11), made
+on the top of the STATUS.IDLE ECO of release 1.1, so the top's views come
+from ``build/eco_scan/ssr_top``, its IR maps from the sign-off run of the
+configuration ``ssr_top_scan`` and its isolation runs from the checks on
+that netlist. The views are listed below, where NAME is ssr_tile or ssr_top
 and RAIL is a supply net of the level.
 
 ==============  ==============================  ===================================================
@@ -669,9 +687,10 @@ Timing        SS, TT, FF              tile func, top func_on      the ports in f
                                                                   tiles on
 Netlist       n/a                     all modes                   simulation, equivalence, flat timing
 Parasitics    SS, TT, FF (one set)    all modes                   flat timing with the netlist
-Constraints   n/a                     tile func and shift, top    the block netlist and SPEF
-                                      func_on, func_off, shift,
-                                      capture
+Constraints   n/a                     tile func, shift and        the block netlist and SPEF
+                                      scan_enable, top func_on,
+                                      func_off, shift, capture
+                                      and scan_enable
 Power intent  n/a                     all modes                   the supplies, domains and clamps
 IR maps       TT power                tile func, top func_on      the drop of each rail at the
                                                                   workload power
@@ -791,8 +810,12 @@ The following were not checked, or rest on an estimate.
 
 * The VDD_SPLAT and VSS drops and the tile power, which count each tile at
   the 7.825 mW of the most active tile row at its supply pins (section 4).
-* Capture in test mode, which is timed but not simulated, and the
-  transitions of ``scan_en`` and ``test_mode``, which no mode times.
+* ``test_mode`` transitions, which no mode times. ``test_mode`` is held by
+  case analysis, and the rule that it changes only with every clock low is
+  checked in the shift and capture simulations only.
+* Stuck-at fault coverage, which is an estimate from 1,000 sampled faults a
+  level under the capture simulation's random patterns (run record
+  fault-sample), with no ATPG.
 * The top's TT view and the tile's own views, which were not compared with
   flat timing (section 10.3).
 * The crossing slacks of section 6.1, which come from flat timing on the

@@ -454,7 +454,8 @@ with ``scan_en`` left free. Every scan flip-flop then times both its D and
 its SI path, and ``scan_en`` is timed to every SE pin on both edges. The
 falling edge is the change from shift into capture and the rising edge the
 change from capture back into shift. Setup is checked against the next
-test_clk edge and hold against the same edge, at SS, TT and FF. The shift,
+test_clk edge and hold against the same edge, at SS, TT and FF in the
+sign-off and at SS and FF in flat timing. The shift,
 capture and functional modes and their files are not changed, so the
 release 1.0 and 1.1 flows read exactly the files they read before.
 
@@ -466,13 +467,17 @@ registers.
 Level    Clock on the scan flops   Min, max   Reason
 =======  ========================  =========  ==========================================
 top      test_clk at both roots    0, 4000    tester window after the rising test_clk edge
-tile     test_clk through the top  0, 5000    the top's 4000 plus 1000 for the route over
-                                              the tile, as for the tile's chain ports
+tile     test_clk through the top  0, 5000    the top's 4000 plus up to 1000 for the
+                                              top's ``scan_en`` buffers ahead of the tile
+                                              pin, as for the tile's chain ports
 =======  ========================  =========  ==========================================
 
 The tile's minimum of 0 ps leaves out the delay of the top's ``scan_en``
 buffers ahead of the tile pin, so the tile is held to a stricter hold check
-than it sees at the top. ``test_mode`` keeps its case analysis at 1 in this
+than it sees at the top. The tile's timing views are written in its
+functional mode and carry no ``scan_en`` arcs, so the top's sign-off does
+not reach the tile SE pins. Flat timing of the scan_enable mode at SS and
+FF covers the whole path from the top's port to every SE pin. ``test_mode`` keeps its case analysis at 1 in this
 mode. It is static through a test session and changes only while clk_core,
 clk_cfg and test_clk are all low, with both port resets at 1 from before it
 rises until after it falls. The shift and capture benches check this rule
@@ -483,26 +488,31 @@ with an assertion.
 
 The tile's ``scan_en`` port drives two cells of a buffer tree that the
 tile's repair built, and the tile meets hold in the new mode without a
-change (worst 10.1 ps at FF, an SI path). The released top's port drives
+change (worst 10.1 ps at FF, an SI path). The release 1.1 top's port drives
 two tree buffers and one SE pin, ``u_normalizer.color_high[2][2]``, placed
-next to the port. With the new mode that pin misses hold by 36.7 ps at SS
-and 30.1 ps at FF, and 10 more SE pins behind the first tree buffer miss by
-4.2 ps at FF. The ECO puts one BUFx4 at the port, which takes all three
-loads, so no SE pin remains on the port net. It then checks the hold slack
-of every SE pin and of every tile ``scan_en`` pin in the new mode, and puts
+next to the port. In the sign-off's timing of the new mode that pin misses
+hold by 36.7 ps at SS and 30.1 ps at FF, and 10 more SE pins behind the
+first tree buffer miss by 4.2 ps at FF. The ECO puts one BUFx4 at the port,
+which takes all three loads, so no SE pin remains on the port net. It then
+checks the hold slack of every SE pin of the top in the new mode, and puts
 a BUFx2 ahead of the pins of a net that fall short of the 10 ps margin, in
-up to three rounds. Slew, capacitance and fanout are checked in the new mode
-at every corner.
+up to three rounds. After extraction it checks D, SI and SE of every
+flip-flop on a changed net against the margin, or against the release's
+slack where that was less, and stops below it. Slew, capacitance and fanout
+are checked in the new mode at every corner.
 
 11.3 ECO
 --------
 
 ``u_flush.open_q`` and ``u_flush.idle_q`` are DFFHQNx1 cells of RVT. Each is
-replaced by a new SDFHx1 of RVT (the same drive and threshold voltage) with
-the same name, nets and origin. The database does not swap a master for one
-with more pins, so each is a removed and an added cell. The wider cell is
+replaced by a new SDFHx1 of RVT (the same drive and threshold voltage) on
+the same nets and at the same origin, named ``u_flush.open_q_scan`` and
+``u_flush.idle_q_scan``. The database does not swap a master for one with
+more pins, and the sign-off pairs cells by name, so with new names each is
+a removed and an added cell rather than a moved one. The wider cell is
 legalized into free sites next to its old place with every released cell
-locked. Each swapped register keeps the clk_core leaf rule of section 10.3.
+locked. The equivalence proof reads a copy of the netlist in which the two
+take their synthesized names again, since registers are paired by name. Each swapped register keeps the clk_core leaf rule of section 10.3.
 Its SE pin joins the leaf net of the top's ``scan_en`` tree whose driver
 stands nearest.
 
@@ -517,35 +527,53 @@ links. Two added stages keep the inversion count of the chain, so its
 output polarity is unchanged. The chain grows from 817 or 818 to 819 or 820
 flip-flops.
 
-The goals are derived as follows:
+The goals are derived from the release 1.1 timing as follows, and the
+script stops before it passes one:
 
-* cells added: at most 12, the two scan flip-flops, the port buffer, three
-  hold buffers for the SE pin on the port net, and up to two hold buffers
-  for each of the three changed SI links;
+* cells added: at most 21, the two scan flip-flops, the port buffer, three
+  hold buffers for the SE pin on the port net (30 ps at FF, about 12 ps a
+  BUFx2), up to three for the other SE net that missed the margin, and up
+  to two for each of the four changed SI pins and the two D pins;
 * cells removed: at most 2, the two plain registers;
 * cells moved: 0;
 * nets rerouted: recorded.
 
 The configuration includes the top's limits and every mode of release 1.1
 with the new one. It keeps ports, pins, pin order, outline, placement and
-the clock tree of the release 1.1 top's final DEF, with the two swapped
-registers excepted, because each is a new cell of the same name in a new
-place and on its clock leaf. The ECO netlist is proved equal to the patched
+the clock tree of the release 1.1 top's final DEF. The except list names
+the two registers by pattern (``u_flush.open_q*``, ``u_flush.idle_q*``), so
+that it covers the removed plain cells and the added scan cells, in
+placement and as sinks of their clock leaf. The ECO netlist is proved equal to the patched
 RTL of release 1.1 with ``scan_en`` at 0.
 
 11.4 Capture Simulation
 -----------------------
 
 The capture simulation shifts random data, an all-zero and an all-one load
-into all 36 chains at test_clk, applies one capture pulse (two for some
-patterns) with ``scan_en`` at 0 and random functional inputs, strobes the
-outputs before the capture edge, and shifts the result out while the next
-load shifts in. The expected response is computed without the serial path,
-by an evaluator of the same netlist that reads each cell's function from
-the kit's Liberty and starts from the loaded state. It sees no chain and no
-clock tree: it gives every flip-flop whose clock pin traces back to
-test_clk through an enabled path one new state a pulse. A broken or
-reordered chain fails the unload, and a capture pulse that is lost,
-doubled or gated off leaves a state that differs from the expected one in
-most flip-flops. It runs on the tile netlist, the top netlist with its tiles
-as stubs, and the top with its eight tile netlists.
+into all 36 chains at test_clk, applies one capture pulse (two for every
+fourth random pattern) with ``scan_en`` at 0 and random functional inputs,
+strobes the outputs 1 ns before each capture edge, and shifts the result out
+while the next load shifts in. The expected response is computed without
+the serial path, by an evaluator of the same netlist that reads each cell's
+function from the kit's Liberty and starts from the loaded state. It
+evaluates the netlist with test_clk low and then high, so each flip-flop
+takes a new state only where its own clock pin rises through the clock
+tree, the root muxes and the clock gate. Every chain flip-flop must take
+exactly one rising edge in each pulse of every pattern, or the evaluator
+fails, so a root mux or clock gate that lost its test select cannot pass
+as a consistent but empty capture. The simulator does the serial part with
+the kit's cell models and compares every unload bit and every strobed
+output. The chain order is traced in the netlist from each ``scan_in`` to
+its ``scan_out``, and must match the stitch report. It runs on the tile
+netlist, on the top netlist with its tiles as stand-ins whose outputs are
+random inputs and whose inputs are strobed, and on the top with its eight
+tile netlists.
+
+Storage off the chains starts unknown, and an unknown in an expected or
+captured bit fails unless the storage is listed below. In release 1.2 the
+list is empty. The eight reset synchronizer flip-flops of the top (two with
+an asynchronous clear and two plain ones in each domain) are off the chains
+and not listed, because ``test_mode`` bypasses them. An unknown from them
+at a compared bit therefore fails the check. The tile has no storage off
+its chains. For the release 1.1 top, ``u_flush.open_q`` and
+``u_flush.idle_q`` were listed, because they were on no chain.

@@ -92,7 +92,22 @@ check-iso          four-state run of the top netlist with every tile output
                    unknown at the fall (loss_early): unknown only in the
                    return and normalizer data, in TDATA while TVALID is 0
                    and in ``scan_out``, and every port known by edge 15
-check-shift        a pattern shifted through each of the 36 chains
+check-shift        a pattern shifted through each of the 36 chains, with the
+                   test mode checker in the top run
+check-capture      34 loads shifted into every chain, one or two capture
+                   pulses with random functional inputs, unload compared
+                   with an evaluator of the netlist on the tile, the top
+                   with tile stand-ins and the top with its tiles; no
+                   unknown, and every chain flop clocked once a pulse
+check-capture-     a stuck net on the tile and on the top, a reordered tile
+fault              chain and a run without capture pulses must each fail
+                   naming a pattern and a flop, and a clk_cfg root mux on
+                   ``scan_en`` must fail the evaluator
+check-test-mode-   the test mode checker passes a legal entry and fails a
+rule               ``test_mode`` change with test_clk high and a reset low in
+                   test mode
+fault-sample       1,000 sampled stuck-at faults a level under the capture
+                   patterns, outside CI (section 7)
 check-slvt         SLVT share of cells at each level, at most 32%
 check-place-tile   placed tile: no unconstrained endpoint, no SDC name that
                    matches nothing, no illegal macro, no open supply pin
@@ -244,7 +259,9 @@ counterexample. The acceptance rule is not needed for this mutant.
 ============
 
 The bench does not run test_mode with capture, and never toggles test_clk.
-Shift mode is covered by check-shift alone. The boundary run models unknown
+Shift is covered by check-shift and capture by check-capture, both on the
+final netlists only. The test mode checker sits in the shift and capture
+benches, which are the only ones that set ``test_mode`` to 1. The boundary run models unknown
 tile outputs with random values in two states, and check-iso remains the
 four-state evidence on the final netlist. After a rail loss with ISO at 0 the
 boundary run drives the tile pins only from 6 cycles after the fall. The
@@ -344,3 +361,25 @@ configuration, and to the patched RTL by the flow's own equivalence run
 share, flat timing in all four modes at SS and FF and the view check run on
 the ECO netlist by ``make eco-checks``, in their own build folders. Their
 results on the release build are in run record release-1.1, section 5.
+
+7 Test Mode
+===========
+
+Release 1.2 adds the capture simulation, the test mode checker and a
+sampled stuck-at coverage estimate (Pitcairn-SSR Specification, section
+11.4). The capture simulation's expected response is computed by an
+evaluator of the netlist from the kit's Liberty functions, and the
+simulator does the shifting and the capture through the kit's cell models,
+so the two read the cells from different sources. The evaluator reads the
+clock paths from the same netlist as the simulator, which is why it also
+requires one capture edge a pulse at every chain flip-flop.
+
+``make fault-sample`` draws 1,000 stuck-at faults a level, uniformly over
+the cell pins of the final netlist, ties each in a copy of the netlist and
+runs the capture bench against the good netlist's expected files. A fault
+whose run ends with an unknown at a compared bit, a time-out or a crash
+counts as undetected. The figures are estimates from random patterns, with
+their 95% Wilson intervals, and no target is set (run record
+fault-sample). The top's faults run with tile stand-ins, so a tile clock
+stuck at 0 is not seen there.
+

@@ -168,13 +168,3 @@ eco_check_vars = CHECKS=$(ECO)/checks ssr_top_CHECK_NETLIST=$(ECO_TOP)/final.v \
 .PHONY: eco-checks
 eco-checks: eco-layout $(ECO_SRC)/applied
 	$(MAKE) -j4 check-xprop check-iso check-shift check-slvt check-flat check-views $(eco_check_vars)
-
-# ------------------------------------------------------------------------------
-# README picture
-# ------------------------------------------------------------------------------
-
-# The release's top beside its tile, committed under runs/img.
-.PHONY: readme-picture
-readme-picture: $(ECO_TOP)/final.png $(tile)/final.png scripts/readme_picture.py
-	$(PYTHON) scripts/readme_picture.py --top $(ECO_TOP)/final.png --tile $(tile)/final.png \
-	    --out runs/img/release-1.1-layout.png

@@ -128,3 +128,13 @@ scan_check_vars = CHECKS=$(SCAN)/checks ssr_top_CHECK_NETLIST=$(SCAN_TOP)/final.
 
 scan-checks: scan-layout $(ECO_SRC)/applied
 	$(MAKE) -j4 check-xprop check-iso check-shift check-slvt check-flat check-views $(scan_check_vars)
+
+# ------------------------------------------------------------------------------
+# README picture
+# ------------------------------------------------------------------------------
+
+# The release's top beside its tile, committed under runs/img.
+.PHONY: readme-picture
+readme-picture: $(SCAN_TOP)/final.png $(tile)/final.png scripts/readme_picture.py
+	$(PYTHON) scripts/readme_picture.py --top $(SCAN_TOP)/final.png --tile $(tile)/final.png \
+	    --out runs/img/release-1.2-layout.png

@@ -556,12 +556,12 @@ top                          35              clk_cfg   85          yes
 ===========================  ==============  ========  ==========  ===============
 
 The chains hold 24,116 flip-flops, and a shift through all of them in
-parallel takes 819 cycles (818 before release 1.2). The kit's scan flip-flop has only an inverted
-output, so each stage inverts. A bit shifted in is held inverted once for
-each stage before it, and leaves at ``scan_out`` inverted when the chain
-length is odd. The clamps at the tile outputs do not invert. The shift
-simulation of the routed netlists passed with this rule (run record
-release-1.2, 36 chains, longest 819, 64 bits each). In chain 32,
+parallel takes 819 cycles (818 before release 1.2). The kit's scan flip-flop
+has only an inverted output, so each stage inverts. A bit shifted in is held
+inverted once for each stage before it, and leaves at ``scan_out`` inverted
+when the chain length is odd. The clamps at the tile outputs do not invert.
+The shift simulation of the routed netlists passed with this rule (run
+record release-1.2, 36 chains, longest 819, 64 bits each). In chain 32,
 ``u_flush.open_q_scan`` is the first flip-flop after ``scan_in[32]``, and
 ``u_flush.idle_q_scan`` stands just before ``u_flush.tile_count[5]``. The
 chain order is found only in the routed netlist ``final.v``, and no
@@ -611,7 +611,7 @@ The intended use is as follows.
   clocks are low.
 * In the Shift-DR state, TCK is passed to test_clk with ``scan_en`` at 1.
   TDI feeds ``scan_in``, and ``scan_out`` returns to TDO. The 36 chains can
-  be joined in series into one register of 24,114 bits, or selected in
+  be joined in series into one register of 24,116 bits, or selected in
   groups by several instructions.
 * In all other states test_clk is held low, so the chains keep their
   contents, for example in Pause-DR.

@@ -141,8 +141,8 @@ FAULT_JOBS    ?= 5
 FAULT_SECONDS ?= 120
 FAULT_LEVELS  := tile top
 
-fault_netlist_tile := $(CAPTURE_TILE)/final.v
-fault_netlist_top  := $(CAPTURE_TOP)/final.v
+fault_netlist_tile = $(CAPTURE_TILE)/final.v
+fault_netlist_top  = $(CAPTURE_TOP)/final.v
 fault_top_tile     := ssr_tile
 fault_top_top      := ssr_top
 

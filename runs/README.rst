@@ -11,31 +11,37 @@ and its main figures. Slacks are in ps at SS in the main mode, with hold at
 FF where the run reached a clock tree. Each name is a run record in this
 folder.
 
-================  =====  =============  ==========  ====  =====  =====  ==============  ==========
-Run               Level  Stage reached  WNS         TNS   Hold   Over-  DRC             Area (um2)
-                                                                 flow   judged / stock
-================  =====  =============  ==========  ====  =====  =====  ==============  ==========
-synth-first       tile   synthesis      0 (est.)    n/a   n/a    n/a    n/a             2,597
-synth-first       top    synthesis      +3 (est.)   n/a   n/a    n/a    n/a             1,681 own
-top-place-first   top    global route   -923        n/a   n/a    254k   n/a             n/a
-top-place-spine   top    clock tree     -127        -242  -14    8,071  n/a             n/a
-tile-route-first  tile   GDS, sign-off  +27.7       0     +10.1  0      0 (record)      2,920
-top-route-first   top    GDS, sign-off  +41.0       0     +9.8   0      0 (record)      2,803 own
-tile-signoff      tile   SIGNOFF PASS   +27.7       0     +10.1  0      0 (record)      2,920
-top-signoff       top    SIGNOFF PASS   +41.0       0     +9.8   0      0 (record)      2,803 own
-own-checks        flat   own checks     +23.8       0     +8.2   n/a    n/a             n/a
-timer-func-off    top    timer study    +44.2 path  0     n/a    n/a    n/a             n/a
-ir-rows           both   power and IR   n/a         n/a   n/a    n/a    n/a             n/a
-capture-timing    flat   capture timed  +5224.2     0     +7.3   n/a    n/a             n/a
-views             top    views checked  n/a         n/a   n/a    n/a    n/a             n/a
-signoff-clean     tile   SIGNOFF PASS   +27.7       0     +10.1  0      0 / 10,168      2,920
-signoff-clean     top    SIGNOFF PASS   +41.0       0     +9.8   0      0 / 124,946     2,803 own
-release-1.0       tile   release PASS   +27.7       0     +10.1  0      0 / 10,168      2,920
-release-1.0       top    release PASS   +41.0       0     +9.8   0      0 / 124,946     2,803 own
-eco-idle          top    SIGNOFF PASS   +40.9       0     +9.8   0      0 / 125,855     2,805 own
-release-1.1       tile   release PASS   +27.7       0     +10.1  0      0 / 10,168      2,920
-release-1.1       top    release PASS   +40.9       0     +9.8   0      0 / 125,855     2,805 own
-================  =====  =============  ==========  ====  =====  =====  ==============  ==========
+==================  =====  =============  ==========  ====  =====  =====  ==============  ==========
+Run                 Level  Stage reached  WNS         TNS   Hold   Over-  DRC             Area (um2)
+                                                                   flow   judged / stock
+==================  =====  =============  ==========  ====  =====  =====  ==============  ==========
+synth-first         tile   synthesis      0 (est.)    n/a   n/a    n/a    n/a             2,597
+synth-first         top    synthesis      +3 (est.)   n/a   n/a    n/a    n/a             1,681 own
+top-place-first     top    global route   -923        n/a   n/a    254k   n/a             n/a
+top-place-spine     top    clock tree     -127        -242  -14    8,071  n/a             n/a
+tile-route-first    tile   GDS, sign-off  +27.7       0     +10.1  0      0 (record)      2,920
+top-route-first     top    GDS, sign-off  +41.0       0     +9.8   0      0 (record)      2,803 own
+tile-signoff        tile   SIGNOFF PASS   +27.7       0     +10.1  0      0 (record)      2,920
+top-signoff         top    SIGNOFF PASS   +41.0       0     +9.8   0      0 (record)      2,803 own
+own-checks          flat   own checks     +23.8       0     +8.2   n/a    n/a             n/a
+timer-func-off      top    timer study    +44.2 path  0     n/a    n/a    n/a             n/a
+ir-rows             both   power and IR   n/a         n/a   n/a    n/a    n/a             n/a
+capture-timing      flat   capture timed  +5224.2     0     +7.3   n/a    n/a             n/a
+views               top    views checked  n/a         n/a   n/a    n/a    n/a             n/a
+signoff-clean       tile   SIGNOFF PASS   +27.7       0     +10.1  0      0 / 10,168      2,920
+signoff-clean       top    SIGNOFF PASS   +41.0       0     +9.8   0      0 / 124,946     2,803 own
+release-1.0         tile   release PASS   +27.7       0     +10.1  0      0 / 10,168      2,920
+release-1.0         top    release PASS   +41.0       0     +9.8   0      0 / 124,946     2,803 own
+eco-idle            top    SIGNOFF PASS   +40.9       0     +9.8   0      0 / 125,855     2,805 own
+release-1.1         tile   release PASS   +27.7       0     +10.1  0      0 / 10,168      2,920
+release-1.1         top    release PASS   +40.9       0     +9.8   0      0 / 125,855     2,805 own
+scan-enable-timing  top    scan_en timed  +40.9       0     -30.1  n/a    n/a             2,805 own
+eco-scan            top    SIGNOFF PASS   +40.8       0     +9.8   0      0 / 124,955     2,806 own
+capture-sim         flat   capture sim    n/a         n/a   n/a    n/a    n/a             n/a
+fault-sample        both   fault sample   n/a         n/a   n/a    n/a    n/a             n/a
+release-1.2         tile   release PASS   +27.7       0     +10.1  0      0 / 10,168      2,920
+release-1.2         top    release PASS   +40.8       0     +9.8   0      0 / 124,955     2,806 own
+==================  =====  =============  ==========  ====  =====  =====  ==============  ==========
 
 The rows from own-checks to views read the layouts of top-signoff and
 tile-signoff again and built none. signoff-clean rebuilt both levels from a
@@ -45,6 +51,13 @@ configuration, and release-1.1 rebuilt release 1.0 and the ECO from a clean
 checkout and ran the release bars on the tile and the ECO top. Its top row
 is the ECO configuration's. The release 1.0 top configuration also passed on
 that build, with the figures of release-1.0.
+scan-enable-timing gives the release 1.1 top in its first run with the
+scan_enable mode, whose hold column is the worst ``scan_en`` path at FF.
+eco-scan is the test mode ECO on the routed release 1.1 top, signed off in
+its own configuration, and release-1.2 rebuilt releases 1.0 and 1.1 and the
+ECO from a clean checkout and ran the release bars on the tile and the
+release 1.2 top. capture-sim and fault-sample simulate the final netlists
+and time nothing.
 Flat rows give the worst of every mode, the hold of own-checks leaving out
 the tiles in shift (run record capture-timing).
 

@@ -525,7 +525,8 @@ on to the sink minus the old link. It inserts both registers where the sum
 is least, in one chain, either one after the other in one link or in two
 links. Two added stages keep the inversion count of the chain, so its
 output polarity is unchanged. The chain grows from 817 or 818 to 819 or 820
-flip-flops.
+flip-flops. In the build the cheapest links were both in chain 32, which
+grows from 817 to 819, so the longest chain has 819 (run record eco-scan).
 
 The goals are derived from the release 1.1 timing as follows, and the
 script stops before it passes one:

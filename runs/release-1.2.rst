@@ -213,7 +213,9 @@ release 1.2, test mode ECO on release 1.1.
 
 * ``make fault-sample`` is outside ``make signoff``. It ran on the working
   build, whose netlists are those above (run record fault-sample).
-* The release 1.1 and 1.0 top configurations are kept runnable by ``make
-  signoff-release-1.1`` and ``make signoff-release-1.0``. RELEASE_11_LINE
+* The release 1.0 top configuration was not run on this build. It is kept
+  runnable by ``make signoff-release-1.0``. ``make signoff-release-1.1`` ran
+  on this build after the release runs and gave ``SIGNOFF PASS ssr_top_eco:
+  31 passed``, with the figures of run record release-1.1.
 * The DEFs of release 1.0 were not compared with the build of run record
   signoff-clean, whose machine is gone. They equal those of release 1.1.

@@ -448,7 +448,7 @@ does not change, and the tile of release 1.0 is kept.
 11.1 scan_en Timing
 -------------------
 
-Each level gets a fourth kind of mode, ``scan_enable``, in its sign-off
+Each level gets a new mode, ``scan_enable``, in its sign-off
 configuration, in flat timing and in the hand-off SDC. It is capture mode
 with ``scan_en`` left free. Every scan flip-flop then times both its D and
 its SI path, and ``scan_en`` is timed to every SE pin on both edges. The
@@ -476,12 +476,12 @@ The tile's minimum of 0 ps leaves out the delay of the top's ``scan_en``
 buffers ahead of the tile pin, so the tile is held to a stricter hold check
 than it sees at the top. The tile's timing views are written in its
 functional mode and carry no ``scan_en`` arcs, so the top's sign-off does
-not reach the tile SE pins. Flat timing of the scan_enable mode at SS and
-FF covers the whole path from the top's port to every SE pin. ``test_mode`` keeps its case analysis at 1 in this
-mode. It is static through a test session and changes only while clk_core,
-clk_cfg and test_clk are all low, with both port resets at 1 from before it
-rises until after it falls. The shift and capture benches check this rule
-with an assertion.
+not reach the tile SE pins. Flat timing of the scan_enable mode at SS and FF
+covers the whole path from the top's port to every SE pin. ``test_mode``
+keeps its case analysis at 1 in this mode. It is static through a test
+session and changes only while clk_core, clk_cfg and test_clk are all low,
+with both port resets at 1 from before it rises until after it falls. The
+shift and capture benches check this rule with an assertion.
 
 11.2 scan_en Buffers
 --------------------
@@ -508,13 +508,14 @@ are checked in the new mode at every corner.
 replaced by a new SDFHx1 of RVT (the same drive and threshold voltage) on
 the same nets and at the same origin, named ``u_flush.open_q_scan`` and
 ``u_flush.idle_q_scan``. The database does not swap a master for one with
-more pins, and the sign-off pairs cells by name, so with new names each is
-a removed and an added cell rather than a moved one. The wider cell is
+more pins, and the sign-off pairs cells by name, so with new names each is a
+removed and an added cell rather than a moved one. The wider cell is
 legalized into free sites next to its old place with every released cell
 locked. The equivalence proof reads a copy of the netlist in which the two
-take their synthesized names again, since registers are paired by name. Each swapped register keeps the clk_core leaf rule of section 10.3.
-Its SE pin joins the leaf net of the top's ``scan_en`` tree whose driver
-stands nearest.
+take their synthesized names again, since registers are paired by name. Each
+swapped register keeps the clk_core leaf rule of section 10.3. Its SE pin
+joins the leaf net of the top's ``scan_en`` tree whose driver stands
+nearest.
 
 The two registers join one clk_core chain of the top, chain 32, 33 or 34.
 Chain 35 is clocked by clk_cfg, and the tile chains lie in the switched
@@ -541,10 +542,10 @@ script stops before it passes one:
 
 The configuration includes the top's limits and every mode of release 1.1
 with the new one. It keeps ports, pins, pin order, outline, placement and
-the clock tree of the release 1.1 top's final DEF. The except list names
-the two registers by pattern (``u_flush.open_q*``, ``u_flush.idle_q*``), so
-that it covers the removed plain cells and the added scan cells, in
-placement and as sinks of their clock leaf. The ECO netlist is proved equal to the patched
+the clock tree of the release 1.1 top's final DEF. The except list names the
+two registers by pattern (``u_flush.open_q*``, ``u_flush.idle_q*``), so that
+it covers the removed plain cells and the added scan cells, in placement and
+as sinks of their clock leaf. The ECO netlist is proved equal to the patched
 RTL of release 1.1 with ``scan_en`` at 0.
 
 11.4 Capture Simulation

@@ -95,24 +95,54 @@ PASS with 30 checks passed. The frozen and goal items follow.
    SIGNOFF PASS ssr_top_scan: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 The sign-off counts 17 rerouted nets against the 16 of the script's list.
-The extra net was not traced. The figures
-before and after the change are listed below, from the release 1.1 run
-record and this run.
+The extra net is ``clknet_leaf_302__03828_``, another leaf of the clock
+tree of the two new flip-flops, whose pins did not change. It was found by
+``scripts/def_wire_diff.py``, which compares the shapes of every net in
+``build/eco/ssr_top/final.def`` with those in
+``build/eco_scan/ssr_top/final.def``. Seventeen nets differ: the 16 of the
+list, five of them new, and this leaf. VDD differs only in its connections,
+through the new cells and the fill, and is not counted. The sign-off's
+report gives the figure alone, so that it counts the same 17 nets is
+inferred from the equal total. The comparison stops with exit 2 on a DEF
+that it cannot read (a truncated copy of the ECO's DEF gave "no END NETS").
 
-============================  ==============  ==============
-Figure                        Release 1.1     Release 1.2
-============================  ==============  ==============
-Setup at SS, every mode       +40.8 ps        +40.8 ps
-Hold at FF, every mode        +9.8 ps         +9.8 ps
-scan_en hold at FF (new mode) -30.1 ps        +24.3 ps
-Placed cells                  21,150          21,155
-Registers                     2,548           2,548
-Chain 32                      817             819
-Cells on no chain (top)       10              8
-Wire length                   205,866 um      205,881 um
-Power (workload)              71.07 mW        71.07 mW
-VSS drop                      1.740%          1.740%
-============================  ==============  ==============
+.. code-block:: text
+
+   nets before 23858, after 23863, rerouted 17
+   clknet_leaf_302__03828_            wire only     NETS        not listed
+       before  M2 0.711, M3 0.828, M4 9.075, M5 9.696 um, 175 shapes
+       after   M2 0.711, M3 0.828, M4 9.075, M5 9.696 um, 176 shapes
+
+The ECO script destroys the wire of ``clknet_leaf_293__03828_``, because
+both new flip-flops connect to it. Its new route climbs M5 on the track at
+x = 4.236 um to a via to M6 at y = 47.120 um, about 2 um north of
+``open_q_scan``. Leaf 302 had a short M5 stub on the same track from a via
+at y = 47.196 um, and the metal of the two vias would have stood 26 nm
+apart, below the 40 nm end-to-end spacing of M5. The router's first pass
+reported one M5 spacing violation, which fits this pair, and its second
+pass none. The router moved the stub of leaf 302 by 0.096 um to
+x = 4.140 um and joined it back with an M4 jog of 0.096 um at
+y = 47.484 um, which also replaced an M4 patch. Leaf 302 keeps 9.075 um of
+M4 and 9.696 um of M5 and gains one M4-M5 via. Its cells and sinks stay,
+so the frozen clock_tree check finds no change.
+
+The figures before and after the change are listed below, from the release
+1.1 run record and this run.
+
+=============================  ==============  ==============
+Figure                         Release 1.1     Release 1.2
+=============================  ==============  ==============
+Setup at SS, every mode        +40.8 ps        +40.8 ps
+Hold at FF, every mode         +9.8 ps         +9.8 ps
+scan_en hold at FF (new mode)  -30.1 ps        +24.3 ps
+Placed cells                   21,150          21,155
+Registers                      2,548           2,548
+Chain 32                       817             819
+Cells on no chain (top)        10              8
+Wire length                    205,866 um      205,881 um
+Power (workload)               71.07 mW        71.07 mW
+VSS drop                       1.740%          1.740%
+=============================  ==============  ==============
 
 The own checks on the ECO netlist passed (``make scan-checks``): the
 X-after-reset and isolation runs, the shift simulation (36 chains, longest

@@ -7,9 +7,9 @@
 # ------------------------------------------------------------------------------
 
 set usage "gatesyn tools/synth.tcl -top NAME -sdc FILE -out DIR -files {RTL..}\
- \[-resets {PORT..}\] \[-blackbox MODULE\] \[-macro_lib LIB\] \[-macro_lef LEF\] \[-threads N\]"
+ \[-resets {PORT..}\] \[-blackbox MODULE\] \[-macro_lib LIB\] \[-macro_lef LEF\] \[-threads N\] \[-clock_gate CELL\]"
 
-set options [dict create -blackbox {} -macro_lib {} -macro_lef {} -resets {} -threads 8]
+set options [dict create -blackbox {} -macro_lib {} -macro_lef {} -resets {} -threads 8 -clock_gate {}]
 foreach {key value} $argv {
     if {![dict exists $options $key] && $key ni {-top -sdc -out -files}} {
         error "unknown option $key\nusage: $usage"
@@ -58,8 +58,8 @@ if {[dict get $options -macro_lef] ne ""} {
 
 # DFFHQx4 and the falling-edge flops have no SDFH twin, so scan insertion
 # could not swap them. Scan flops come only from the scan step, and the weak
-# xp cells stay out as in the kit's flow. Clock gating is left off, so the
-# only clock gate is the one that the RTL instantiates.
+# xp cells stay out as in the kit's flow. Without -clock_gate the only clock
+# gates are those that the RTL instantiates.
 set_dont_use {
     DFFHQx4_ASAP7_75t_*
     DFFLQ*_ASAP7_75t_*
@@ -106,6 +106,13 @@ read_sdc -read_dir /opt/signoff [dict get $options -sdc]
 # Synthesis
 # ------------------------------------------------------------------------------
 
+# Enables of registers become clock gates of the named cell. The proof then
+# needs the hints folder, which pairs each gated register with its enable.
+set gating [expr {[dict get $options -clock_gate] ne ""}]
+if {$gating} {
+    set_clock_gating -cells [dict get $options -clock_gate]
+}
+
 synthesize -stages $out/stages
 
 # ------------------------------------------------------------------------------
@@ -142,3 +149,6 @@ puts $report [format "%-8s %8d" macros $macros]
 close $report
 
 write_netlist $out/synth.v
+if {$gating} {
+    write_hints $out/hints
+}

@@ -12,6 +12,11 @@ SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_FLAGS   := -threads $(SYNTH_THREADS)
 SYNTH_VERSION  = $(shell $(SYNTH) --version)
 
+# Release 2.0 turns register enables into clock gates, and the proof then
+# reads the hints that synthesis writes beside the netlist.
+SYNTH_GATING := -clock_gate ICGx1_ASAP7_75t_R
+SYNTH_HINTS  := hints
+
 # synthesize(top, sdc, out, files, extra) and its summary of out/synth.log
 synthesize    = $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_FLAGS) -top $(1) -sdc $(2) -out $(3) -files "$(4)" $(5)
 synth_summary = grep -h 'FLOW-040' $(1)/synth.log; cat $(1)/synth_flavours.txt

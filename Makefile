@@ -45,6 +45,28 @@ ssr_tile_RESETS := rst_n
 ssr_top_RESETS  := core_rst_n cfg_rst_n
 
 # ------------------------------------------------------------------------------
+# Release 2.0
+# ------------------------------------------------------------------------------
+
+# Release 2.0 is built by these same rules in its own folder, by a second
+# make with RELEASE=2.0. The tile's register enables become clock gates in
+# synthesis. The top is the copy patched for STATUS.IDLE, with the gating
+# patches applied after those. The tile's timing views are written in the
+# scan_enable mode, so that they keep the arcs of scan_en and the chains.
+RELEASE ?= 1.2
+GATED   := $(BUILD)/gated
+
+ifeq ($(RELEASE),2.0)
+GATING_PATCHES       := $(sort $(wildcard gating/*.patch))
+ssr_top_RTL          := $(addprefix $(BUILD)/eco/src/,$(ssr_top_RTL))
+ssr_tile_GATING      := $(SYNTH_GATING)
+ssr_tile_EQUIV_HINTS := $(SYNTH_HINTS)
+ssr_tile_SDC_FILES   += constraints/ssr_tile_scan_enable.sdc
+ssr_top_SDC_FILES    += constraints/ssr_top_scan_enable.sdc
+ssr_tile_VIEW_SDC    := constraints/ssr_tile_scan_enable.sdc
+endif
+
+# ------------------------------------------------------------------------------
 # Tile views at the top
 # ------------------------------------------------------------------------------
 
@@ -55,13 +77,13 @@ ssr_top_RESETS  := core_rst_n cfg_rst_n
 TILE_LIB := $(BUILD)/ssr_tile/ssr_tile.lib
 TILE_LEF := $(BUILD)/ssr_tile/ssr_tile.lef
 
-ssr_tile_SYNTH_EXTRA := -resets "$(ssr_tile_RESETS)"
+ssr_tile_SYNTH_EXTRA := -resets "$(ssr_tile_RESETS)" $(ssr_tile_GATING)
 ssr_top_SYNTH_EXTRA  := -resets "$(ssr_top_RESETS)" -blackbox ssr_tile \
                         -macro_lib $(TILE_LIB) -macro_lef $(TILE_LEF)
 ssr_tile_VIEWS :=
 ssr_top_VIEWS  := $(TILE_LIB) $(TILE_LEF)
 
-ssr_tile_EQUIV_EXTRA := -stages $(BUILD)/ssr_tile/stages
+ssr_tile_EQUIV_EXTRA := -stages $(BUILD)/ssr_tile/$(or $(ssr_tile_EQUIV_HINTS),stages)
 ssr_top_EQUIV_EXTRA  := -stages $(BUILD)/ssr_top/stages -blackbox ssr_tile \
                         -macro_lib $(TILE_LIB)
 
@@ -87,7 +109,7 @@ synth-top:  $(BUILD)/ssr_top/synth.v
 
 synth_command = $(call synthesize,$(1),$($(1)_SYNTH_SDC),$(BUILD)/$(1),$($(1)_RTL),$($(1)_SYNTH_EXTRA))
 
-$(BUILD)/ssr_top/synth.hash: $(ssr_top_VIEWS)
+$(BUILD)/ssr_top/synth.hash: $(ssr_top_VIEWS) $(filter $(BUILD)/%,$(ssr_top_RTL))
 
 $(BUILD)/%/synth.hash: FORCE
 	$(call stamp,$(call synth_command,$*) $(SYNTH_VERSION),$($*_RTL) $($*_SDC_FILES) $($*_VIEWS) $(SYNTH_SCRIPT) tools/tools.mk)
@@ -229,6 +251,15 @@ HANDOFF_CHECKS           := $(SCAN)/checks
 HANDOFF_BUILD_ssr_tile   := release 1.0
 HANDOFF_BUILD_ssr_top    := release 1.2, test mode ECO on release 1.1
 
+# Release 2.0 delivers both levels from its own folder.
+ifeq ($(RELEASE),2.0)
+HANDOFF_FROM_ssr_top     := $(BUILD)/ssr_top
+HANDOFF_SIGNOFF_ssr_top  := $(SIGNOFF_OUT_ssr_top)
+HANDOFF_CHECKS           := $(CHECKS)
+HANDOFF_BUILD_ssr_tile   := release 2.0
+HANDOFF_BUILD_ssr_top    := release 2.0
+endif
+
 # The tile's rails are its own supply pins, which the top joins to VDD_SPLAT
 # and VSS.
 ssr_tile_RAILS := VDD VSS
@@ -325,14 +356,25 @@ $(SIGNOFF_OUT_ssr_tile)/% $(SIGNOFF_OUT_ssr_top)/% $(SIGNOFF_OUT_ssr_top_eco)/% 
 $(HANDOFF_CHECKS)/iso/%:
 	@echo "FAIL: $@ is missing. It is written by a passing make check-iso on the delivered netlist."; exit 1
 
-.PHONY: handoff
-handoff: $(handoff_files) scripts/manifest.py scripts/upf_check.py
+.PHONY: handoff handoff-files handoff-release-1.2
+handoff-files: $(handoff_files) scripts/manifest.py scripts/upf_check.py
 	$(PYTHON) scripts/upf_check.py $(HANDOFF)/ssr_tile/ssr_tile.upf $(HANDOFF)/ssr_tile/ssr_tile.v
 	$(PYTHON) scripts/upf_check.py $(HANDOFF)/ssr_top/ssr_top.upf $(HANDOFF)/ssr_top/ssr_top.v
 	@rm -f $(HANDOFF)/MANIFEST.tsv
 	$(PYTHON) scripts/manifest.py --base $(HANDOFF) --out $(HANDOFF)/MANIFEST.tsv \
 	    $(foreach level,ssr_tile ssr_top,--build $(level) '$(HANDOFF_BUILD_$(level))') \
 	    $(foreach entry,$(handoff_list),--file $(subst |, ,$(entry)))
+
+# make handoff delivers release 2.0 from its own folder, and
+# handoff-release-1.2 the release 1.2 views from this one.
+ifeq ($(RELEASE),2.0)
+handoff: handoff-files
+else
+handoff:
+	$(MAKE) $(gated_vars) handoff
+
+handoff-release-1.2: handoff-files
+endif
 
 # ------------------------------------------------------------------------------
 # Timing view against flat timing
@@ -378,30 +420,54 @@ check-views: $(addprefix check-views-,$(VIEWS_CORNERS))
 # The top's bench gives every tile row its own activity. The tile's power and
 # IR checks run once for each row, and the top's IR analysis must count at
 # least the most active row's power.
+TILE_CONFIG   := $(if $(filter 2.0,$(RELEASE)),signoff/ssr_tile_gated.toml,signoff/ssr_tile.toml)
+TILE_POWER_IN := $(if $(filter 2.0,$(RELEASE)),signoff/ssr_top_gated.toml,signoff/ssr_top_tile_1_0.toml)
 .PHONY: power-rows
 power-rows: layout-tile
-	$(PYTHON) scripts/tile_row_power.py --out $(BUILD)/power_rows --jobs 4 --against signoff/ssr_top_common.toml
+	$(PYTHON) scripts/tile_row_power.py --out $(BUILD)/power_rows --jobs 4 --config $(TILE_CONFIG) \
+	    --against $(TILE_POWER_IN)
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Both levels from the sources to GDS, the patched sources and their
-# synthesis, and both ECOs on the routed top. Then the sign-off command on
-# the tile and the release 1.2 top, the tile first since the top's levels
-# check reads its report, the project's own checks, and last the hand-off,
-# which takes the IR maps and the isolation runs from them.
-.PHONY: signoff signoff-release-1.0 signoff-release-1.1
-signoff: layout-tile layout-top eco-src eco-synth eco-layout scan-layout
+# Release 2.0 is built and signed off by a second make in its own folder:
+# both levels from the sources to GDS, the sign-off command on the tile and
+# then the top, whose levels check reads the tile's report, the project's
+# own checks, and last the hand-off. The tops of earlier releases keep their
+# own targets, and each reads the release 1.0 tile's report.
+gated_vars = BUILD=$(GATED) RELEASE=2.0 FLAT_MODES="$(FLAT_MODES) scan_enable" \
+             xprop_bench="$(addprefix $(GATED)/eco/src/tests/,ssr_host.sv ssr_xprop_tb.sv)" \
+             iso_bench="$(addprefix $(GATED)/eco/src/tests/,cases/ssr_tile_off.sv ssr_host.sv ssr_iso_tb.sv)"
+
+.PHONY: signoff layout-2.0 release-2.0 signoff-release-1.0 signoff-release-1.1 signoff-release-1.2
+signoff:
+	$(MAKE) $(gated_vars) release-2.0
+
+layout-2.0:
+	$(MAKE) $(gated_vars) layout-tile layout-top
+
+ifeq ($(RELEASE),2.0)
+release-2.0: layout-tile layout-top
+	signoff run signoff/ssr_tile_gated.toml --out $(SIGNOFF_OUT_ssr_tile)
+	signoff run signoff/ssr_top_gated.toml  --out $(SIGNOFF_OUT_ssr_top)
+	$(MAKE) -j4 checks check-flat check-views check-place-tile check-tile check-top power-rows
+	$(MAKE) equiv-tile equiv-top equiv-release check-gates check-gate-mutants
+	$(MAKE) check-capture check-capture-fault
+	$(MAKE) handoff
+endif
+
+# Release 1.2: both levels of release 1.0, the patched sources and their
+# synthesis, and both ECOs on the routed top, then the sign-off of the tile
+# and the release 1.2 top, its own checks and its hand-off.
+signoff-release-1.2: layout-tile layout-top eco-src eco-synth eco-layout scan-layout
 	signoff run signoff/ssr_tile.toml     --out $(SIGNOFF_OUT_ssr_tile)
 	signoff run signoff/ssr_top_scan.toml --out $(SIGNOFF_OUT_ssr_top_scan)
 	$(MAKE) -j4 checks check-flat check-views check-place-tile check-tile check-top power-rows
 	$(MAKE) eco-equiv scan-equiv scan-checks check-eco-mutants
 	$(MAKE) check-capture check-capture-fault
-	$(MAKE) handoff
+	$(MAKE) handoff-release-1.2
 
-# The tops of releases 1.0 and 1.1, each with its own configuration. Both
-# read the tile's report, so the tile's run comes first.
 signoff-release-1.0: layout-tile layout-top
 	signoff run signoff/ssr_top.toml     --out $(SIGNOFF_OUT_ssr_top)
 

@@ -11,8 +11,70 @@ source $::env(FLOW_DIR)/timing.tcl
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+# A clock gate that drives a few nearby flops and nothing else needs no
+# tree of its own. A buffer behind each such gate would cost more power than
+# the gate saves, and its delay would put the flops behind the port skew
+# bound. Each such gate is moved to the middle of its flops, and a stronger
+# one takes the place of a gate whose flops are spread. Trees are then built
+# on the clock ports' nets, balanced through the gates, and on the nets of
+# gates whose flops lie further apart.
+set block  [ord::get_db_block]
+set direct 0
+set gated  {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net   [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    set other 0
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            continue
+        }
+        set load [[$pin getInst] getMaster]
+        if {[$load isSequential] && ![string match ICG* [$load getName]] && [[$pin getMTerm] getName] eq "CLK"} {
+            lappend sinks [[$pin getInst] getLocation]
+        } else {
+            incr other
+        }
+    }
+    if {$other > 0 || [llength $sinks] > $cts_gate_direct_sinks} {
+        lappend gated [$net getName]
+        continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $sinks { lindex $point 0 }]] / [llength $sinks]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $sinks { lindex $point 1 }]] / [llength $sinks]}]
+    set span 0
+    foreach point $sinks {
+        set span [expr {max($span, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
+    }
+    if {[ord::dbu_to_microns $span] > $cts_gate_tree_span} {
+        lappend gated [$net getName]
+        continue
+    }
+    if {[ord::dbu_to_microns $span] > $cts_gate_direct_span} {
+        $inst swapMaster [[ord::get_db] findMaster $cts_gate_far_cell]
+    }
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    incr direct
+}
+if {$direct > 0} {
+    detailed_placement
+}
+
+set tree_nets {}
+if {$direct > 0} {
+    foreach port $scan_clock_ports {
+        lappend tree_nets [[[$block findBTerm $port] getNet] getName]
+    }
+    lappend tree_nets {*}$gated
+    puts "clock_tree: $direct gates drive their flops directly, trees on $tree_nets"
+    set tree_nets [list -clk_nets $tree_nets]
+}
+
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -max_skew $cts_max_skew
+    -max_skew $cts_max_skew {*}$tree_nets
 detailed_placement
 
 # The port budgets count from the mean register arrival, which exists only

@@ -8,7 +8,7 @@
 ECO         := $(BUILD)/eco
 ECO_SRC     := $(ECO)/src
 ECO_TOP     := $(ECO)/ssr_top
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := $(sort $(wildcard eco/*.patch)) $(GATING_PATCHES)
 
 eco_copy     = $(patsubst %,$(ECO_SRC)/%,$(1))
 eco_sources  = $(wildcard rtl/*.sv model/*.sv tb/*.sv tests/*.sv)

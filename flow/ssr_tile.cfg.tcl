@@ -72,11 +72,15 @@ set test_control_ports {scan_en}
 
 # LVT buffers keep the tree out of the SLVT share. The skew bound holds the
 # port registers near the mean arrival that the port budgets count from.
-set cts_buffers         {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_root_buffer     BUFx16f_ASAP7_75t_L
-set cts_max_skew        20
-set setup_margin        10
-set hold_margin         10
+set cts_buffers           {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer       BUFx16f_ASAP7_75t_L
+set cts_max_skew          20
+set cts_gate_direct_sinks 16
+set cts_gate_direct_span  10
+set cts_gate_tree_span    40
+set cts_gate_far_cell     ICGx3_ASAP7_75t_R
+set setup_margin          10
+set hold_margin           10
 
 # ----------------------------------------------------------------------------
 # Routing and fill

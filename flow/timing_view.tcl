@@ -7,9 +7,13 @@ read_db $results/final.odb
 
 # The view is written without input drivers, since a model would count the
 # clock port's driving cell into every arc. The level above adds its own
-# drivers.
+# drivers. VIEW_SDC, where it is given, replaces the functional SDC so that
+# the view keeps the arcs of scan_en and the chain ports.
 set ::no_drivers 1
 set ::clock_tree_built 1
+if {[info exists ::env(VIEW_SDC)] && $::env(VIEW_SDC) ne ""} {
+    set ::env(SDC) $::env(VIEW_SDC)
+}
 source $::env(FLOW_DIR)/timing.tcl
 read_spef $results/final.spef
 

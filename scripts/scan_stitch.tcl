@@ -11,8 +11,9 @@ set block [ord::get_db_block]
 # Clock port of each scan flop
 # ----------------------------------------------------------------------------
 
-# Walks back from a clock pin through buffers, gates and muxes, and stops
-# at registers, so that only the clock ports named in the settings remain.
+# Walks back from a clock pin through buffers, gates, muxes and the clock
+# input of clock gates, and stops at registers, so that only the clock
+# ports named in the settings remain.
 proc clock_ports_of {net depth} {
     global clock_port_memo scan_clock_ports
     if {[info exists clock_port_memo($net)]} {
@@ -30,10 +31,14 @@ proc clock_ports_of {net depth} {
                 continue
             }
             set driver [$iterm getInst]
-            if {[[$driver getMaster] isSequential]} {
+            set gate   [string match ICG* [[$driver getMaster] getName]]
+            if {[[$driver getMaster] isSequential] && !$gate} {
                 continue
             }
             foreach input [$driver getITerms] {
+                if {$gate && [[$input getMTerm] getName] ne "CLK"} {
+                    continue
+                }
                 if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
                     lappend found {*}[clock_ports_of [$input getNet] [expr {$depth - 1}]]
                 }

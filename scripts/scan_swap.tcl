@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
     set name   [$inst getName]
     set master [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} $master -> drive vt]} {
-        if {[[$inst getMaster] isSequential]} {
+        if {[[$inst getMaster] isSequential] && ![string match ICG* $master]} {
             incr kept
         }
         continue
@@ -65,7 +65,38 @@ foreach inst [$block getInsts] {
     $scan_flop rename $name
     incr swapped
 }
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Synthesis ties the test enable of the gates that it infers low. Shift must
+# clock every flop, so their SE pins join scan_en. A gate that the RTL
+# instantiates keeps the test control that the RTL gives it.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG*_ASAP7_75t_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_pin [$inst findITerm SE]
+    set tie_net  [$test_pin getNet]
+    if {$tie_net eq "NULL"} {
+        continue
+    }
+    set tied 0
+    foreach pin [$tie_net getITerms] {
+        if {[$pin isOutputSignal] && [string match TIELO* [[[$pin getInst] getMaster] getName]]} {
+            set tied 1
+        }
+    }
+    if {!$tied} {
+        continue
+    }
+    $test_pin disconnect
+    $test_pin connect $enable_net
+    incr gates
+}
+
 global_connect
-puts "scan_swap: $swapped flops swapped, $kept sequential cells kept"
+puts "scan_swap: $swapped flops swapped, $kept sequential cells kept, $gates clock gates on scan_en"
 
 write_db $results/3_scan_swap.odb

@@ -2,7 +2,7 @@
 # ssr_top.toml    Pitcairn-SSR top level sign-off configuration
 # ------------------------------------------------------------------------------
 
-include = ["signoff/ssr_top.limits.toml", "signoff/ssr_top_common.toml"]
+include = ["signoff/ssr_top.limits.toml", "signoff/ssr_top_common.toml", "signoff/ssr_top_tile_1_0.toml"]
 design  = "designs/ssr_top.json"
 
 # ------------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # ssr_top_eco.toml    Top sign-off of the STATUS.IDLE ECO
 # ------------------------------------------------------------------------------
 
-include = ["signoff/ssr_top.limits.toml", "signoff/ssr_top_common.toml"]
+include = ["signoff/ssr_top.limits.toml", "signoff/ssr_top_common.toml", "signoff/ssr_top_tile_1_0.toml"]
 design  = "designs/ssr_top_eco.json"
 
 # ------------------------------------------------------------------------------

@@ -2,7 +2,8 @@
 # ssr_top_scan.toml    Top sign-off of the test mode ECO
 # ------------------------------------------------------------------------------
 
-include = ["signoff/ssr_top.limits.toml", "signoff/ssr_top_common.toml"]
+include = ["signoff/ssr_top.limits.toml", "signoff/ssr_top_common.toml", "signoff/ssr_top_tile_1_0.toml",
+           "signoff/ssr_top_scan_enable.toml"]
 design  = "designs/ssr_top_eco.json"
 
 # ------------------------------------------------------------------------------
@@ -15,46 +16,6 @@ design  = "designs/ssr_top_eco.json"
 synth = "build/eco/ssr_top/synth.v"
 def   = "build/eco_scan/ssr_top/final.def"
 gds   = "build/eco_scan/ssr_top/final.gds"
-
-# ------------------------------------------------------------------------------
-# Scan enable switching
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "scan_enable"
-sdc  = ["constraints/ssr_top_scan_enable.sdc"]
-
-# The functional interfaces keep their budgets against test_clk, as in
-# capture, and scan_en has the chain ports' tester window.
-[[timing.port]]
-name      = ["s_axis_surfel_*"]
-modes     = ["scan_enable"]
-input_ns  = [0.0, 0.45]
-output_ns = [0.0, 0.45]
-
-[[timing.port]]
-name      = ["m_axis_pix_*"]
-modes     = ["scan_enable"]
-output_ns = [0.0, 0.50]
-
-[[timing.port]]
-name      = ["s_axil_*"]
-modes     = ["scan_enable"]
-input_ns  = [0.0, 0.90]
-output_ns = [0.0, 0.90]
-
-[[timing.port]]
-name      = ["scan_in*", "scan_out*", "scan_en"]
-modes     = ["scan_enable"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# In this mode, as in capture, test_mode bypasses the reset synchronizers.
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "cfg_rst_n"]
-modes  = ["scan_enable"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets steady while scan_en switches"
 
 # ------------------------------------------------------------------------------
 # Frozen release

@@ -1,0 +1,61 @@
+# ------------------------------------------------------------------------------
+# ssr_top_gated.toml    Release 2.0 top sign-off configuration
+# ------------------------------------------------------------------------------
+
+include = ["signoff/ssr_top.limits.toml", "signoff/ssr_top_common.toml", "signoff/ssr_top_scan_enable.toml"]
+design  = "designs/ssr_top_gated.json"
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# The RTL is the copy with the IDLE and the gating patches applied.
+[files]
+synth = "build/gated/ssr_top/synth.v"
+def   = "build/gated/ssr_top/final.def"
+gds   = "build/gated/ssr_top/final.gds"
+
+# ------------------------------------------------------------------------------
+# Tile
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name   = "ssr_tile"
+lef    = "build/gated/ssr_tile/ssr_tile.lef"
+gds    = "build/gated/ssr_tile/final.gds"
+report = "build/gated/so_tile/report.json"
+
+[macro.lib]
+slow    = "build/gated/ssr_tile/ssr_tile.lib"
+typical = "build/gated/ssr_tile/ssr_tile_tt.lib"
+fast    = "build/gated/ssr_tile/ssr_tile_ff.lib"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Each tile counts with the workload power of the most active row of the
+# release 2.0 tile, from make power-rows on its configuration.
+[power]
+macro_mw.ssr_tile = 6.205
+
+# Release 1.2 took 71.07 mW with its tiles and 8.47 mW of its own.
+[[goal]]
+figure = "power_mw"
+max    = 56.5
+
+[[goal]]
+figure = "own_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 6.35
+
+# ------------------------------------------------------------------------------
+# Extra bench
+# ------------------------------------------------------------------------------
+
+[[extra_bench]]
+top       = "ssr_tb"
+files     = ["build/gated/eco/src/model/ssr_model.sv", "build/gated/eco/src/tb/ssr_tb_stim.sv",
+             "build/gated/eco/src/tb/ssr_tb.sv", "build/gated/eco/src/tb/ssr_tb_boundary.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=boundary"]

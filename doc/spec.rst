@@ -579,3 +579,130 @@ and not listed, because ``test_mode`` bypasses them. An unknown from them
 at a compared bit therefore fails the check. The tile has no storage off
 its chains. For the release 1.1 top, ``u_flush.open_q`` and
 ``u_flush.idle_q`` were listed, because they were on no chain.
+
+12 Clock Gating
+===============
+
+Release 2.0 recovers power by stopping the clock of registers that hold
+their value in most cycles. Its function is that of release 1.2: the
+STATUS.IDLE patch applied, both IDLE registers on a chain and ``scan_en``
+buffered at the top's port. Both levels are implemented anew from the
+sources, inside the outlines, pins, pin order and floorplan of release 1.2.
+The workload, the clock, the corners and every budget stay as released.
+The baseline, power by unit and group and the share of workload cycles in
+which each register group loads, is in run record power-baseline.
+
+12.1 Gated Registers
+--------------------
+
+The table below lists the gated registers of each level, the enable of
+their gate and the gates that result.
+
+=====  ==========================  ===========  ====================================  =====================
+Level  Registers                   Flip-flops   Enable of the gate                    Gates
+=====  ==========================  ===========  ====================================  =====================
+tile   pixel accumulators          1,248/1,404  reset, clear or the pixel's update    from synthesis,
+       (near, wsum, dsum, nsum,                 (``near_en``, ``sum_en``)             290 in all,
+       csum of each pixel)                                                            4 to 6 flip-flops each
+tile   input hold registers        400/568      their load enables
+tile   lane ``dx1``                26/724       geometry load or step
+top    normalizer pipeline         1,307/1,313  input changed in the last 6 cycles    ``u_normalizer.u_clock_gate``
+top    surfel input beat register  177/324      reset or TREADY                       ``u_input.u_beat_clock_gate``
+=====  ==========================  ===========  ====================================  =====================
+
+The lane pipelines, the accumulator read register and the top's spine,
+return merge, control, flush and pixel output registers load in every
+cycle and have no enable, so they stay on the free clock.
+
+The tile's enables are written in its RTL. Synthesis turns each into clock
+gates (ICGx1 of RVT) of a few flip-flops and removes the multiplexer that
+held the value, with no change to the released RTL. The proof of the tile
+netlist reads the hints that synthesis writes. At the top, synthesis finds
+no enable that it can take behind the root clock muxes, and the normalizer,
+the largest group, has no enable at all. The top's two gates therefore come
+from a patch set of their own, ``gating/gating_rtl.patch``, applied to the
+copy after the IDLE patches. It instantiates the clock gate wrapper
+(ICGx2 of RVT). The beat register keeps its enable in its logic as well, so
+its gate changes no value.
+
+12.2 Normalizer Gate
+--------------------
+
+Each of the normalizer's six register stages is a function of its input
+some cycles back: the reciprocal and the field delay (stages 1 to 4), the
+partial products (stage 5) and the sum and scale (stage 6). The gate
+compares the input ``east_pixel`` with the first field delay register,
+which always holds the previous input, because the clock stops only when
+the two are equal. A history of six bits records each cycle's result. The
+clock runs while the input differs or any history bit is set, so it stops
+only after the input has held for seven samples. By then every stage holds
+the value that a load would give, and each register equals that of the
+ungated pipeline in every cycle after the reset. The history is set by the
+core reset, so the pipeline runs through the reset and its first six
+cycles after it. The return merge reads zeros from the tiles except during
+flushes, so the normalizer's clock stops through pass 1 and pass 2.
+
+12.3 Enable Timing
+------------------
+
+A clock gate latches its enable while its clock is low. The enable is
+checked for setup at the gate's clock pin, which the clock reaches earlier
+than the gate's flip-flops by the gate's own delay and its wire, and is
+timed as a clock gating check in every mode. The accumulator's update is
+the tile's tightest loop (``wsum <= wsum + weight``). Its enable is decoded
+from the lane's update flags and pixel index, which are registers, and from
+the clear and the reset. It does not lie on the adder's path, and the
+multiplexer that closed the loop in release 1.2 is gone, so the loop gets
+shorter. The normalizer's enable is a 156-bit compare and an OR of seven
+terms from registers, well inside the half cycle before the gate's clock
+rises. Hold through a gate is checked at its flip-flops, whose clock the
+gate delays, and the repair treats them as any other endpoint.
+
+12.4 Test Control
+-----------------
+
+Every gate must pass every shift pulse. The tile has no ``test_mode`` pin,
+and its pins are frozen, so the SE pin of each tile gate is joined to
+``scan_en`` when the flops are swapped for scan flip-flops. In shift every
+tile gate is open. In capture each follows its enable, and a flip-flop
+behind a closed gate holds its value, as the release 1.2 flip-flop held it
+through its multiplexer. The enable logic is then tested by capture like
+any other logic. The top's two gates take ``test_mode`` on SE, as the tile
+clock gate of release 1.0 does, so they are open in shift and capture, and
+the normalizer's compare is not observed by capture. The capture simulation
+models each gate from the loaded state and fails a chain flip-flop that
+misses a pulse while no closed gate stands ahead of it.
+
+12.5 Clock Tree
+---------------
+
+At the tile, each gate that drives at most 16 flip-flops and nothing else
+is moved to the middle of its flip-flops before the tree is built. A gate
+whose flip-flops lie within 10 um of that point drives them directly. One
+whose flip-flops lie within 40 um becomes an ICGx3 and drives them
+directly, and a gate beyond that gets a tree of its own. The tree is built
+on the clock port's net alone and balanced through the gates, which stand
+as its sinks. A buffer behind each gate would cost more than the gate
+saves, and its delay would put the gated input registers beyond the port
+skew bound of 50 ps. At the top, the normalizer and beat gates each drive a
+tree that the tree builder balances against the free branches of clk_core.
+
+12.6 Expected Saving
+--------------------
+
+The table below gives the power that release 1.2 takes at the workload, in
+the sign-off's power check, and the trial layouts of release 2.0 in run
+record release-2.0, against the bounds of release 2.0.
+
+==================================  ============  =============  ==========
+Figure                              Release 1.2   Trial 2.0      Bound
+==================================  ============  =============  ==========
+Tile                                7.81 mW       5.92 mW        6.25 mW
+Top, own power                      8.47 mW       see record     6.35 mW
+Top with its eight tiles            71.07 mW      see record     56.5 mW
+==================================  ============  =============  ==========
+
+At the tile, the accumulators fall from 1.65 to 0.39 mW and the input
+registers from 0.83 to 0.49 mW. The 290 gates take 0.20 mW. The clock tree
+grows from 76 to 202 cells, which the direct drive above brought down from
+476, and takes 1.46 mW against 1.38 mW.

@@ -93,6 +93,21 @@ set test_controls [get_ports $test_control_ports]
 unset_case_analysis $test_controls
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# In release 2.0 test_mode drives the normalizer's gate next to its port at
+# the east end directly, and the release 1.x timing repair then no longer
+# strings repeaters to its loads at the west end, which leaves the net far
+# over the slew limit. Repair buffers the test control nets alone here,
+# with every other net held, since a full repair at this stage crowds the
+# east block. The release 1.x tops skip this step.
+if {[info exists ::env(REPAIR_TEST_CONTROLS)]} {
+    set control_nets [lmap port $test_control_ports { get_full_name [get_nets -of_objects [get_ports $port]] }]
+    set held [lmap net [get_nets *] { expr {[get_full_name $net] in $control_nets ? [continue] : $net} }]
+    set_dont_touch $held
+    repair_design -case_ports -max_wire_length $test_control_max_wire
+    unset_dont_touch $held
+}
+
 set_case_analysis 0 $test_controls
 join_fences $block $existing
 

@@ -36,7 +36,7 @@ STAGES := floorplan pdn scan-swap global-place scan-stitch detail-place
 # on one stage, which reads the previous stage's database and writes its own.
 flow_env = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow LEVEL=$(1) RESULTS=$(BUILD)/$(1) \
            THREADS=$(PNR_THREADS) NETLIST=$(BUILD)/$(1)/synth.v SDC=$($(1)_PLACE_SDC) \
-           TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) CORNERS="$(or $(2),SS)" VIEW=$(3)
+           TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) CORNERS="$(or $(2),SS)" VIEW=$(3) $($(1)_FLOW_EXTRA)
 
 define run_stage
 	@mkdir -p $(BUILD)/$(1)
@@ -55,7 +55,7 @@ flow_common = flow/libs.tcl flow/timing.tcl flow/$(1).cfg.tcl $($(1)_SDC_FILES)
 # netlist, for the first stage) changes, whatever the dates.
 define layout_stage
 $(BUILD)/$(1)/$(2).hash: $(BUILD)/$(1)/$(3) $(6) FORCE
-	$$(call stamp,$$(PNR_VERSION) $(2) $(4) $(5),$(BUILD)/$(1)/$(if $(filter synth.v,$(3)),$(3),$(basename $(3)).hash) $(4) $$(call flow_common,$(1)) $(6))
+	$$(call stamp,$$(PNR_VERSION) $(2) $(4) $(5) $($(1)_FLOW_EXTRA),$(BUILD)/$(1)/$(if $(filter synth.v,$(3)),$(3),$(basename $(3)).hash) $(4) $$(call flow_common,$(1)) $(6))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 	$$(call run_stage,$(1),$(4),$(2),$(5))

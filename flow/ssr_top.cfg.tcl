@@ -127,6 +127,7 @@ set place_density       0.60
 # new cell inside a fence can still join that fence's group.
 set place_buffer_ports  0
 set test_control_ports {scan_en test_mode}
+set test_control_max_wire 60
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 
 # ----------------------------------------------------------------------------

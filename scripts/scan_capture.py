@@ -249,6 +249,52 @@ def clock_values(setup, flops, high, low):
     return {flop: (before[flop], scalar_clock(evaluator, flop, high, low)) for flop in flops}
 
 
+def clock_gates(setup, flops):
+    # Clock gates on the clock path of each flop, back from its clock pin
+    # through the cells that the test clock reaches
+    evaluator = setup.evaluator
+    cone = {setup.clock}
+    stack = [setup.clock]
+    while stack:
+        net = stack.pop()
+        for cell, _ in evaluator.loads[net]:
+            if cell.type.sequential:
+                continue
+            for pin in cell.type.outputs:
+                out_net = cell.pins.get(pin, -1)
+                if out_net >= 0 and out_net not in cone:
+                    cone.add(out_net)
+                    stack.append(out_net)
+    found = {}
+
+    def gates_of(net, depth):
+        if net in found:
+            return found[net]
+        if depth > TRACE_LIMIT:
+            raise ScanError(f"clock path to {setup.design.names[net]} is longer than {TRACE_LIMIT} cells")
+        driver = evaluator.drivers[net]
+        gates = frozenset()
+        if isinstance(driver, netlist.Cell) and not driver.type.sequential:
+            if driver.type.gate:
+                clock = driver.pins[driver.type.gate_pins["clock"]]
+                gates = gates_of(clock, depth + 1) | {driver}
+            else:
+                for pin in driver.type.inputs:
+                    if driver.pins[pin] in cone:
+                        gates |= gates_of(driver.pins[pin], depth + 1)
+        found[net] = gates
+        return gates
+
+    paths = {}
+    for flop in flops:
+        gates = frozenset()
+        for pin in flop.type.clocked_on.variables():
+            if pin in flop.pins:
+                gates |= gates_of(flop.pins[pin], 0)
+        paths[flop] = gates
+    return paths
+
+
 def scalar_clock(evaluator, flop, high, low):
     function = flop_functions(flop)["clock"]
     value_high, value_low = function(high, low, 1, *flop_arguments(evaluator, flop))
@@ -339,6 +385,9 @@ class Capture:
         chain_set = set(self.chain_flops)
         self.chain_set = chain_set
         self.off_chain = [flop for flop in evaluator.flops if flop not in chain_set]
+        self.gate_paths = clock_gates(setup, self.chain_flops)
+        self.gates = sorted({gate for gates in self.gate_paths.values() for gate in gates}, key=lambda gate: gate.name)
+        self.gating = None
 
         # Inputs that the patterns drive
         held = set(setup.holds) | {setup.clock, setup.scan_enable}
@@ -398,7 +447,11 @@ class Capture:
 
         strobes = []
         states = []
-        for _ in range(2):
+        held = 0
+        closed_gates = {gate: [0, 0] for gate in self.gates}
+        test_open = set()
+        for pulse in range(2):
+            counted = mask if pulse == 0 else self.double
             high[setup.clock], low[setup.clock] = 0, mask
             self.set_state(high, low, state)
             evaluator.settle(high, low, mask)
@@ -414,6 +467,16 @@ class Capture:
             evaluator.settle(high, low, mask)
             if clock_high is not None:
                 clock_high.append({net: (high[net], low[net]) for _, net in self.strobes})
+
+            # Clock gates closed at the rising edge
+            closed = {}
+            for gate in self.gates:
+                closed[gate] = gate.type.gate_closed(high, low, mask, gate.pins, evaluator.latch[gate])
+                closed_gates[gate][0] |= closed[gate] & counted
+                closed_gates[gate][1] |= ~closed[gate] & counted
+                test = gate.type.gate_pins.get("test")
+                if test and high[gate.pins[test]] == mask:
+                    test_open.add(gate)
             new_state = {}
             for flop in evaluator.flops:
                 functions = flop_functions(flop)
@@ -427,13 +490,25 @@ class Capture:
                 if falling:
                     raise ScanError(f"flop {flop.name} is clocked on the falling test clock edge")
                 # Every chain flop must take exactly one rising edge in every
-                # pulse of every pattern. The clock paths are read from the
-                # same netlist, so without this a root mux or clock gate that
-                # lost its test select would go unnoticed by the comparison.
-                if flop in self.chain_set and edge != mask:
-                    missed = first_pattern(mask & ~edge)
-                    raise ScanError(f"flop {flop.name} sees no rising test clock edge in capture "
-                                    f"in pattern {missed}")
+                # pulse, unless its functional enable closes a clock gate on
+                # its clock path. The clock paths are read from the same
+                # netlist, so without this a root mux or clock gate that lost
+                # its test select would go unnoticed by the comparison.
+                if flop in self.chain_set:
+                    blocked = 0
+                    for gate in self.gate_paths[flop]:
+                        blocked |= closed[gate]
+                    if edge | blocked != mask:
+                        missed = first_pattern(mask & ~(edge | blocked))
+                        raise ScanError(f"flop {flop.name} sees no rising test clock edge in capture "
+                                        f"in pattern {missed}")
+                    if edge & blocked:
+                        raise ScanError(f"flop {flop.name} takes a capture edge behind a closed clock gate "
+                                        f"in pattern {first_pattern(edge & blocked)}")
+                    if blocked & ~still:
+                        raise ScanError(f"flop {flop.name} has an unknown clock behind a closed clock gate "
+                                        f"in pattern {first_pattern(blocked & ~still)}")
+                    held += bin(blocked & counted).count("1")
                 old = state[flop]
                 value = select(edge, following, old, mask)
                 unknown = mask & ~(edge | still)
@@ -446,6 +521,16 @@ class Capture:
             state = new_state
             states.append(state)
         final = {flop: select(self.double, states[1][flop], states[0][flop], mask) for flop in states[0]}
+        gated = sum(1 for flop in self.chain_flops if self.gate_paths[flop])
+        self.gating = {
+            "held": held,
+            "gated_pulses": gated * (self.patterns + bin(self.double).count("1")),
+            "gated": gated,
+            "gates": len(self.gates),
+            "never_open": sum(1 for value in closed_gates.values() if not value[1]),
+            "never_closed": sum(1 for value in closed_gates.values() if not value[0]),
+            "test_open": len(test_open),
+        }
         return strobes, final
 
     def asynchronous(self, functions, high, low, arguments):
@@ -513,6 +598,7 @@ def expected(setup, capture, uncontrolled, report):
     generator = random.Random(setup.args.seed + 1)
     mask = capture.mask
     strobes, final = capture.run({})
+    gating = capture.gating
     unknown = unknown_bits(strobes, final, capture)
     masked = {}
     if unknown:
@@ -536,6 +622,19 @@ def expected(setup, capture, uncontrolled, report):
             masked[flop.name] = count
     for name, count in sorted(masked.items()):
         report.append(f"FIGURE capture uncontrolled {name}: {count} compared bits unknown when it alone is unknown")
+    if not gating["gates"]:
+        report.append("note capture: no clock gate on the clock path of a chain flop")
+        return strobes, final, sum(bin(bits).count("1") for _, _, bits in unknown)
+    share = 100 * gating["held"] / gating["gated_pulses"]
+    report.append(f"FIGURE capture clock gates {gating['gates']} on the clock paths of {gating['gated']} chain flops, "
+                  f"{gating['test_open']} held open by their test pin, {gating['never_open']} closed in every pulse, "
+                  f"{gating['never_closed']} open in every pulse")
+    report.append(f"FIGURE capture held {gating['held']} of {gating['gated_pulses']} gated flop-pulses "
+                  f"by a closed clock gate ({share:.1f}%)")
+
+    # A stuck enable would hold every gated flop and leave nothing to compare
+    if gating["never_open"] == gating["gates"]:
+        raise ScanError(f"all {gating['gates']} clock gates are closed in every capture pulse")
     return strobes, final, sum(bin(bits).count("1") for _, _, bits in unknown)
 
 
@@ -753,9 +852,13 @@ def write_harness(setup, capture, figures, out, mode_check):
 # ----------------------------------------------------------------------------
 
 def instance_statement(text, name):
-    # Span of the statement of one instance in a netlist text
-    escaped = "\\" + name if not re.fullmatch(r"[A-Za-z_][\w$]*", name) else name
-    found = re.search(r"(?m)^\s*\w+\s+" + re.escape(escaped) + r"\s*\(", text)
+    # Span of the statement of one instance in a netlist text. A plain name
+    # may still be written escaped there, as the clock gates are.
+    if re.fullmatch(r"[A-Za-z_][\w$]*", name):
+        pattern = r"\\?" + re.escape(name)
+    else:
+        pattern = re.escape("\\" + name)
+    found = re.search(r"(?m)^\s*\w+\s+" + pattern + r"\s*\(", text)
     if not found:
         raise ScanError(f"instance {name} not found in the netlist text")
     end = text.index(";", found.end())
@@ -800,6 +903,14 @@ def plant(setup, chains, capture, args):
                                                f" {tie} capture_stuck_tie (.{tie_pin}({net_name}));"])
         print(f"note planted: net {net_name} (driven by {driver.name}/{output}, "
               f"read by {flop.name}/D) tied to {stuck}")
+    elif args.plant == "gate_se":
+        gate, behind = planted_gate(capture, chain)
+        test = gate.type.gate_pins["test"]
+        text, old = replace_pin(text, gate.name.split("/")[-1], test, "capture_gate_test")
+        text = add_statements(text, args.top, [" wire capture_gate_test;",
+                                               " TIELOx1_ASAP7_75t_R capture_gate_tie (.L(capture_gate_test));"])
+        print(f"note planted: clock gate {gate.name} pin {test} tied to 0 in place of {old}, "
+              f"ahead of {len(behind)} chain flops ({', '.join(behind)})")
     else:
         # Chain order: positions p, p+1, p+2 of the first chain take the scan
         # inputs of p+2, p and p+1, so the chain keeps its length
@@ -813,6 +924,20 @@ def plant(setup, chains, capture, args):
               f"({', '.join(stage.flop.name for stage in stages)})")
     with open(args.plant_out, "w") as handle:
         handle.write(text)
+
+
+def planted_gate(capture, chain):
+    # The first clock gate with a test pin on the clock path of a flop from
+    # the middle of the first chain onwards, and the chain flops behind it
+    stages = chain.stages[len(chain) // 2:] + chain.stages[:len(chain) // 2]
+    for stage in stages:
+        for gate in sorted(capture.gate_paths[stage.flop], key=lambda gate: gate.name):
+            if "test" in gate.type.gate_pins:
+                behind = [f"chain {other.index} position {position}"
+                          for other in capture.chains for position, entry in enumerate(other.stages)
+                          if gate in capture.gate_paths[entry.flop]]
+                return gate, behind
+    raise ScanError(f"no clock gate with a test pin on chain {chain.index}")
 
 
 def verilog_net(name):
@@ -878,7 +1003,7 @@ def arguments(argv=None):
     parser.add_argument("--uncontrolled", action="append", default=[])
     parser.add_argument("--mode-check", action="store_true")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--plant", choices=("stuck", "order"))
+    parser.add_argument("--plant", choices=("stuck", "order", "gate_se"))
     parser.add_argument("--plant-from")
     parser.add_argument("--plant-out")
     args = parser.parse_args(argv)

@@ -23,6 +23,7 @@ KNOWN_REASONS = [
     (r"u_(core|cfg)_reset_sync\.", r".*", "reset synchronizer, bypassed while test_mode is 1"),
     (r"u_clamp\d*\.", r"B", "clamp pass input, held at 1 by test_mode"),
     (r"u_tile_clock_gate\.", r".*", "tile clock gate, enabled by test_mode"),
+    (r"u_\w+\.u_(beat_)?clock_gate\.", r"ENA|SE", "clock gate, enabled by test_mode"),
     (r"u_clock_mux_(core|cfg)\.", r".*", "root clock mux, functional clock held low"),
 ]
 

@@ -141,6 +141,8 @@ class CellType:
         self.preset = None
         self.clear_preset = None
         self.gate = None
+        self.gate_kind = None
+        self.gate_pins = {}
         self.latch = False
         self.evaluate = None
 
@@ -151,6 +153,42 @@ class CellType:
     @property
     def scan(self):
         return self.sequential and "SI" in self.inputs and "SE" in self.inputs
+
+    def compile_gate(self):
+        # Integrated clock gate with its latch as a pseudo net. The latch is
+        # transparent while CLK is low and holds while it is high, so each
+        # settle with the clock high reads the value of the settle before.
+        clock = self.gate_pins["clock"]
+        enable = self.gate_pins["enable"]
+        test = self.gate_pins.get("test")
+        lines = ["ch = H[p_%s]; cl = L[p_%s]; cx = M & ~(ch | cl)" % (clock, clock)]
+        if test and self.gate_kind == "latch_posedge_precontrol":
+            lines.append(f"dh = H[p_{enable}] | H[p_{test}]; dl = L[p_{enable}] & L[p_{test}]")
+        else:
+            lines.append(f"dh = H[p_{enable}]; dl = L[p_{enable}]")
+        lines += [
+            "qh = (cl & dh) | (ch & H[p_latch]) | (cx & dh & H[p_latch])",
+            "ql = (cl & dl) | (ch & L[p_latch]) | (cx & dl & L[p_latch])",
+            "H[p_latch] = qh; L[p_latch] = ql",
+        ]
+        if test and self.gate_kind == "latch_posedge_postcontrol":
+            lines.append(f"qh = qh | H[p_{test}]; ql = ql & L[p_{test}]")
+        lines.append(f"if p_{self.gate} >= 0: H[p_{self.gate}] = ch & qh; L[p_{self.gate}] = cl | ql")
+        self.arguments = list(self.inputs) + [GATE_LATCH, self.gate]
+        arguments = ", ".join("p_" + pin for pin in self.arguments)
+        body = "\n    ".join(lines)
+        namespace = {}
+        exec(f"def evaluate(H, L, M, {arguments}):\n    {body}\n", namespace)
+        self.evaluate = namespace["evaluate"]
+
+    def gate_closed(self, high, low, mask, pins, latch):
+        # Patterns in which the gate is known to block the clock: its latch
+        # holds 0 and, after the latch, the test pin is 0
+        closed = low[latch]
+        test = self.gate_pins.get("test")
+        if test and self.gate_kind == "latch_posedge_postcontrol":
+            closed &= low[pins[test]]
+        return closed & mask
 
     def compile(self):
         # One function a cell type: f(H, L, M, pins...), each pin argument the
@@ -212,6 +250,10 @@ class CellType:
 
 _scalar = {}
 
+GATE_LATCH = "latch"
+GATE_KINDS = ("latch_posedge", "latch_posedge_precontrol", "latch_posedge_postcontrol")
+GATE_ROLES = {"clock_gate_clock_pin": "clock", "clock_gate_enable_pin": "enable", "clock_gate_test_pin": "test"}
+
 
 def base_name(master):
     return KIT_SUFFIX.sub("", master)
@@ -258,6 +300,10 @@ def read_liberty_file(handle, cells, path):
                         cell.state, cell.state_inverse = [part.strip() for part in argument.split(",")]
                     elif kind in ("latch", "statetable"):
                         cell.latch = True
+        elif cell is not None and group is None and depth == 2:
+            found = ATTRIBUTE.match(line)
+            if found and found.group(1) == "clock_gating_integrated_cell":
+                cell.gate_kind = found.group(2).strip()
         elif group is not None and depth == group_depth:
             found = ATTRIBUTE.match(line)
             if found:
@@ -270,6 +316,8 @@ def read_liberty_file(handle, cells, path):
                         cell.outputs[argument] = Expression(value)
                     elif key == "clock_gate_out_pin":
                         cell.gate = argument
+                    elif key in GATE_ROLES and value == "true":
+                        cell.gate_pins[GATE_ROLES[key]] = argument
                 elif kind == "ff":
                     if key == "next_state":
                         cell.next_state = Expression(value)
@@ -291,9 +339,9 @@ def read_liberty_file(handle, cells, path):
 
 
 def prepare_cells(cells, masters):
-    # Clock gates are taken as GCLK = CLK & (ENA | SE). The latch follows
-    # ENA | SE while the clock is low and the capture holds every input over
-    # the pulse, so the value it passes on the rising edge is the same.
+    # Integrated clock gates are modelled from their Liberty description,
+    # with the latch kept between settles. Their output function is also
+    # kept as CLK & (ENA | SE), which the chain tracer reads.
     for name in masters:
         cell = cells.get(name)
         if cell is None:
@@ -301,8 +349,16 @@ def prepare_cells(cells, masters):
         if cell.evaluate is not None:
             continue
         if cell.gate:
+            if cell.gate_kind not in GATE_KINDS:
+                raise ScanError(f"clock gate {name} of kind {cell.gate_kind} is not supported")
+            if "clock" not in cell.gate_pins or "enable" not in cell.gate_pins:
+                raise ScanError(f"clock gate {name} names no clock or enable pin")
+            pins = cell.gate_pins
+            enable = f"({pins['enable']} + {pins['test']})" if "test" in pins else pins["enable"]
             cell.latch = False
-            cell.outputs = {cell.gate: Expression("CLK * (ENA + SE)")}
+            cell.outputs = {cell.gate: Expression(f"{pins['clock']} * {enable}")}
+            cell.compile_gate()
+            continue
         elif cell.latch:
             raise ScanError(f"latch {name} is not supported by the capture evaluator")
         if cell.sequential and (cell.next_state is None or cell.clocked_on is None):
@@ -613,10 +669,13 @@ class Evaluator:
                     if self.drivers[net] is not None:
                         raise ScanError(f"net {design.names[net]} has more than one driver")
                     self.drivers[net] = "box"
-        # State pseudo nets of the flops follow the real nets
+        # State pseudo nets of the flops and the clock gate latches follow
+        # the real nets
         self.state = {}
         for cell in self.flops:
             self.state[cell] = (self.add_net(), self.add_net())
+        self.gates = [cell for cell in design.cells if cell.type.gate]
+        self.latch = {cell: self.add_net() for cell in self.gates}
         self.order = self.levelize()
         self.schedule = []
         for cell in self.order:
@@ -626,6 +685,8 @@ class Evaluator:
                     arguments.append(self.state[cell][0])
                 elif cell.type.sequential and pin == cell.type.state_inverse:
                     arguments.append(self.state[cell][1])
+                elif cell.type.gate and pin == GATE_LATCH:
+                    arguments.append(self.latch[cell])
                 else:
                     arguments.append(cell.pins.get(pin, -1))
             self.schedule.append((cell.type.evaluate, tuple(arguments)))

@@ -8,9 +8,11 @@ CAPTURE_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Netlists under check: the tile of release 1.0 and the top of release 1.2.
 # The 1.1 ECO kept the chains of release 1.0, so for that top the chain
-# report is read from the release 1.0 folder.
+# report is read from the release 1.0 folder. Release 2.0 builds its top
+# from the patched sources with the IDLE registers already on a chain, so
+# its layout is the final one.
 CAPTURE_TILE        ?= $(BUILD)/ssr_tile
-CAPTURE_TOP         ?= $(SCAN_TOP)
+CAPTURE_TOP         ?= $(if $(filter 2.0,$(RELEASE)),$(BUILD)/ssr_top,$(SCAN_TOP))
 CAPTURE_TOP_CHAINS  ?= $(firstword $(wildcard $(CAPTURE_TOP)/scan_chains.txt) $(BUILD)/ssr_top/scan_chains.txt)
 
 CAPTURE_PATTERNS ?= 32
@@ -100,13 +102,14 @@ check-capture-short: check-capture-tile
 # the first chain. The last tile run leaves out the capture pulses.
 CAPTURE_FAULT := $(CAPTURE)/fault
 capture_named := ^CHECK FAIL capture: pattern [0-9]+ (flop|output) [^ ]+
+capture_known := $(capture_named) .*unloads [01], expected
 
-# must_fail(config, name, folder, netlists, plusargs)
+# must_fail(config, name, folder, netlists, plusargs, failing line)
 define capture_must_fail
 	$(call file_list,$(CAPTURE)/fault/$(2).f,$(4) $(capture_checker_$(1)) $(3)/harness.sv tests/ssr_capture_tb.sv)
 	@if $(call sim_run,$(CAPTURE_NAME)/fault/$(2),$(CAPTURE)/fault/$(2).f,ssr_capture_tb,$(5)) > /dev/null; then \
 	    echo "CHECK FAIL capture fault $(2): the bench passes, log $(CAPTURE)/fault/$(2).log"; exit 1; fi
-	@grep -E -m1 '$(capture_named)' $(CAPTURE)/fault/$(2).log \
+	@grep -E -m1 '$(or $(6),$(capture_named))' $(CAPTURE)/fault/$(2).log \
 	    || { echo "CHECK FAIL capture fault $(2): no failing flop or pattern named, log $(CAPTURE)/fault/$(2).log"; exit 1; }
 	@echo "CHECK PASS capture fault $(2): the bench fails as it must"
 endef
@@ -124,6 +127,31 @@ check-capture-fault: $(CHECKS)/cells/cells.f
 	    --plant-out $(CAPTURE_FAULT)/top_stuck.v)
 	$(call capture_must_fail,top,top_stuck,$(CAPTURE_FAULT)/top_stuck,$(CAPTURE_FAULT)/top_stuck.v,)
 	$(call capture_lost_edge)
+	$(if $(CAPTURE_GATED),$(capture_gate_faults),@echo "note capture fault: the release $(RELEASE) tile has no clock gates, the gate runs are left out")
+
+# Release 2.0 gates the tile clocks. A tile clock gate with its SE pin tied
+# low still passes the shift clock where its enable is 1, but not elsewhere,
+# so the unload must fail. With every enable tied low the evaluator must
+# refuse the capture, since it would compare only the ungated flops.
+CAPTURE_GATED ?= $(filter 2.0,$(RELEASE))
+
+define capture_gate_faults
+	$(call capture_expect,tile,$(CAPTURE_FAULT)/tile_gate_se,--plant gate_se --plant-from $(CAPTURE_TILE)/final.v \
+	    --plant-out $(CAPTURE_FAULT)/tile_gate_se.v)
+	$(call capture_must_fail,tile,tile_gate_se,$(CAPTURE_FAULT)/tile_gate_se,$(CAPTURE_FAULT)/tile_gate_se.v,,$(capture_known))
+	@mkdir -p $(CAPTURE_FAULT)/gates_closed
+	@sed -e "/^ *ICGx[0-9]*_ASAP7_75t_[RLS]* /s/\.ENA([^)]*)/.ENA(1'b0)/" $(CAPTURE_TILE)/final.v \
+	    > $(CAPTURE_FAULT)/gates_closed/final.v
+	@test "$$(grep -c "ENA(1'b0)" $(CAPTURE_FAULT)/gates_closed/final.v)" -eq "$$(grep -c '^ *ICGx' $(CAPTURE_TILE)/final.v)" \
+	    || { echo "CHECK FAIL capture fault gates_closed: not every tile clock gate enable was tied"; exit 1; }
+	@if $(PYTHON) scripts/scan_capture.py $(subst $(CAPTURE_TILE)/final.v,$(CAPTURE_FAULT)/gates_closed/final.v,$(capture_args_tile)) \
+	        --liberty $(CAPTURE_LIBERTY) --patterns $(CAPTURE_PATTERNS) --seed $(CAPTURE_SEED) \
+	        --out $(CAPTURE_FAULT)/gates_closed > $(CAPTURE_FAULT)/gates_closed.log 2>&1; then \
+	    echo "CHECK FAIL capture fault gates_closed: the evaluator accepts a capture with every clock gate closed"; exit 1; fi
+	@grep -m1 'clock gates are closed in every capture pulse' $(CAPTURE_FAULT)/gates_closed.log \
+	    || { echo "CHECK FAIL capture fault gates_closed: failed for another reason, log $(CAPTURE_FAULT)/gates_closed.log"; exit 1; }
+	@echo "CHECK PASS capture fault gates_closed: the evaluator refuses a stuck enable"
+endef
 
 # ------------------------------------------------------------------------------
 # Sampled stuck-at coverage

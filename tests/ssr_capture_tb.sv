@@ -79,7 +79,8 @@ module ssr_capture_tb;
 
   // A wrong known bit is a detection. A bit that is unknown where a known
   // value is expected also fails the check, but a fault run does not count
-  // it as detected.
+  // it as detected. The first wrong and the first unknown bits are listed
+  // apart, since an unknown clock floods a chain with unknowns.
   int  compared;
   int  strobed;
   int  wrong;
@@ -92,7 +93,7 @@ module ssr_capture_tb;
       unknown++;
     else
       wrong++;
-    if (wrong + unknown <= REPORTED)
+    if ((is_unknown ? unknown : wrong) <= REPORTED)
       $display("CHECK FAIL capture: %s", what);
     if (!is_unknown && stop_on_detect) begin
       $display("FAULT DETECTED %s", what);

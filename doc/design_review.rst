@@ -215,3 +215,109 @@ the port buffer and the east group of the new cells; both registers in one
 clk_core chain of the always-on domain, with the chain's output polarity
 kept; the Manhattan cost rule with both orders and the two-link option; and
 the frozen start, keep list and equivalence with ``scan_en`` at 0.
+
+6 Review of the Clock Gating Plan
+=================================
+
+The clock gating plan of release 2.0 (Pitcairn-SSR Specification, section
+12) was reviewed by reading, with the gating patch, the clock gate wrapper,
+the locked tile and top RTL, the synthesis script's gating option, the
+synthesized and final netlists of the trial build, the clock tree logs of
+both levels and the slack lines of the trial sign-off runs. The enables of
+the tile gates were traced gate by gate in the synthesized tile netlist, and
+the test pins of the tile gates in its final netlist. The top's timing run
+was still writing its reports during the review, so its figures below are
+the worst slack lines and clock arrivals that it had written. The layout
+scripts were read only for the gate placement rule, the top's power check
+had not produced a figure, and nothing was simulated. The findings are
+listed in the table below.
+
+====  ==================================================  ========  ==================================================  ===============================
+No.   Failing case                                        Severity  Fix                                                 Covered by
+====  ==================================================  ========  ==================================================  ===============================
+42    Specification 12.3 puts the normalizer's enable     moderate  The section derives the budget as it is, a full     sign-off ``slack`` (clock
+      well inside the half cycle. In the trial top's                cycle less the gate's early clock arrival, and      gating check at the gate's ENA)
+      timing at SS (func_on) the gate's ENA has 100 ps              gives the trial's slack (100 ps at SS, 515 ps at    in func_on and func_off at SS
+      of setup slack, from                                          FF). The claim of a half-cycle margin is removed.
+      u_return_merge.east_pixel[35], because clk_core
+      reaches the gate 426.5 ps ahead of its last
+      register (clock tree log).
+43    The plan counts no cost of the gates beyond the     moderate  Section 12.6 lists the hold cells and tree cells    sign-off ``power`` at both
+      gates and the tree. The trial top has 2,094 hold              of each level with their power. The top's tree      levels; ``check-flat`` for the
+      cells against 1,168 in the released top (on beat_q            balance between the gated branches and the tile     later top clock at the tile
+      538, spine_west_q 437, trunk_data 327 and                     clock branch is to be explained in a run record     pins
+      east_pixel 236), 445 clk_core tree buffers against            before the layout is accepted.
+      362, and its port registers are clocked about 35
+      ps later at FF. The tile repair added 414 hold
+      buffers against 232.
+44    The top's saving rests on nothing measured. The     serious   Run record power-baseline gives the load share of   sign-off ``power`` and
+      top's power check errored (no tile report.json in             each group, and the top's power is measured on the  ``goals`` at the top (not
+      the gated tile's sign-off folder), the rows read              trial with the tile's report in place. The bound    covered yet)
+      "see record", and neither run record                          stands only if the normalizer's clock is stopped
+      power-baseline nor release-2.0 exists. The bound              in about 60% of workload cycles once the larger
+      of 6.35 mW needs 2.12 mW saved. By the released               gated tree is paid for.
+      top's instance power, at most 3.77 mW can be gated
+      (normalizer flip-flops 1.59, the 187 buffers that
+      clock only them 1.90, beat register 0.28).
+45    Section 12.6 gives the tile tree as 202 cells and   minor     The figures are taken from that trial and named by  documentation
+      1.46 mW. The trial whose 5.92 mW the table quotes             it. The 40 um rule never gave a gate a tree of its
+      built 136 clock buffers, all 290 gates drive their            own, and the text says so.
+      flip-flops directly, and the clock power is 1.41
+      mW with the gates.
+46    Exactness after test mode. Interface Specification  minor     Section 12.2 and the Interface Specification state  not covered
+      3.1 lets the tester leave test mode with both                 that core_rst_n must be asserted after
+      resets high. After an all-zero load with the                  ``test_mode`` falls before functional use, as
+      clamps engaged, field_delay[0] equals east_pixel              section 7.1 already says for IDLE.
+      and moved_q is 0, so the gate stays shut with scan
+      data in stages 1 to 6. Release 1.2 flushes itself
+      in 6 cycles. A first flush pixel equal to the idle
+      input (all zero) leaves with the scan value.
+47    Section 12.4 says the normalizer's compare is not   minor     Text corrected. The unobserved faults are those of  ``check-capture-fault``
+      observed by capture. The compare feeds moved_q[0],            the OR and the two ENA pins.
+      a chain flip-flop, so it is observed. Only the OR
+      of the seven terms and the gates' ENA pins at the
+      top are not.
+====  ==================================================  ========  ==================================================  ===============================
+
+The following cases were worked through and held.
+
+* Tile enables. Synthesis reports 290 gates for 1,674 bits with no kept
+  multiplexer. Every gate's enable cone in the synthesized netlist contains
+  ``reset_n_q``, and each of the 216 accumulator gates also contains the
+  clear (``cmd_valid_q[5]`` and ``cmd_pixel_q[5]``). For pixel 3 the near
+  gates (``clockgate$_112`` to ``_114``) and the sum gates (``_115`` to
+  ``_117``) take the lane 0 update flag and ``stage_pixel[4]`` equal to 3,
+  ORed with the reset and with the clear of pixel 3. Each enable is
+  therefore the register's own load condition in every cycle, so
+  back-to-back updates of one pixel, pass 1 near updates followed by pass 2
+  sum updates, a clear beside an update of another pixel, reset and the
+  first cycle after ``rst_n`` lose no update. A clear and an update of the
+  same pixel give the clear, as in release 1.2, and the tile assertions
+  exclude that case. Aborts and ``cfg_rst_n`` do not reach the tile
+  registers, and the tile reset of 8 enabled edges opens every gate.
+* Normalizer gate. By induction ``field_delay[0]`` holds the previous input,
+  because the clock stops only when the input equals it. The reciprocal has
+  four stages of pure functions, so six stages need the current compare and
+  five history bits. The six bits stop the clock only after eight equal
+  samples, which leaves one bit to spare. The clamps hold ``east_pixel`` at
+  0 from the second edge of the synchronous core reset, the history is set
+  at its first edge, and the 4-cycle minimum reset with the six cycles after
+  it clears every stage before the compare can shut the gate.
+* Beat gate. Its enable is the beat register's own reset and load
+  condition, and abort touches neither.
+* Enable timing at SS. The worst tile gate enable has 266 ps of slack and
+  starts at ``reset_n_q``. The worst accumulator endpoint went from 58.3 ps
+  (decode to the hold multiplexer) to 64.8 ps (the sum loop itself), so the
+  loop did not get longer. The beat gate has 566 ps.
+* Hold at FF. The tile's worst hold is 9.6 ps and the top's 7.5 ps, both on
+  SI paths, with gate enables at 125 ps or more and tile SE pins at 69 ps.
+  The clock arrivals of the tile's port registers spread by 10 ps at SS,
+  the gated ones included, and the top's beat register lies inside the
+  spread of its port registers at FF, well within the 50 ps bound.
+* Test control. All 290 tile gate SE pins trace to ``scan_en`` through an
+  even number of inverters. The tile adder is observed in capture under the
+  same condition as behind the release 1.2 multiplexer. The capture
+  evaluator reads each gate's latch in each pulse, including the second
+  pulse, and fails an edge behind a closed gate or an unknown clock. A gate
+  whose test pin is lost is closed in capture as a legal case, so it is
+  found by the shift simulation and the planted ``gate_se`` case.

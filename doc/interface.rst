@@ -100,7 +100,10 @@ capture    1          0        forced open                 test_clk only
 
 In shift and capture the tester holds both port resets high from before
 ``test_mode`` rises until after it falls, and changes ``test_mode`` only
-while every clock is low. ``scan_en`` is a test_clk input like the chain
+while every clock is low. Before functional use after test mode, core_rst_n
+must be asserted for at least 4 clk_core cycles. From release 2.0 the
+normalizer's clock gate relies on it to flush values that a scan load left
+in the normalizer. ``scan_en`` is a test_clk input like the chain
 ports. It may change from 0 ps to 4000 ps after a rising edge of test_clk,
 from shift into capture and back.
 

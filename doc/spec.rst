@@ -560,10 +560,14 @@ the serial path, by an evaluator of the same netlist that reads each cell's
 function from the kit's Liberty and starts from the loaded state. It
 evaluates the netlist with test_clk low and then high, so each flip-flop
 takes a new state only where its own clock pin rises through the clock
-tree, the root muxes and the clock gate. Every chain flip-flop must take
+tree, the root muxes and the clock gates. Every chain flip-flop must take
 exactly one rising edge in each pulse of every pattern, or the evaluator
 fails, so a root mux or clock gate that lost its test select cannot pass
-as a consistent but empty capture. The simulator does the serial part with
+as a consistent but empty capture. From release 2.0 the evaluator reads
+each integrated clock gate's enable, test pin and latch from the Liberty.
+A flip-flop behind a gate that its enable closes in a pattern must keep its
+clock still and hold its value instead, and a run in which every gate is
+closed in every pulse fails. The simulator does the serial part with
 the kit's cell models and compares every unload bit and every strobed
 output. The chain order is traced in the netlist from each ``scan_in`` to
 its ``scan_out``, and must match the stitch report. It runs on the tile
@@ -639,8 +643,11 @@ only after the input has held for seven samples. By then every stage holds
 the value that a load would give, and each register equals that of the
 ungated pipeline in every cycle after the reset. The history is set by the
 core reset, so the pipeline runs through the reset and its first six
-cycles after it. The return merge reads zeros from the tiles except during
-flushes, so the normalizer's clock stops through pass 1 and pass 2.
+cycles after it. After test mode, the same holds only once core_rst_n has
+been asserted again, which the Interface Specification (section 3.1)
+requires. A scan load can leave the first field delay register equal to the
+input and the history at 0, and without the reset the pipeline would keep
+the scan values until the input changes.
 
 12.3 Enable Timing
 ------------------
@@ -654,8 +661,10 @@ from the lane's update flags and pixel index, which are registers, and from
 the clear and the reset. It does not lie on the adder's path, and the
 multiplexer that closed the loop in release 1.2 is gone, so the loop gets
 shorter. The normalizer's enable is a 156-bit compare and an OR of seven
-terms from registers, well inside the half cycle before the gate's clock
-rises. Hold through a gate is checked at its flip-flops, whose clock the
+terms from registers. Its budget is a full cycle less the time by which
+the clock reaches the gate ahead of its last register, about 430 ps at SS in
+the trial top, which left 100 ps of setup slack at SS (design review,
+finding 42). Hold through a gate is checked at its flip-flops, whose clock the
 gate delays, and the repair treats them as any other endpoint.
 
 12.4 Test Control
@@ -668,8 +677,9 @@ tile gate is open. In capture each follows its enable, and a flip-flop
 behind a closed gate holds its value, as the release 1.2 flip-flop held it
 through its multiplexer. The enable logic is then tested by capture like
 any other logic. The top's two gates take ``test_mode`` on SE, as the tile
-clock gate of release 1.0 does, so they are open in shift and capture, and
-the normalizer's compare is not observed by capture. The capture simulation
+clock gate of release 1.0 does, so they are open in shift and capture. The
+normalizer's compare is observed through the first history register, and
+only the OR of the seven terms and the two enable pins are not. The capture simulation
 models each gate from the loaded state and fails a chain flip-flop that
 misses a pulse while no closed gate stands ahead of it.
 
@@ -702,7 +712,12 @@ Top, own power                      8.47 mW       see record     6.35 mW
 Top with its eight tiles            71.07 mW      see record     56.5 mW
 ==================================  ============  =============  ==========
 
-At the tile, the accumulators fall from 1.65 to 0.39 mW and the input
-registers from 0.83 to 0.49 mW. The 290 gates take 0.20 mW. The clock tree
-grows from 76 to 202 cells, which the direct drive above brought down from
-476, and takes 1.46 mW against 1.38 mW.
+The trial tile is the one whose gates all drive their flip-flops directly,
+as section 12.5 sets out. Its clock tree has 136 buffers, and with its 290
+gates takes 1.41 mW against 1.38 mW for the 76 buffers of release 1.2. An
+earlier trial with a buffer behind every gate had 476 clock cells. The
+gates cost more than their own power. Their delay moves the gated
+flip-flops later, and the repair adds hold buffers where free and gated
+flip-flops meet: 414 at the trial tile against 232, and 2,094 at the trial
+top against 1,168 (design review, finding 43). These cells are counted in
+the figures above, and run record release-2.0 lists them by level.

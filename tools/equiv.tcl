@@ -7,11 +7,9 @@
 # ------------------------------------------------------------------------------
 
 set usage "tclsh tools/equiv.tcl -top NAME -netlist FILE -work DIR -clocks {CLK..}\
- -files {RTL..} \[-stages DIR\] \[-blackbox MODULE\] \[-macro_lib LIB\] \[-wall SECONDS\] \[-threads N\]\
- \[-mode reset|twoway|replace\] \[-resets {PORT..}\] \[-reset_cycles N\] \[-held {PORT..}\]"
+ -files {RTL..} \[-stages DIR\] \[-blackbox MODULE\] \[-macro_lib LIB\] \[-wall SECONDS\] \[-threads N\]"
 
-set options [dict create -stages {} -blackbox {} -macro_lib {} -wall 3600 -threads 4 -mode replace \
-    -resets {} -reset_cycles 8 -held {}]
+set options [dict create -stages {} -blackbox {} -macro_lib {} -wall 3600 -threads 4]
 foreach {key value} $argv {
     if {![dict exists $options $key] && $key ni {-top -netlist -work -clocks -files}} {
         error "unknown option $key\nusage: $usage"
@@ -111,17 +109,7 @@ set job [string map [list \
     @CLOCKS@    [join [lmap clock [dict get $options -clocks] { format '%s' $clock }] ", "] \
     @HINTS@     $hints \
     @THREADS@   [dict get $options -threads] \
-    @MODE@      [dict get $options -mode] \
-    @HELD@      [join [lmap port [list scan_en {*}[dict get $options -held]] { format "%s: 0" $port }] ", "] \
     @WALL@      [dict get $options -wall]] $job]
-
-# A proof across a change of state, such as a gated pipeline against the
-# free one, compares both designs from their reset on, held low for some
-# cycles, rather than register by register.
-if {[dict get $options -resets] ne ""} {
-    append job "reset: {[join [lmap port [dict get $options -resets] { format "%s: 0" $port }] ", "]}\n"
-    append job "reset_cycles: [dict get $options -reset_cycles]\n"
-}
 
 # Several clocks: the pulse guards do not apply, and crossings are left to
 # the crossing check.

@@ -154,6 +154,7 @@ include flow/eco.mk
 include flow/eco_scan.mk
 include tests/eco.mk
 include tests/gate_mutants.mk
+include tests/gating_proof.mk
 
 layout-tile: $(ssr_tile_LAYOUT)
 layout-top:  $(ssr_top_LAYOUT)
@@ -455,34 +456,10 @@ release-2.0: layout-tile layout-top
 	signoff run signoff/ssr_tile_gated.toml --out $(SIGNOFF_OUT_ssr_tile)
 	signoff run signoff/ssr_top_gated.toml  --out $(SIGNOFF_OUT_ssr_top)
 	$(MAKE) -j4 checks check-flat check-views check-place-tile check-tile check-top power-rows
-	$(MAKE) equiv-tile equiv-top equiv-release check-gates check-gate-mutants
+	$(MAKE) equiv-tile equiv-top check-gating-proof check-gates check-gate-mutants
 	$(MAKE) check-capture check-capture-fault
 	$(MAKE) handoff
 endif
-
-# The release 2.0 top, proved equal to its RTL by equiv-top, is proved
-# against the release 1.2 RTL too, from the resets on, so that the gating
-# patches change no output and no register. The release 1.2 RTL is a copy
-# with the IDLE patch of the RTL alone.
-RELEASE_12_SRC := $(BUILD)/release_1_2/src
-RELEASE_12_RTL := $(addprefix $(RELEASE_12_SRC)/,$(call design_files,ssr_top))
-
-$(RELEASE_12_SRC)/applied: $(wildcard eco/*_rtl.patch) $(wildcard rtl/*.sv)
-	@rm -rf $(RELEASE_12_SRC)
-	@mkdir -p $(RELEASE_12_SRC)
-	cp -r rtl $(RELEASE_12_SRC)/
-	@for patch in $(wildcard eco/*_rtl.patch); do \
-	    patch -p1 -s -d $(RELEASE_12_SRC) < $$patch || exit 1; \
-	done
-	@touch $@
-
-.PHONY: equiv-release
-equiv-release: $(BUILD)/ssr_top/synth.v $(RELEASE_12_SRC)/applied $(TILE_LIB)
-	$(call prove,ssr_top,$(BUILD)/ssr_top/synth.v,$(BUILD)/ssr_top/equiv_release,$(ssr_top_CLOCKS),\
-	    $(RELEASE_12_RTL),-blackbox ssr_tile -macro_lib $(TILE_LIB) -mode twoway \
-	    -resets "$(ssr_top_RESETS)" -held test_mode -wall 1800) > $(BUILD)/ssr_top/equiv_release.log 2>&1 \
-	    || { tail -5 $(BUILD)/ssr_top/equiv_release.log; exit 1; }
-	@$(call equiv_summary,$(BUILD)/ssr_top/equiv_release.log)
 
 # Release 1.2: both levels of release 1.0, the patched sources and their
 # synthesis, and both ECOs on the routed top, then the sign-off of the tile

@@ -639,11 +639,15 @@ compares the input ``east_pixel`` with the first field delay register,
 which always holds the previous input, because the clock stops only when
 the two are equal. A history of six bits records each cycle's result. The
 clock runs while the input differs or any history bit is set, so it stops
-only after the input has held for seven samples. By then every stage holds
+only after the input has held for eight samples, one more than the six
+stages need. By then every stage holds
 the value that a load would give, and each register equals that of the
 ungated pipeline in every cycle after the reset. The history is set by the
 core reset, so the pipeline runs through the reset and its first six
-cycles after it. After test mode, the same holds only once core_rst_n has
+cycles after it. A core reset of 4 port cycles holds the synchronized reset
+for 6 edges, and at power-up the first of them can find the gate closed, so
+stage 6 can differ from release 1.2 for one cycle after the release. No
+output reads it then, because no pixel is valid. After test mode, the same holds only once core_rst_n has
 been asserted again, which the Interface Specification (section 3.1)
 requires. A scan load can leave the first field delay register equal to the
 input and the history at 0, and without the reset the pipeline would keep

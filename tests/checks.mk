@@ -125,13 +125,14 @@ check-iso: $(CHECKS)/cells/cells.f $(ssr_top_CHECK_NETLIST)
 # of the RTL whose increment loses bit 21.
 count_bench  := tests/ssr_host.sv tests/ssr_count_tb.sv
 count_mutant := $(CHECKS)/count/mutant/ssr_flush_seq.sv
+count_source  = $(filter %ssr_flush_seq.sv,$(ssr_top_RTL))
 
 check-count: $(CHECKS)/cells/cells.f
 	$(call file_list,$(CHECKS)/count/rtl.f,$(ssr_top_RTL) $(count_bench))
 	$(call sim_run,count/rtl,$(CHECKS)/count/rtl.f,ssr_count_tb,)
 	@mkdir -p $(dir $(count_mutant))
-	patch -s -o - rtl/ssr_flush_seq.sv tests/cases/tile_count_bit21.patch > $(count_mutant)
-	$(call file_list,$(CHECKS)/count/mutant.f,$(subst rtl/ssr_flush_seq.sv,$(count_mutant),$(ssr_top_RTL)) $(count_bench))
+	patch -s -o - $(count_source) tests/cases/tile_count_bit21.patch > $(count_mutant)
+	$(call file_list,$(CHECKS)/count/mutant.f,$(subst $(count_source),$(count_mutant),$(ssr_top_RTL)) $(count_bench))
 	@if $(call sim_run,count/mutant,$(CHECKS)/count/mutant.f,ssr_count_tb,) > /dev/null; then \
 	    echo "CHECK FAIL count: the bench passes with bit 21 of the increment lost"; exit 1; fi
 	@grep -q '^CHECK FAIL edge .*TILE_COUNT 0x00000000 .*expected 0x00200000' $(CHECKS)/count/mutant.log \

@@ -321,3 +321,20 @@ The following cases were worked through and held.
   pulse, and fails an edge behind a closed gate or an unknown clock. A gate
   whose test pin is lost is closed in capture as a legal case, so it is
   found by the shift simulation and the planted ``gate_se`` case.
+
+Two further points came up while the normalizer's proof of ``make
+check-gating-proof`` was set up, after the review above. They are listed
+below with the rest.
+
+====  ==================================================  ========  ==================================================  ===============================
+No.   Failing case                                        Severity  Fix                                                 Covered by
+====  ==================================================  ========  ==================================================  ===============================
+48    Specification 12.2 said the clock stops after       minor     Text corrected to eight samples, one more than the  documentation
+      seven equal samples. With the current compare and             six stages need.
+      six history bits it stops after eight.
+49    A core reset of 4 port cycles holds the             minor     Stated in specification 12.2 as a limit of the      not covered; the normalizer
+      synchronized reset for 6 edges. At power-up the               exact claim. No output reads stage 6 in that        proof holds the reset for 8
+      first can find the gate closed, so stage 6 can                cycle, since no pixel is valid.                     edges and is undecided
+      differ from release 1.2 for one cycle after the
+      release.
+====  ==================================================  ========  ==================================================  ===============================

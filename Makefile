@@ -65,6 +65,7 @@ ssr_tile_SDC_FILES   += constraints/ssr_tile_scan_enable.sdc
 ssr_top_SDC_FILES    += constraints/ssr_top_scan_enable.sdc
 ssr_tile_VIEW_SDC    := constraints/ssr_tile_scan_enable.sdc
 ssr_top_FLOW_EXTRA   := REPAIR_TEST_CONTROLS=1
+FLOORPLAN_CHECK_EXTRA := --measured-utilization
 endif
 
 # ------------------------------------------------------------------------------

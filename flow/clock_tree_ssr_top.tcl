@@ -97,12 +97,42 @@ repair_timing -hold -hold_margin $hold_margin
 # In release 2.0 test_mode drives the normalizer's gate next to its port at
 # the east end directly, and the release 1.x timing repair then no longer
 # strings repeaters to its loads at the west end, which leaves the net far
-# over the slew limit. Repair buffers the test control nets alone here,
-# with every other net held, since a full repair at this stage crowds the
-# east block. The release 1.x tops skip this step.
+# over the slew limit. Repair buffers the test control nets, the chain
+# inputs and every net still over its slew limit here, with every other net
+# held, since a full repair at this stage crowds the east block. Long chain
+# links from the ports and between the blocks reached their SI pins at over
+# 1 ns of slew in the trials. The release 1.x tops skip this step.
 if {[info exists ::env(REPAIR_TEST_CONTROLS)]} {
-    set control_nets [lmap port $test_control_ports { get_full_name [get_nets -of_objects [get_ports $port]] }]
-    set held [lmap net [get_nets *] { expr {[get_full_name $net] in $control_nets ? [continue] : $net} }]
+    set repair_nets [lmap port [get_ports [concat $test_control_ports scan_in*]] { get_full_name [get_nets -of_objects $port] }]
+    set over {}
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    foreach line [split [sta::redirect_string_end] "\n"] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend over [get_full_name [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $pin]]]]
+        }
+    }
+
+    # Repair does not cut a port's own net, so a port whose net is over its
+    # limit gets a buffer at its pin first, and repair takes the buffer's net.
+    foreach name [lsort -unique $over] {
+        set net [$block findNet $name]
+        if {[llength [$net getBTerms]] != 1} {
+            lappend repair_nets $name
+            continue
+        }
+        set port [lindex [$net getBTerms] 0]
+        set box  [[lindex [$port getBPins] 0] getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $name -location [list $x $y] \
+            -buffer_name [$port getName]_port_buffer -net_name [$port getName]_port_net
+        foreach load [$net getITerms] {
+            lappend repair_nets [[[[$load getInst] findITerm Y] getNet] getName]
+        }
+    }
+    puts "clock_tree: [llength [lsort -unique $over]] nets over the slew limit before the repair of test nets"
+    set held [lmap net [get_nets *] { expr {[get_full_name $net] in $repair_nets ? [continue] : $net} }]
     set_dont_touch $held
     repair_design -case_ports -max_wire_length $test_control_max_wire
     unset_dont_touch $held

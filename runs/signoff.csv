@@ -15,6 +15,22 @@ ssr_tile,setup_slack_ns,0.027714
 ssr_tile,synth_cells,17740
 ssr_tile,timed_endpoints,19359
 ssr_tile,wire_length_um,83750
+ssr_tile_gated,bench_cycles,8016
+ssr_tile_gated,bench_pass2_from_ns,3690.5
+ssr_tile_gated,bench_pass2_to_ns,5734.5
+ssr_tile_gated,bench_throughput_pct,100
+ssr_tile_gated,cell_area_um2,2949.39
+ssr_tile_gated,core_area_um2,4477.46
+ssr_tile_gated,die_area_um2,4629.62
+ssr_tile_gated,excepted_endpoints,0
+ssr_tile_gated,exceptions,2
+ssr_tile_gated,hold_slack_ns,0.009629
+ssr_tile_gated,period_ns,1
+ssr_tile_gated,power_mw,5.91803
+ssr_tile_gated,setup_slack_ns,0.031387
+ssr_tile_gated,synth_cells,17806
+ssr_tile_gated,timed_endpoints,20519
+ssr_tile_gated,wire_length_um,81593.3
 ssr_top,bench_cycles,8016
 ssr_top,bench_pass2_from_ns,3690.5
 ssr_top,bench_pass2_to_ns,5734.5

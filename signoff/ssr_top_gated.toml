@@ -35,9 +35,11 @@ fast    = "build/gated/ssr_tile/ssr_tile_ff.lib"
 # ------------------------------------------------------------------------------
 
 # Each tile counts with the workload power of the most active row of the
-# release 2.0 tile, from make power-rows on its configuration.
+# release 2.0 tile, u_tile3 at 5.937 mW, from the tile's power check run once
+# for each row by make power-rows (rows 0 to 7 lie between 5.913 and
+# 5.937 mW).
 [power]
-macro_mw.ssr_tile = 6.205
+macro_mw.ssr_tile = 5.937
 
 # Release 1.2 took 71.07 mW with its tiles and 8.47 mW of its own.
 [[goal]]

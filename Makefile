@@ -462,6 +462,12 @@ release-2.0: layout-tile layout-top
 	$(MAKE) handoff
 endif
 
+# The README picture of release 2.0, the routed top beside one routed tile.
+.PHONY: readme-picture-2.0
+readme-picture-2.0: layout-2.0 scripts/readme_picture.py
+	$(PYTHON) scripts/readme_picture.py --top $(GATED)/ssr_top/final.png --tile $(GATED)/ssr_tile/final.png \
+	    --out runs/img/release-2.0-layout.png
+
 # Release 1.2: both levels of release 1.0, the patched sources and their
 # synthesis, and both ECOs on the routed top, then the sign-off of the tile
 # and the release 1.2 top, its own checks and its hand-off.

@@ -55,18 +55,25 @@ $(PROOF_SRC)/applied: $(wildcard rtl/*.sv) $(wildcard eco/*_rtl.patch) $(wildcar
 # Unchanged modules and connections
 # ------------------------------------------------------------------------------
 
-# Only the normalizer, the surfel input and the top may differ, and the top
-# only by added connections of the new ports.
+# Only the normalizer, the surfel input, the flush sequencer and the top may
+# differ. The sequencer only gains its busy output, and the top only the
+# connections of the new ports and the busy net, so every other module and
+# connection stays as released.
+gating_top_lines := '> +\.(rst_n +\(core_sync_rst_n\)|test_mode +\(test_mode\)|clamp_en +\(clamp_en\)|pixel_busy +\(pixel_busy\)),$$|> +logic +pixel_busy;$$'
+
 check-gating-diff: $(PROOF_SRC)/applied
 	@changed=$$(diff -rq $(PROOF_SRC)/1.2/rtl $(PROOF_SRC)/2.0/rtl | awk '{print $$2}' | xargs -n1 basename | sort | tr '\n' ' '); \
-	test "$$changed" = "ssr_normalizer.sv ssr_surfel_input.sv ssr_top.sv " \
+	test "$$changed" = "ssr_flush_seq.sv ssr_normalizer.sv ssr_surfel_input.sv ssr_top.sv " \
 	    || { echo "CHECK FAIL gating-diff: changed files $$changed"; exit 1; }
 	@diff $(PROOF_SRC)/1.2/rtl/ssr_top.sv $(PROOF_SRC)/2.0/rtl/ssr_top.sv | grep '^[<>]' > $(GATING_PROOF)/top.diff; \
 	! grep -q '^<' $(GATING_PROOF)/top.diff || { echo "CHECK FAIL gating-diff: ssr_top.sv lost lines"; exit 1; }; \
-	! grep -vE '^> +\.(rst_n +\(core_sync_rst_n\)|test_mode +\(test_mode\)),$$' $(GATING_PROOF)/top.diff \
+	! grep -vE $(gating_top_lines) $(GATING_PROOF)/top.diff \
 	    || { echo "CHECK FAIL gating-diff: ssr_top.sv has other changes"; exit 1; }; \
-	test $$(wc -l < $(GATING_PROOF)/top.diff) -eq 3 || { echo "CHECK FAIL gating-diff: expected 3 added connections"; exit 1; }
-	@echo "CHECK PASS gating-diff: 19 modules unchanged, ssr_top.sv adds rst_n and test_mode connections only"
+	test $$(wc -l < $(GATING_PROOF)/top.diff) -eq 7 || { echo "CHECK FAIL gating-diff: expected 7 added lines in ssr_top.sv"; exit 1; }
+	@diff $(PROOF_SRC)/1.2/rtl/ssr_flush_seq.sv $(PROOF_SRC)/2.0/rtl/ssr_flush_seq.sv | grep '^[<>]' > $(GATING_PROOF)/flush.diff; \
+	! grep -vE '^> .*pixel_busy' $(GATING_PROOF)/flush.diff || { echo "CHECK FAIL gating-diff: ssr_flush_seq.sv has other changes"; exit 1; }; \
+	test $$(wc -l < $(GATING_PROOF)/flush.diff) -eq 2 || { echo "CHECK FAIL gating-diff: expected 2 added lines in ssr_flush_seq.sv"; exit 1; }
+	@echo "CHECK PASS gating-diff: 18 modules unchanged, ssr_top.sv adds connections only, ssr_flush_seq.sv its busy output only"
 
 # ------------------------------------------------------------------------------
 # Module proofs

@@ -11,6 +11,8 @@
 // second reset edge on, because the first one can find the gate closed.
 module ssr_normalizer_check (
   input wire         rst_n_free,
+  input wire         clamp_en,
+  input wire         pixel_busy,
   input wire [155:0] east_pixel
 );
 
@@ -35,6 +37,8 @@ module ssr_normalizer_check (
   ssr_normalizer_miter u_miter (
     .clk           (clk),
     .rst_n         (rst_n),
+    .clamp_en      (clamp_en),
+    .pixel_busy    (pixel_busy),
     .east_pixel    (east_pixel),
     .stage_agrees  (stage_agrees),
     .output_agrees (output_agrees),

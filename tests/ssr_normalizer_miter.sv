@@ -32,6 +32,8 @@ module ssr_normalizer_miter
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             clamp_en,
+  input  logic             pixel_busy,
   input  logic [ACC_W-1:0] east_pixel,
   output logic [6:1]       stage_agrees,
   output logic             output_agrees,
@@ -52,6 +54,8 @@ module ssr_normalizer_miter
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (1'b0),
+    .clamp_en   (clamp_en),
+    .pixel_busy (pixel_busy),
     .east_pixel (east_pixel),
     .pixel_data (gated_pixel)
   );

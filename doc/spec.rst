@@ -610,7 +610,9 @@ tile   pixel accumulators          1,248/1,404  reset, clear or the pixel's upda
        csum of each pixel)                                                            4 to 6 flip-flops each
 tile   input hold registers        400/568      their load enables
 tile   lane ``dx1``                26/724       geometry load or step
-top    normalizer pipeline         1,307/1,313  input changed in the last 6 cycles    ``u_normalizer.u_clock_gate``
+top    normalizer pipeline         1,307/1,313  input changed in the last 7 cycles,   ``u_normalizer.u_clock_gate``
+                                                a flushed pixel on its way or the
+                                                clamps engaged
 top    surfel input beat register  177/324      reset or TREADY                       ``u_input.u_beat_clock_gate``
 =====  ==========================  ===========  ====================================  =====================
 
@@ -644,7 +646,14 @@ stages need. By then every stage holds
 the value that a load would give, and each register equals that of the
 ungated pipeline in every cycle after the reset. The history is set by the
 core reset, so the pipeline runs through the reset and its first six
-cycles after it. A core reset of 4 port cycles holds the synchronized reset
+cycles after it. Two more terms keep the clock running, with no effect on
+the values: a registered busy flag of the flush sequencer, set while any
+flushed pixel is on its way from the tile read to the pixel port, and the
+clamp enable. The isolation runs need them, because an unknown tile output
+after a rail loss makes the compare unknown, and in simulation an unknown
+enable smears every stage at once where release 1.2 shifted the valid
+pixels out first. The flush sequencer gains only the busy output for this.
+A core reset of 4 port cycles holds the synchronized reset
 for 6 edges, and at power-up the first of them can find the gate closed, so
 stage 6 can differ from release 1.2 for one cycle after the release. No
 output reads it then, because no pixel is valid. After test mode, the same holds only once core_rst_n has
@@ -664,7 +673,7 @@ the tile's tightest loop (``wsum <= wsum + weight``). Its enable is decoded
 from the lane's update flags and pixel index, which are registers, and from
 the clear and the reset. It does not lie on the adder's path, and the
 multiplexer that closed the loop in release 1.2 is gone, so the loop gets
-shorter. The normalizer's enable is a 156-bit compare and an OR of seven
+shorter. The normalizer's enable is a 156-bit compare and an OR of nine
 terms from registers. Its budget is a full cycle less the time by which
 the clock reaches the gate ahead of its last register, about 430 ps at SS in
 the trial top, which left 100 ps of setup slack at SS (design review,
@@ -683,7 +692,7 @@ through its multiplexer. The enable logic is then tested by capture like
 any other logic. The top's two gates take ``test_mode`` on SE, as the tile
 clock gate of release 1.0 does, so they are open in shift and capture. The
 normalizer's compare is observed through the first history register, and
-only the OR of the seven terms and the two enable pins are not. The capture simulation
+only the OR of its terms and the two enable pins are not. The capture simulation
 models each gate from the loaded state and fails a chain flip-flop that
 misses a pulse while no closed gate stands ahead of it.
 

@@ -126,7 +126,7 @@ if {[info exists ::env(REPAIR_TEST_CONTROLS)]} {
         set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
         set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $name -location [list $x $y] \
-            -buffer_name [$port getName]_port_buffer -net_name [$port getName]_port_net
+            -buffer_name port_buffer -net_name port_buffer_net
         foreach load [$net getITerms] {
             lappend repair_nets [[[[$load getInst] findITerm Y] getNet] getName]
         }
@@ -136,6 +136,12 @@ if {[info exists ::env(REPAIR_TEST_CONTROLS)]} {
     set_dont_touch $held
     repair_design -case_ports -max_wire_length $test_control_max_wire
     unset_dont_touch $held
+
+    # scan_en has no timing in the functional constraints. Its window of the
+    # scan_enable mode starts at the mean clock arrival, as the chain
+    # inputs' does, so its hold is repaired against that start.
+    set_input_delay {*}$::core_outside -min 0 [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin
 }
 
 set_case_analysis 0 $test_controls

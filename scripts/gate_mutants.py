@@ -148,8 +148,10 @@ def safe(name):
 
 def write_list(folder, cells, level, netlist_path, bench):
     os.makedirs(folder, exist_ok=True)
+    # The cell list names its files from the project root, and each run
+    # starts in its own folder.
     with open(cells) as handle:
-        lines = [line.strip() for line in handle if line.strip()]
+        lines = [os.path.abspath(line.strip()) for line in handle if line.strip()]
     lines += [os.path.abspath(path) for path in level.before]
     lines.append(os.path.abspath(netlist_path))
     lines += [os.path.abspath(path) for path in level.after + bench]

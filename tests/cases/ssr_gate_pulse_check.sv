@@ -15,8 +15,21 @@ module ssr_gate_pulse_check;
   wire beat_clk = ssr_tb.dut.\u_input.u_beat_clock_gate.u_icg .GCLK;
   wire pipe_clk = ssr_tb.dut.\u_normalizer.u_clock_gate.u_icg .GCLK;
 
+  // Terms of the normalizer enable that are registers of the netlist. The
+  // scan flip-flops keep only QN. While any term is 1 the clock must pass.
+  wire pipe_held_open = !ssr_tb.dut.\u_normalizer.busy_q$_SDFF_PP1_ .QN
+                     || !ssr_tb.dut.\u_control.clamp_en$_SDFF_PP1_ .QN
+                     || !ssr_tb.dut.\u_normalizer.moved_q[0]$_SDFF_PP1_ .QN
+                     || !ssr_tb.dut.\u_normalizer.moved_q[1]$_SDFF_PP1_ .QN
+                     || !ssr_tb.dut.\u_normalizer.moved_q[2]$_SDFF_PP1_ .QN
+                     || !ssr_tb.dut.\u_normalizer.moved_q[3]$_SDFF_PP1_ .QN
+                     || !ssr_tb.dut.\u_normalizer.moved_q[4]$_SDFF_PP1_ .QN
+                     || !ssr_tb.dut.\u_normalizer.moved_q[5]$_SDFF_PP1_ .QN;
+
   int     cycles_since_reset;
   bit     ready_before_edge;
+  bit     pipe_open_before_edge;
+  longint pipe_pulses_missed;
   bit     checking;
   longint beat_pulses;
   longint beat_pulses_shut;
@@ -31,6 +44,7 @@ module ssr_gate_pulse_check;
     pipe_pulses        = 0;
     core_edges         = 0;
     pipe_history       = 0;
+    pipe_pulses_missed = 0;
   end
 
   // ==========================================================================
@@ -42,6 +56,7 @@ module ssr_gate_pulse_check;
   // pulses stay allowed for some cycles after it rises.
   always @(negedge clk) begin
     ready_before_edge = (ssr_tb.s_axis_surfel_tready === 1'b1);
+    pipe_open_before_edge = (pipe_held_open === 1'b1);
     if (ssr_tb.core_rst_n !== 1'b1 || ssr_tb.test_mode !== 1'b0)
       cycles_since_reset = 0;
     else if (cycles_since_reset < RESET_CYCLES)
@@ -52,6 +67,18 @@ module ssr_gate_pulse_check;
   always @(posedge clk) begin
     core_edges++;
     pipe_history = pipe_history << 1;
+  end
+
+  // A gate that opens a cycle late misses the first edge after a term rises.
+  always @(posedge clk) begin
+    #0.1;
+    if (checking && pipe_open_before_edge && !(pipe_history & 1)) begin
+      pipe_pulses_missed++;
+      if (pipe_pulses_missed <= 3)
+        $display("note pulses: normalizer edge missed at %t, busy %b clamp %b ena %b rst %b gclk %b", $realtime,
+                 !ssr_tb.dut.\u_normalizer.busy_q$_SDFF_PP1_ .QN, !ssr_tb.dut.\u_control.clamp_en$_SDFF_PP1_ .QN,
+                 ssr_tb.dut.\u_normalizer.u_clock_gate.u_icg .ENA, ssr_tb.core_rst_n, pipe_clk);
+    end
   end
 
   // ==========================================================================
@@ -79,7 +106,9 @@ module ssr_gate_pulse_check;
     longint quiet_mask;
     quiet_mask = (longint'(1) << QUIET_CYCLES) - 1;
     $display("FIGURE gate_pulses core %0d beat %0d normalizer %0d", core_edges, beat_pulses, pipe_pulses);
-    if (beat_pulses_shut != 0)
+    if (pipe_pulses_missed != 0)
+      $display("CHECK FAIL pulses: the normalizer clock missed %0d edges with a term of its enable at 1", pipe_pulses_missed);
+    else if (beat_pulses_shut != 0)
       $display("CHECK FAIL pulses: the beat clock pulsed %0d times with TREADY low", beat_pulses_shut);
     else if ((pipe_history & quiet_mask) != 0)
       $display("CHECK FAIL pulses: the normalizer clock pulsed in the last %0d idle cycles", QUIET_CYCLES);

@@ -156,9 +156,11 @@ full        1.1        24,114            819,876        7,266       24,060
 * The netlist against the RTL. The evaluator and the simulator read the
   same netlist, so a logic fault that the netlist carries into both passes.
   Equivalence covers that.
-* The clock gate is evaluated as its function, GCLK = CLK and (ENA or SE),
-  because its latch holds ENA or SE over the pulse. The pulse with test_mode
-  at 0 is never run.
+* In release 1.2 the one clock gate was evaluated as its function, GCLK =
+  CLK and (ENA or SE), and the pulse with test_mode at 0 is never run. From
+  release 2.0 each gate's latch is modelled (section 6). No gate in these
+  netlists has an enable that depends on a clock net, so the latch and the
+  function cannot be told apart on them.
 * Exit from test mode, and any capture clock other than test_clk. In the
   top run a tile clock stuck at 0 is not seen, because the stand-in's clock
   pin is strobed only while test_clk is low. The full run sees it.
@@ -168,3 +170,60 @@ full        1.1        24,114            819,876        7,266       24,060
 
 The whole tile set takes 6 s, so the form for continuous integration
 (``make check-capture-short``, 5.7 s) runs all 34 tile patterns.
+
+6 Release 2.0
+=============
+
+Synthesis of release 2.0 turns the tile's register enables into 290 clock
+gates, each ahead of 4 to 6 chain flip-flops, with SE on the tile's
+``scan_en`` (Pitcairn-SSR Specification, section 12.4). In capture a gate
+passes the pulse only where its enable is 1, so the release 1.2 evaluator
+stopped at the first flip-flop that a closed gate held:
+
+.. code-block:: text
+
+   CHECK FAIL capture: flop g_lane[0].u_lane.dx1[0]$_SDFFE_PP0P_ sees no rising test clock edge in capture in pattern 1
+
+The evaluator now reads each integrated clock gate from the kit's Liberty
+(its clock, enable, test and output pins and its latch) and keeps the latch
+between the evaluation with test_clk low and the one with test_clk high. A
+flip-flop behind a gate that its enable closes must keep its clock still
+and holds its value. One with no gate, or behind a gate whose SE is 1, must
+take the edge. A run in which every gate is closed in every pulse fails.
+The top's two gates take ``test_mode`` on SE and stay open.
+
+The runs of ``make BUILD=build/gated RELEASE=2.0 check-capture`` on the
+working build of commit ``d062ce3`` (the release 2.0 layouts, run record
+release-2.0) gave 0 wrong and 0 unknown bits. Their figures are listed
+below.
+
+======  ========  ==========  ==========  ======  =========================
+Run     Chain     Chain bits  Output      Gates   Gated flop-pulses held
+        flops     compared    bits                by a closed gate
+======  ========  ==========  ==========  ======  =========================
+tile    2,697     91,698      6,552       290     29,364 of 70,308 (41.8%)
+top     2,547     86,598      57,666      2       0 of 62,328
+full    24,123    820,182     7,266       2,323   207,162 of 968,520 (21.4%)
+======  ========  ==========  ==========  ======  =========================
+
+No tile gate is closed in every pulse. An evaluator with every gate forced
+open, tried once on a copy, gave expected files that the simulator
+contradicted in 8,557 of the tile's 91,698 chain bits, so the held values
+are compared. The release 1.2 runs give the same expected files as before
+the change.
+
+Two failing runs are added for release 2.0 and must fail.
+
+=============  ======================================  ==================================================
+Run            Change                                  First failing line
+=============  ======================================  ==================================================
+tile_gate_se   SE of ``clockgate$_265`` tied to 0      pattern 0 flop g_lane[0].u_lane.zx_low2[0]$_DFF_P_
+                                                       (chain 0 position 359) unloads 0, expected 1
+gates_closed   every tile gate enable tied to 0        all 290 clock gates are closed in every capture
+                                                       pulse
+=============  ======================================  ==================================================
+
+The lines above are from the trial netlists of the same tile. A gate stuck
+closed that the good netlist also leaves closed in every pattern, and clock
+gate timing, are not checked here.
+

@@ -65,6 +65,24 @@ ssr_top_eco,setup_slack_ns,0.04085
 ssr_top_eco,synth_cells,13484
 ssr_top_eco,timed_endpoints,24275
 ssr_top_eco,wire_length_um,205866
+ssr_top_gated,bench_cycles,8016
+ssr_top_gated,bench_pass2_from_ns,3698.5
+ssr_top_gated,bench_pass2_to_ns,5742.5
+ssr_top_gated,bench_throughput_pct,100
+ssr_top_gated,cell_area_um2,2954.2
+ssr_top_gated,core_area_um2,45726
+ssr_top_gated,die_area_um2,46289.3
+ssr_top_gated,excepted_endpoints,3222
+ssr_top_gated,exceptions,12
+ssr_top_gated,hold_slack_ns,0.010799
+ssr_top_gated,max_delays_ns,9
+ssr_top_gated,own_power_mw,4.35246
+ssr_top_gated,period_ns,1
+ssr_top_gated,power_mw,51.8485
+ssr_top_gated,setup_slack_ns,0.039594
+ssr_top_gated,synth_cells,13751
+ssr_top_gated,timed_endpoints,33316
+ssr_top_gated,wire_length_um,208762
 ssr_top_scan,bench_cycles,8016
 ssr_top_scan,bench_pass2_from_ns,3698.5
 ssr_top_scan,bench_pass2_to_ns,5742.5

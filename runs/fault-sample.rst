@@ -202,3 +202,34 @@ analysed.
   own value is known to be.
 * Other patterns and seeds. The interval above is the error of the sample
   alone.
+
+6 Release 2.0
+=============
+
+The release 2.0 netlists were sampled in the same way, 1,000 faults a level
+with seed 1. The top ran with ``make BUILD=build/gated RELEASE=2.0
+fault-sample FAULT_LEVELS=top FAULT_JOBS=3`` on the release top of commit
+``d062ce3`` (1,693 s, three runs at a time). The tile ran on a copy of the
+same tile netlist, whose SHA-256 matched the build before and after the
+run (442 s, four runs at a time). Both ran beside other jobs, so their wall
+times do not compare with release 1.2's. The fault lists changed with the
+netlists, so each sample is another draw. The estimates are listed below
+beside release 1.2.
+
+=======  ======  ============  ===========  =========  ==========  ==================  ==========  ==========
+Release  Level   Cells         Pin faults   Detected   Fraction    95% interval        Undetected  Unknown
+                                                                                                   only
+=======  ======  ============  ===========  =========  ==========  ==================  ==========  ==========
+1.2      tile    19,278        168,502      826        82.6%       80.1% to 84.8%      146         28
+2.0      tile    19,566        160,962      815        81.5%       79.0% to 83.8%      152         33
+1.2      top     21,155        142,770      839        83.9%       81.5% to 86.0%      118         43
+2.0      top     21,931        148,192      826        82.6%       80.1% to 84.8%      130         44
+=======  ======  ============  ===========  =========  ==========  ==================  ==========  ==========
+
+The intervals overlap, so the samples show no change of coverage. In the
+2.0 tile the clock gates' enables are tested by capture, since their SE
+pins are on ``scan_en``, and six sampled faults lay on gates. At the top the
+normalizer leads the undetected faults (62 excited and not observed, 23 on
+its gated clock net, which leave its flip-flops unknown). The top's two
+gates are open in test mode, so faults of their enable OR are not observed.
+

@@ -18,7 +18,12 @@ access port.
 
 The figures below are those of the layouts signed off in run records
 tile-signoff and top-signoff (SIGNOFF PASS at both levels), unless a section
-names another run. Ports, registers and behaviour are specified in the
+names another run. Release 2.0 (run record release-2.0) keeps the outline,
+pins, pin order, bumps, supplies, clocks, budgets and chains of release 1.2
+and gates the clocks of the tile's enabled registers and of the top's
+normalizer (Pitcairn-SSR Specification, section 12). It takes 51.85 mW at
+the workload against 71.07 mW, with each tile at 5.94 mW. Section 10 gives
+what changed in its views. Ports, registers and behaviour are specified in the
 Pitcairn-SSR Interface Specification, and the floorplan and budgets are
 derived in the Pitcairn-SSR Specification.
 
@@ -430,7 +435,10 @@ at the roots. It is static in all modes, and the constraints hold it by
 case analysis. VDD_SPLAT must be on while ``test_mode`` is 1, because the
 clamps are then open. Both port resets must be 1 from before
 ``test_mode`` rises until after it falls. The shift and capture simulations
-check both rules at the block ports. ``scan_en`` is timed as a test_clk
+check both rules at the block ports. From release 2.0, core_rst_n must be
+asserted for at least 4 clk_core cycles after test mode and before
+functional use, because the normalizer's clock gate relies on the reset to
+flush values that a scan load left in it. ``scan_en`` is timed as a test_clk
 input in the scan_enable mode of each level (section 9.2), so it may change
 anywhere in the chain ports' window of 0 ps to 4000 ps after a rising edge
 of test_clk.
@@ -633,7 +641,13 @@ logic.
 ``make handoff`` gathers the views of each level in ``build/handoff/NAME``,
 with ``build/handoff/MANIFEST.tsv``, which gives every file with its size,
 SHA-256, the commit it was built from, the build that it comes from and the
-make target that built it. Release 1.2 delivers the tile of release 1.0 and
+make target that built it. Release 2.0 delivers both levels from its own
+build folder, ``build/gated``, with the IR maps of its sign-off runs and
+the isolation runs of its checks (``make handoff``). Its tile timing views
+are written in the scan_enable mode, so they carry the arcs of ``scan_en``
+and the chain ports, and the top's sign-off reaches the tile SE pins.
+``make handoff-release-1.2`` still delivers release 1.2 in ``build/handoff``.
+Release 1.2 delivers the tile of release 1.0 and
 the top of the test mode ECO (Pitcairn-SSR Specification, section 11), made
 on the top of the STATUS.IDLE ECO of release 1.1, so the top's views come
 from ``build/eco_scan/ssr_top``, its IR maps from the sign-off run of the

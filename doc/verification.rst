@@ -383,3 +383,38 @@ their 95% Wilson intervals, and no target is set (run record
 fault-sample). The top's faults run with tile stand-ins, so a tile clock
 stuck at 0 is not seen there.
 
+
+8 Clock Gating
+==============
+
+Release 2.0 runs the locked bench and model, with their IDLE patches,
+unchanged on its RTL and netlists, and adds the checks below for its clock
+gates (Pitcairn-SSR Specification, section 12). Each runs in the release's
+own folder with ``make BUILD=build/gated RELEASE=2.0 TARGET`` and is part of
+``make signoff``.
+
+==========================  ====================================================================
+Target                      What it checks
+==========================  ====================================================================
+``check-gates``             each directly driven gate within 40 um of its flip-flops, the slew at
+                            every clock pin within its limit at SS, TT and FF, and every flip-flop
+                            of a gated group on its own gate, as synthesis grouped them
+``check-gate-mutants``      gates held shut, held open and opened a cycle late in copies of the
+                            netlists, run with the locked bench and a pulse check of the top's
+                            gates; held-shut and late mutants must be caught
+``check-gating-proof``      only the normalizer, the surfel input, the flush sequencer's busy
+                            output and the top's connections changed; the beat gate proved equal
+                            to release 1.2 by k-induction; the normalizer's miter run, which ends
+                            open when it does not decide
+``check-capture``           the capture simulation with each gate's latch modelled, and two more
+                            failing runs (a tile gate's SE tied low, every tile enable tied low)
+==========================  ====================================================================
+
+A gate held open changes the value of a register of the tile, because
+synthesis removed its hold multiplexer, so the bench catches most of them.
+The survivors are the gates of input registers that reload a value that
+has not changed. At the top a held-open gate changes only power, and the
+pulse check fails it. The normalizer's gate also stays open while a
+flushed pixel is on its way, which hides a gate opened a cycle late from
+the bench, so the pulse check requires a pulse at every edge at which a
+register term of its enable is 1.

@@ -139,7 +139,8 @@ The project needs the installed sign-off command `signoff`: only its
 SIGNOFF PASS signs a level off. Synthesis, layout, simulation and
 equivalence tools, their versions and the steps each runs are in
 `tools/README.rst`. Open tools draw the pictures, merge the GDS, time the
-flat netlist (OpenSTA) and run the one mutant proof (SBY).
+flat netlist (OpenSTA) and run the proofs of one mutant and of the gating
+patches (SBY).
 
 ## Building
 

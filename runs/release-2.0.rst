@@ -56,7 +56,9 @@ scripts that read the same files for release 1.x (the count check's
 patched file and the proof script, restored to its release 1.2 text), and
 gave SIGNOFF PASS on the release 1.0 tile (28 checks) and the release 1.2
 top (31 checks), every own check of release 1.2 and its hand-off, in 125
-minutes. Releases 1.0 and 1.1 rebuilt byte for byte there.
+minutes. Releases 1.0 and 1.1 rebuilt byte for byte there. CI
+(``.ci/run``), which now checks release 2.0, passed 12 of 12 steps in 13
+minutes 45 seconds on a fresh clone of ``1157e87`` with an empty HOME.
 
 1 Build
 =======

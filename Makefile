@@ -53,6 +53,8 @@ ssr_top_RESETS  := core_rst_n cfg_rst_n
 # synthesis. The top is the copy patched for STATUS.IDLE, with the gating
 # patches applied after those. The tile's timing views are written in the
 # scan_enable mode, so that they keep the arcs of scan_en and the chains.
+# The views of both levels are written with the router's timer set as the
+# sign-off timer reads the arcs (Pitcairn-SSR Tools, section 6.5).
 RELEASE ?= 1.2
 GATED   := $(BUILD)/gated
 
@@ -64,6 +66,7 @@ ssr_tile_EQUIV_HINTS := $(SYNTH_HINTS)
 ssr_tile_SDC_FILES   += constraints/ssr_tile_scan_enable.sdc
 ssr_top_SDC_FILES    += constraints/ssr_top_scan_enable.sdc
 ssr_tile_VIEW_SDC    := constraints/ssr_tile_scan_enable.sdc
+VIEW_HOOK            := $(PNR_VIEW_HOOK)
 ssr_top_FLOW_EXTRA   := REPAIR_TEST_CONTROLS=1
 FLOORPLAN_CHECK_EXTRA := --measured-utilization
 endif

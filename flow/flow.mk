@@ -127,10 +127,10 @@ $(TILE_LEF): $(tile)/abstract.hash
 # loaded every view would take the slow clock-to-output.
 define timing_view
 $(tile)/view_$(1).hash: $(tile)/final.odb FORCE
-	$$(call stamp,$$(PNR_VERSION) view $(1) $(2) $(ssr_tile_VIEW_SDC),$(tile)/final.hash flow/timing_view.tcl $$(call flow_common,ssr_tile))
+	$$(call stamp,$$(PNR_VERSION) view $(1) $(2) $(ssr_tile_VIEW_SDC) $(VIEW_HOOK),$(tile)/final.hash flow/timing_view.tcl $(VIEW_HOOK) $$(call flow_common,ssr_tile))
 
 $(2): $(tile)/view_$(1).hash
-	$$(call run_stage,ssr_tile,flow/timing_view.tcl,view_$(1),$(1),$(2) VIEW_SDC=$(ssr_tile_VIEW_SDC))
+	$$(call run_stage,ssr_tile,flow/timing_view.tcl,view_$(1),$(1),$(2) VIEW_SDC=$(ssr_tile_VIEW_SDC) VIEW_HOOK=$(VIEW_HOOK))
 endef
 
 $(eval $(call timing_view,SS,$(TILE_LIB)))
@@ -263,10 +263,10 @@ $(TOP_LEF): $(top)/abstract.hash
 # top_view(corner, file): as timing_view, one session a corner.
 define top_view
 $(top)/view_$(1).hash: $(top)/final.odb FORCE
-	$$(call stamp,$$(PNR_VERSION) view $(1) $(2),$(top)/final.hash flow/timing_view.tcl $$(call flow_common,ssr_top))
+	$$(call stamp,$$(PNR_VERSION) view $(1) $(2) $(VIEW_HOOK),$(top)/final.hash flow/timing_view.tcl $(VIEW_HOOK) $$(call flow_common,ssr_top))
 
 $(2): $(top)/view_$(1).hash
-	$$(call run_stage,ssr_top,flow/timing_view.tcl,view_$(1),$(1),$(2))
+	$$(call run_stage,ssr_top,flow/timing_view.tcl,view_$(1),$(1),$(2) VIEW_HOOK=$(VIEW_HOOK))
 endef
 
 $(eval $(call top_view,SS,$(TOP_LIB)))

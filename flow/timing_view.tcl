@@ -20,4 +20,10 @@ read_spef $results/final.spef
 report_corners
 report_clock_skew
 
+# VIEW_HOOK, where it is given, sets the timer as the sign-off timer reads
+# the arcs before the view is written (Pitcairn-SSR Tools, section 6.5).
+if {[info exists ::env(VIEW_HOOK)] && $::env(VIEW_HOOK) ne ""} {
+    source $::env(VIEW_HOOK)
+}
+
 write_timing_model -library_name ${top_module}_$corners -cell_name $top_module $::env(VIEW)

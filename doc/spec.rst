@@ -734,3 +734,52 @@ flip-flops later, and the repair adds hold buffers where free and gated
 flip-flops meet: 414 at the trial tile against 232, and 2,094 at the trial
 top against 1,168 (design review, finding 43). These cells are counted in
 the figures above, and run record release-2.0 lists them by level.
+
+12.7 Equality with Release 1.2
+------------------------------
+
+Release 2.0 changes the RTL of the normalizer, the surfel input, the flush
+sequencer and the top. The sequencer gains only its busy output and the top
+only the connections of the new ports (``make check-gating-diff``). The
+surfel input's beat gate keeps the register's enable in its logic, and one
+miter of both releases proves every register and output equal from the
+first edge after a reset (SBY, k-induction).
+
+A direct miter of both normalizers has not decided on this machine: its
+multipliers are bit-blasted on both sides, and its induction step had not
+ended after 30 minutes with either z3 or Yices. The equality is therefore proved in three parts, each
+decided by a tool:
+
+- Datapath: with the clock gate passing the clock, every one of the 47
+  registers of release 1.2 has a partner of its name in release 2.0, and
+  each pair and the output take the same next value from the same register
+  values and input (Yosys, ``equiv_struct`` and ``equiv_simple``).
+- Levels: in the release 2.0 normalizer every register behind the gate is
+  a flip-flop with no enable or reset, on the gate's clock, whose D input
+  reads only the input ``east_pixel`` or registers behind the gate. The
+  registers form six uniform levels: each reads the input (level 1) or
+  registers of one level, the field delay stages are levels 1 to 4, and the
+  output reads level 6 alone (``scripts/pipeline_levels.py`` on the
+  netlist that Yosys writes before mapping).
+- Loads: in release 2.0, from any start state, with the reset held for the
+  first eight edges and free after them, the four field delay stages and two
+  sample registers on the gated clock equal a free six-stage delay of the
+  input, stage k from the (k+1)th reset edge on (SBY, k-induction, the
+  datapath left out of the cone).
+
+Together they give the equality. All registers behind the gate load at the
+same edges, so by the levels a level-k register of release 2.0 holds, once
+k loads have passed, a fixed function of the input sample that the kth
+stage of the sample chain holds. Both the function and the chain are the
+same for every load, so a closed gate changes nothing that a load would
+not. By the datapath part the function is that of release 1.2, whose
+pipeline loads at every edge, and by the loads part the samples agree with
+those of a pipeline that loads at every edge. Each level-k register and,
+through level 6, the output therefore equal those of release 1.2 from the
+(k+1)th reset edge on. The composition itself is this argument and
+is not run by a tool.
+
+Each part fails on a bad copy: a datapath that drops one bit less in a
+partial product, a stage 6 register that reads itself, and a gate whose
+history has four bits, which the loads proof fails with a trace. A cover
+shows the gate closed after the reset.

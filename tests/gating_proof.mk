@@ -6,7 +6,9 @@ GATING_PROOF := $(BUILD)/gating_proof
 PROOF_SRC    := $(GATING_PROOF)/src
 
 PROOF_TESTS := tests/ssr_normalizer_miter.sv tests/ssr_surfel_input_miter.sv tests/ssr_gating_check.v \
-               tests/ssr_normalizer_gate.sby tests/ssr_surfel_input_gate.sby
+               tests/ssr_normalizer_gate.sby tests/ssr_surfel_input_gate.sby tests/ssr_icg_model.sv \
+               tests/ssr_normalizer_loads.sv tests/ssr_normalizer_loads.sby tests/ssr_normalizer_wraps.sv \
+               tests/ssr_normalizer_datapath.tcl tests/ssr_normalizer_levels.tcl
 
 .PHONY: check-gating-proof check-gating-diff
 
@@ -16,7 +18,9 @@ PROOF_TESTS := tests/ssr_normalizer_miter.sv tests/ssr_surfel_input_miter.sv tes
 
 # Each changed module is renamed after its release, so that both copies can
 # be read into one design. The bad copies are the normalizer with four
-# history bits and the beat gate without its reset term.
+# history bits, the beat gate without its reset term, a normalizer whose
+# datapath drops one bit less (datapath) and one whose stage 6 reads itself
+# (levels).
 $(PROOF_SRC)/applied: $(wildcard rtl/*.sv) $(wildcard eco/*_rtl.patch) $(wildcard gating/*.patch) $(PROOF_TESTS)
 	@rm -rf $(PROOF_SRC)
 	@mkdir -p $(PROOF_SRC)/1.2 $(PROOF_SRC)/2.0
@@ -29,7 +33,8 @@ $(PROOF_SRC)/applied: $(wildcard rtl/*.sv) $(wildcard eco/*_rtl.patch) $(wildcar
 	@for patch in $(wildcard gating/*.patch); do \
 	    patch -p1 -s -d $(PROOF_SRC)/2.0 < $$patch || exit 1; \
 	done
-	@mkdir -p $(GATING_PROOF)/release_1_2 $(GATING_PROOF)/release_2_0 $(GATING_PROOF)/short $(GATING_PROOF)/noreset
+	@mkdir -p $(GATING_PROOF)/release_1_2 $(GATING_PROOF)/release_2_0 $(GATING_PROOF)/short $(GATING_PROOF)/noreset \
+	    $(GATING_PROOF)/datapath_bad $(GATING_PROOF)/levels_bad
 	cp $(PROOF_SRC)/1.2/rtl/ssr_pkg.sv $(PROOF_SRC)/1.2/rtl/ssr_recip.sv $(PROOF_SRC)/1.2/rtl/ssr_recip_table.sv \
 	    $(GATING_PROOF)/release_1_2/
 	cp $(PROOF_SRC)/2.0/rtl/ssr_clock_gate.sv $(GATING_PROOF)/release_2_0/
@@ -44,10 +49,18 @@ $(PROOF_SRC)/applied: $(wildcard rtl/*.sv) $(wildcard eco/*_rtl.patch) $(wildcar
 	    $(GATING_PROOF)/release_2_0/ssr_normalizer_release_2_0.sv > $(GATING_PROOF)/short/ssr_normalizer_release_2_0.sv
 	sed 's/(!rst_n || s_axis_surfel_tready)/(s_axis_surfel_tready)/' \
 	    $(GATING_PROOF)/release_2_0/ssr_surfel_input_release_2_0.sv > $(GATING_PROOF)/noreset/ssr_surfel_input_release_2_0.sv
+	sed "s/depth_low  <= DSUM_W'(depth_low_product >> 8);/depth_low  <= DSUM_W'(depth_low_product >> 7);/" \
+	    $(GATING_PROOF)/release_2_0/ssr_normalizer_release_2_0.sv > $(GATING_PROOF)/datapath_bad/ssr_normalizer_release_2_0.sv
+	sed 's/near_q6   <= near_q5;/near_q6   <= near_q5 ^ near_q6;/' \
+	    $(GATING_PROOF)/release_2_0/ssr_normalizer_release_2_0.sv > $(GATING_PROOF)/levels_bad/ssr_normalizer_release_2_0.sv
 	@! cmp -s $(GATING_PROOF)/release_2_0/ssr_normalizer_release_2_0.sv $(GATING_PROOF)/short/ssr_normalizer_release_2_0.sv \
 	    || { echo "CHECK FAIL gating-proof: the short history copy is unchanged"; exit 1; }
 	@! cmp -s $(GATING_PROOF)/release_2_0/ssr_surfel_input_release_2_0.sv $(GATING_PROOF)/noreset/ssr_surfel_input_release_2_0.sv \
 	    || { echo "CHECK FAIL gating-proof: the beat gate copy is unchanged"; exit 1; }
+	@for bad in datapath_bad levels_bad; do \
+	    ! cmp -s $(GATING_PROOF)/release_2_0/ssr_normalizer_release_2_0.sv $(GATING_PROOF)/$$bad/ssr_normalizer_release_2_0.sv \
+	        || { echo "CHECK FAIL gating-proof: the $$bad copy is unchanged"; exit 1; }; \
+	done
 	cp $(PROOF_TESTS) $(GATING_PROOF)/
 	@touch $@
 
@@ -93,18 +106,64 @@ define gating_task
 	else echo "$(1) $(2): undecided ($${result:-no status}), log $(GATING_PROOF)/$(1)_$(2).log"; status=1; fi;
 endef
 
-# The normalizer's proof has not decided within its time-out on this
-# machine (its multipliers are bit-blasted on both sides), so it may end
-# open. The surfel input's must decide.
-check-gating-proof: check-gating-diff
+# A check that yosys runs in the proof folder must end with the given exit
+# status: 0 for the release 2.0 source, non-zero for its bad copy.
+YOSYS ?= yosys
+
+define yosys_run
+	(cd $(GATING_PROOF) && GATE_SOURCE=$(2)/ssr_normalizer_release_2_0.sv LEVELS_JSON=levels_$(2).json \
+	    $(YOSYS) -q -l $(1)_$(2).log -c $(1).tcl > /dev/null 2>&1); rc=$$?; \
+	if [ "$(3)" = pass ] && [ $$rc -eq 0 ]; then grep -h '^datapath:' $(GATING_PROOF)/$(1)_$(2).log; \
+	    echo "$(1) $(2): passed as expected"; \
+	elif [ "$(3)" = fail ] && [ $$rc -ne 0 ] && grep -qE 'ERROR|FAIL' $(GATING_PROOF)/$(1)_$(2).log; then \
+	    echo "$(1) $(2): failed as expected"; \
+	else echo "$(1) $(2): exit $$rc, expected $(3), log $(GATING_PROOF)/$(1)_$(2).log"; status=1; fi;
+endef
+
+# levels_run(source, expected): the levels of the source's pipeline
+define levels_run
+	(cd $(GATING_PROOF) && GATE_SOURCE=$(1)/ssr_normalizer_release_2_0.sv LEVELS_JSON=levels_$(1).json \
+	    $(YOSYS) -q -l levels_$(1).log -c ssr_normalizer_levels.tcl > /dev/null 2>&1) \
+	    || { echo "levels $(1): the netlist was not written, log $(GATING_PROOF)/levels_$(1).log"; status=1; }; \
+	$(PYTHON) scripts/pipeline_levels.py $(GATING_PROOF)/levels_$(1).json --module ssr_normalizer_release_2_0 \
+	    --clock clk --data east_pixel --levels 6 --at 'field_delay\[0\]=1' --at 'field_delay\[1\]=2' \
+	    --at 'field_delay\[2\]=3' --at 'field_delay\[3\]=4' > $(GATING_PROOF)/levels_$(1).txt 2>&1; rc=$$?; \
+	tail -n 1 $(GATING_PROOF)/levels_$(1).txt; \
+	if [ "$(2)" = pass ] && [ $$rc -eq 0 ]; then echo "levels $(1): passed as expected"; \
+	elif [ "$(2)" = fail ] && [ $$rc -eq 1 ] && tail -n 1 $(GATING_PROOF)/levels_$(1).txt | grep -q '^FAIL'; then \
+	    echo "levels $(1): failed as expected"; \
+	else echo "levels $(1): exit $$rc, expected $(2)"; status=1; fi;
+endef
+
+# The surfel input is proved equal to release 1.2 by one miter. The
+# normalizer is proved in three parts, which together give the equality at
+# every register and at the output from the seventh edge after a reset
+# (Pitcairn-SSR Specification, section 12.7):
+#
+# - datapath: with the gate passing the clock, every register and the
+#   output of release 2.0 take the next value that release 1.2 takes;
+# - levels: the registers behind the gate form six uniform levels from the
+#   input, and the field delay stages are levels 1 to 4;
+# - loads: the four field delay stages and two sample registers on the
+#   gated clock equal a free six-stage delay of the input.
+#
+# The direct miter of both normalizers has not decided within its time-out
+# on this machine (its multipliers are bit-blasted on both sides), so its
+# two tasks may end open. They are run and printed, and do not decide the
+# check.
+check-gating-proof: check-gating-diff scripts/pipeline_levels.py
 	@status=0; open=0; \
 	$(call gating_task,ssr_surfel_input_gate,prove,PASS) \
 	$(call gating_task,ssr_surfel_input_gate,noreset,FAIL) \
+	$(call yosys_run,ssr_normalizer_datapath,release_2_0,pass) \
+	$(call yosys_run,ssr_normalizer_datapath,datapath_bad,fail) \
+	$(call levels_run,release_2_0,pass) \
+	$(call levels_run,levels_bad,fail) \
+	$(call gating_task,ssr_normalizer_loads,prove,PASS) \
+	$(call gating_task,ssr_normalizer_loads,short,FAIL) \
+	$(call gating_task,ssr_normalizer_loads,closes,PASS) \
 	$(call gating_task,ssr_normalizer_gate,prove,PASS,open) \
 	$(call gating_task,ssr_normalizer_gate,short,FAIL,open) \
 	if [ $$status -ne 0 ]; then echo "CHECK FAIL gating-proof: logs in $(GATING_PROOF)"; exit 1; fi; \
-	if [ $$open -ne 0 ]; then \
-	    echo "CHECK OPEN gating-proof: surfel input proved equal, $$open normalizer tasks undecided"; \
-	else \
-	    echo "CHECK PASS gating-proof: release 2.0 RTL equals release 1.2 at every register and output"; \
-	fi
+	echo "CHECK PASS gating-proof: release 2.0 RTL equals release 1.2 at every register and output" \
+	    "(surfel input by its miter, normalizer by datapath, levels and loads; $$open tasks of the direct normalizer miter undecided)"

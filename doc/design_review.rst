@@ -333,8 +333,27 @@ No.   Failing case                                        Severity  Fix         
       seven equal samples. With the current compare and             six stages need.
       six history bits it stops after eight.
 49    A core reset of 4 port cycles holds the             minor     Stated in specification 12.2 as a limit of the      not covered; the normalizer
-      synchronized reset for 6 edges. At power-up the               exact claim. No output reads stage 6 in that        proof holds the reset for 8
-      first can find the gate closed, so stage 6 can                cycle, since no pixel is valid.                     edges and is undecided
+      synchronized reset for 6 edges. At power-up the               exact claim. No output reads stage 6 in that        proofs hold the reset for 8
+      first can find the gate closed, so stage 6 can                cycle, since no pixel is valid.                     edges
       differ from release 1.2 for one cycle after the
       release.
+====  ==================================================  ========  ==================================================  ===============================
+
+Two more points came up in the release 2.0 sign-off. They are listed below
+with the rest.
+
+====  ==================================================  ========  ==================================================  ===============================
+No.   Failing case                                        Severity  Fix                                                 Covered by
+====  ==================================================  ========  ==================================================  ===============================
+50    The top's SS view gave 28.13 ps for the setup arc   moderate  Release 2.0 writes the views of both levels with    ``make check-views`` (SS
+      of ``s_axis_surfel_tvalid`` (rise) where flat                 the term off (Pitcairn-SSR Tools, section 6.5);     1.47 ps, FF 0.53 ps); the
+      timing gave 22.32 ps. The router's timer adds a               the top is laid out again from the tile's new       views of releases 1.0 to 1.2
+      joint-input delay where a port reaches several                views. The term only ever raised an entry, so the   are listed in the
+      inputs of one gate, and the sign-off timer has                views of releases 1.0 to 1.2 are pessimistic at     integration notes
+      none; the tile's views carried up to 12.4 ps of               the level above and stay as released.               (section 10.3)
+      it on the hold arcs of its configuration inputs.
+51    The normalizer's miter against release 1.2 did      moderate  The equality is proved in three parts that each     ``make check-gating-proof``
+      not decide: its multipliers are bit-blasted on                decide: datapath, levels and loads (Pitcairn-SSR    (each part also fails on its
+      both sides, and the induction step ran 30                     Specification, section 12.7). The miter still       bad copy)
+      minutes without an answer.                                    runs and is printed as undecided.
 ====  ==================================================  ========  ==================================================  ===============================

@@ -404,8 +404,10 @@ Target                      What it checks
                             gates; held-shut and late mutants must be caught
 ``check-gating-proof``      only the normalizer, the surfel input, the flush sequencer's busy
                             output and the top's connections changed; the beat gate proved equal
-                            to release 1.2 by k-induction; the normalizer's miter run, which ends
-                            open when it does not decide
+                            to release 1.2 by k-induction; the normalizer proved equal in three
+                            parts (datapath, levels, loads; specification, section 12.7), each
+                            also run on a bad copy that must fail; the normalizer's direct miter
+                            run and printed as undecided where it does not decide
 ``check-capture``           the capture simulation with each gate's latch modelled, and two more
                             failing runs (a tile gate's SE tied low, every tile enable tied low)
 ==========================  ====================================================================

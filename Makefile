@@ -53,8 +53,9 @@ ssr_top_RESETS  := core_rst_n cfg_rst_n
 # synthesis. The top is the copy patched for STATUS.IDLE, with the gating
 # patches applied after those. The tile's timing views are written in the
 # scan_enable mode, so that they keep the arcs of scan_en and the chains.
-# The views of both levels are written with the router's timer set as the
-# sign-off timer reads the arcs (Pitcairn-SSR Tools, section 6.5).
+# The top's views are written with the router's timer set as the sign-off
+# timer reads the arcs (Pitcairn-SSR Tools, section 6.5). The tile's views
+# keep the router's default, with which the top was laid out.
 RELEASE ?= 1.2
 GATED   := $(BUILD)/gated
 

@@ -127,10 +127,10 @@ $(TILE_LEF): $(tile)/abstract.hash
 # loaded every view would take the slow clock-to-output.
 define timing_view
 $(tile)/view_$(1).hash: $(tile)/final.odb FORCE
-	$$(call stamp,$$(PNR_VERSION) view $(1) $(2) $(ssr_tile_VIEW_SDC) $(VIEW_HOOK),$(tile)/final.hash flow/timing_view.tcl $(VIEW_HOOK) $$(call flow_common,ssr_tile))
+	$$(call stamp,$$(PNR_VERSION) view $(1) $(2) $(ssr_tile_VIEW_SDC),$(tile)/final.hash flow/timing_view.tcl $$(call flow_common,ssr_tile))
 
 $(2): $(tile)/view_$(1).hash
-	$$(call run_stage,ssr_tile,flow/timing_view.tcl,view_$(1),$(1),$(2) VIEW_SDC=$(ssr_tile_VIEW_SDC) VIEW_HOOK=$(VIEW_HOOK))
+	$$(call run_stage,ssr_tile,flow/timing_view.tcl,view_$(1),$(1),$(2) VIEW_SDC=$(ssr_tile_VIEW_SDC))
 endef
 
 $(eval $(call timing_view,SS,$(TILE_LIB)))
@@ -260,7 +260,9 @@ $(top)/abstract.hash: $(top)/final.odb FORCE
 $(TOP_LEF): $(top)/abstract.hash
 	$(call run_stage,ssr_top,flow/abstract_ssr_top.tcl,abstract,,$@)
 
-# top_view(corner, file): as timing_view, one session a corner.
+# top_view(corner, file): as timing_view, one session a corner. VIEW_HOOK,
+# which release 2.0 sets, is sourced before the view is written. The tile's
+# views, which the top's synthesis and layout read, are written without it.
 define top_view
 $(top)/view_$(1).hash: $(top)/final.odb FORCE
 	$$(call stamp,$$(PNR_VERSION) view $(1) $(2) $(VIEW_HOOK),$(top)/final.hash flow/timing_view.tcl $(VIEW_HOOK) $$(call flow_common,ssr_top))

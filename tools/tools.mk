@@ -30,8 +30,8 @@ PNR_THREADS := 4
 PNR_FLAGS   := -exit -no_splash -threads $(PNR_THREADS)
 PNR_VERSION  = $(shell $(PNR) --version)
 
-# Release 2.0 writes its timing views with the router's timer set as the
-# sign-off timer reads them (no joint-input term).
+# Release 2.0 writes the top's timing views with the router's timer set as
+# the sign-off timer reads them (no joint-input term).
 PNR_VIEW_HOOK := tools/view_timer.tcl
 
 # ------------------------------------------------------------------------------

@@ -345,12 +345,12 @@ with the rest.
 ====  ==================================================  ========  ==================================================  ===============================
 No.   Failing case                                        Severity  Fix                                                 Covered by
 ====  ==================================================  ========  ==================================================  ===============================
-50    The top's SS view gave 28.13 ps for the setup arc   moderate  Release 2.0 writes the views of both levels with    ``make check-views`` (SS
-      of ``s_axis_surfel_tvalid`` (rise) where flat                 the term off (Pitcairn-SSR Tools, section 6.5);     1.47 ps, FF 0.53 ps); the
-      timing gave 22.32 ps. The router's timer adds a               the top is laid out again from the tile's new       views of releases 1.0 to 1.2
-      joint-input delay where a port reaches several                views. The term only ever raised an entry, so the   are listed in the
-      inputs of one gate, and the sign-off timer has                views of releases 1.0 to 1.2 are pessimistic at     integration notes
-      none; the tile's views carried up to 12.4 ps of               the level above and stay as released.               (section 10.3)
+50    The top's SS view gave 28.13 ps for the setup arc   moderate  Release 2.0 writes the top's views with the term    ``make check-views``; the
+      of ``s_axis_surfel_tvalid`` (rise) where flat                 off (Pitcairn-SSR Tools, section 6.5). The tile's   tile's views and those of
+      timing gave 22.32 ps. The router's timer adds a               views keep it, since a top laid out from views      releases 1.0 to 1.2 are
+      joint-input delay where a port reaches several                without it came out worse (run record top-2.0,      listed in the integration
+      inputs of one gate, and the sign-off timer has                trial 8). The term only ever raised an entry, so    notes (section 10.3)
+      none; the tile's views carried up to 12.4 ps of               those views are pessimistic at the level above.
       it on the hold arcs of its configuration inputs.
 51    The normalizer's miter against release 1.2 did      moderate  The equality is proved in three parts that each     ``make check-gating-proof``
       not decide: its multipliers are bit-blasted on                decide: datapath, levels and loads (Pitcairn-SSR    (each part also fails on its

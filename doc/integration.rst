@@ -738,19 +738,23 @@ the tile with its LEF and found no difference.
 
 The router's timer, with which the views are written, adds a delay and a
 slew to each arc where it takes several inputs of one gate to switch
-together. The sign-off timer has no such term. Release 2.0 writes the views
-of both levels with the term off (Pitcairn-SSR Tools, section 6.5), and its
-top's views agree with flat timing within 1.47 ps at SS and 0.53 ps at FF
-(run record release-2.0). The views of releases 1.0 to 1.2 were written
-with the term on, as released. Written again from the same layouts with it
+together. The sign-off timer has no such term. Release 2.0 writes the
+top's views with the term off (Pitcairn-SSR Tools, section 6.5), and they
+agree with flat timing within the figures of run record release-2.0. The
+tile's views of release 2.0 keep the term, because the top was synthesized
+and laid out from them: a top laid out from tile views without it took 0.49
+mW more of its own power and lost 27 ps of setup and 7 ps of hold slack
+(run record top-2.0, trial 8). The views of releases 1.0 to 1.2 were
+written with the term on, as released. Written again from the same layouts with it
 off, the release 1.0 tile's views differ by up to 10.2 ps on setup and 9.0
 ps on hold arcs at SS (6.8 ps on hold at FF), the release 1.2 top's by up
 to 1.3 ps, and the 2.0 tile's by up to 12.4 ps (hold of ``cfg_band[8]`` at
 SS). The term only ever raised setup, hold and minimum period entries, by
 more than 0.5 ps in 2,900 entries of the release 1.0 tile's SS and FF views,
-lowered none, and changed no clock to output arc, so the views of releases
-1.0 to 1.2 are pessimistic at the level above by up to those figures, never
-optimistic (Pitcairn-SSR Tools, section 6.5, gives the runs).
+lowered none, and changed no clock to output arc, so the tile's views of
+release 2.0 and the views of releases 1.0 to 1.2 are pessimistic at the
+level above by up to those figures, never optimistic (Pitcairn-SSR Tools,
+section 6.5, gives the runs).
 
 10.4 Power Intent
 -----------------

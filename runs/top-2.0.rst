@@ -99,7 +99,39 @@ Trial  Change                                           Result
 5      busy flag from the sequencer, unregistered       global route overflow (145%)
 6      busy flag registered at the normalizer           routes clean, isolation passes
 7      scan_en hold against its window                  slack passes in every mode
+8      tile views without the joint-input term          worse on every figure; rejected
 =====  ===============================================  ===================================
+
+Trial 8 came after the release layout. The top's SS view differed from
+flat timing by 5.81 ps on one arc, because the router's timer adds a
+joint-input term that the sign-off timer lacks (Pitcairn-SSR Tools, section
+6.5). With the term off for the views of both levels, the tile's views lost
+up to 12.4 ps on setup and hold arcs, the top's synthesis read them, and
+the top was laid out again from the same RTL. A clean build of commit
+``de7a700`` gave SIGNOFF PASS on the tile, and on the top every check but
+the record passed. The top's figures against the release layout are
+listed below.
+
+==============================  ================  ================
+Figure                          Release layout    Trial 8
+==============================  ================  ================
+Synthesized cells               13,751            13,751
+Instances in the netlist        23,857            24,990
+Hold buffers                    1,446             2,327
+Cell area (um2)                 2,954.2           3,035.6
+Wire length (um)                208,762           216,030
+Setup slack at SS               +39.6 ps          +12.7 ps
+Hold slack at FF                +10.8 ps          +3.5 ps
+Own power                       4.352 mW          4.842 mW
+Power with the tiles            51.85 mW          52.34 mW
+==============================  ================  ================
+
+The record check failed on cell area, wire length, setup slack and own
+power, which lay beyond its 2% from the release figures. Why the less
+pessimistic views gave 881 more hold buffers was not traced. The tile's
+views therefore keep the term, with which the release layout was made, and
+only the top's hand-off views are written without it (commit ``d6ed4a1``).
+The layout is then the release layout again, byte for byte.
 
 4 Not Checked
 =============

@@ -44,8 +44,8 @@ release-1.2         top    release PASS   +40.8       0     +9.8   0      0 / 12
 power-baseline      both   power split    n/a         n/a   n/a    n/a    n/a             n/a
 tile-2.0            tile   SIGNOFF PASS   +31.4       0     +9.6   0      0 (judged)      2,949
 top-2.0             top    SIGNOFF PASS   +39.6       0     +10.8  0      0 (judged)      2,954 own
-release-2.0         tile   SIGNOFF PASS   +31.4       0     +9.6   0      0 (judged)      2,949
-release-2.0         top    SIGNOFF PASS   +39.6       0     +10.8  0      0 (judged)      2,954 own
+release-2.0         tile   release PASS   +31.4       0     +9.6   0      0 / 10,467      2,949
+release-2.0         top    release PASS   +39.6       0     +10.8  0      0 / 128,117     2,954 own
 ==================  =====  =============  ==========  ====  =====  =====  ==============  ==========
 
 The rows from own-checks to views read the layouts of top-signoff and
@@ -66,8 +66,9 @@ and time nothing.
 power-baseline splits the power of the release 1.2 sign-off runs by unit
 and group. tile-2.0 and top-2.0 are the layout trials of release 2.0 in
 ``build/gated``, ending in the release layouts, and release-2.0 built them
-again from a clean checkout, byte for byte the same. Their stock DRC
-markers were not counted.
+again from a clean checkout, byte for byte the same, and ran the release
+bars on both. The stock DRC markers of tile-2.0 and top-2.0 were not
+counted.
 Flat rows give the worst of every mode, the hold of own-checks leaving out
 the tiles in shift (run record capture-timing).
 

@@ -6,65 +6,60 @@
 release-2.0: Release 2.0
 =====================================
 
-Release 2.0 is the build of commit ``7506892``. It has the function of
+Release 2.0 is the build of commit ``d6ed4a1``. It has the function of
 release 1.2 and gates the clocks of the tile's enabled registers and of the
-top's normalizer and beat register (Pitcairn-SSR Specification, section 12;
-run records tile-2.0 and top-2.0). A fresh clone of commit ``d062ce3``, with
+top's normalizer and beat register (Pitcairn-SSR Specification, section
+12; run records tile-2.0 and top-2.0). A fresh clone of ``d6ed4a1``, with
 ``build/`` linked to an empty folder, ran ``make signoff``: it synthesized
-and laid out both levels in ``build/gated`` and ran the sign-off command on
-the tile and then the top. While the top's sign-off ran, the clone was moved
-to ``7506892``, whose commits after ``d062ce3`` change only the record rows
-of the top, two own check scripts (the gate check's enable rule and the
-mutant runs' cell paths), the gate pulse check and documents, so no layout
-or sign-off input of the build changed before it was read. The top's record
-check read the rows of ``7506892``. Both configurations gave SIGNOFF PASS,
-goals and record included, and the own checks and the hand-off then ran on
-``7506892``.
+and laid out both levels in ``build/gated``, ran the sign-off command on
+the tile and then the top, ran every own check of release 2.0 and made the
+hand-off, and exited 0 after 115 minutes. The release 1.x layouts and the
+release runs below ran beside it, so its time does not compare with
+earlier builds. Both configurations gave SIGNOFF PASS, goals and record
+included, and every own check passed.
 
-``make signoff`` then stopped in its first group of own checks, at the
-top's timing view at SS against flat timing, in 62 minutes.
+While its own checks ran, ``signoff run --release`` was run on the tile and
+then on the top of that build, each with its own ``--out``. Both gave
+SIGNOFF PASS with the release bars (tile 28 checks, top 30), in 24 and 28
+minutes. ``signoff/pending`` and ``tb/pending`` do not exist in the
+project, so nothing is open at the sign-off. ``make signoff-release-1.2``
+then ran once on the same build and gave SIGNOFF PASS on the release 1.0
+tile (28 checks) and the release 1.2 top (31 checks). Its own checks of
+release 1.2 and its hand-off were still running when this record was
+written. The release 1.x
+layouts had been built in that build beside the release 2.0 sign-off, from
+the same checkout, by ``make layout-tile layout-top eco-src eco-synth
+eco-layout scan-layout``, and the routed DEFs of the release 1.0 tile and
+top and of the release 1.1 and 1.2 tops equal those of run record
+release-1.2 byte for byte. CI (``.ci/run``) passed 12 of 12 steps on a
+fresh clone of ``830be8a`` with an empty HOME, in 26 minutes 29 seconds
+while the release 1.2 sign-off ran beside it; alone, on a fresh clone of
+``1157e87``, it had taken 13 minutes 45 seconds. The commits after
+``830be8a`` change documents and run records only.
 
-.. code-block:: text
+The layouts of both levels are byte for byte those of the earlier clean
+build of commit ``7506892`` (section 1). Since that build, two things
+changed. The top's timing views are written with the router's timer set as
+the sign-off timer reads the arcs, which brought the SS view's largest
+difference from flat timing from 5.81 ps, above the check's 5 ps bound, to
+1.85 ps (design review, finding 50; Pitcairn-SSR Tools, section 6.5). And
+the normalizer is proved equal to release 1.2 in three decided parts
+(Pitcairn-SSR Specification, section 12.7; design review, finding 51). A
+clean build of ``de7a700``, which also wrote the tile's views without the
+term, laid the top out again from them; that top failed the record check
+on four figures and was rejected (run record top-2.0, trial 8).
 
-   liberty 1848 arcs compared from 1848 flat paths, bound 5.0 ps
-   setup    508     +5.81    -0.04  s_axis_surfel_tvalid rise (u_input.wait_count_q[3]$_SDFFE_PP0P_/D)
-     setup: 1 arcs differ by more than 5.0 ps, worst +5.81 ps at s_axis_surfel_tvalid
-   FAIL: abstract against flat timing, 1 faults, largest difference 5.81 ps
-
-The view gives 28.13 ps for that arc and flat timing 22.32 ps. Every other
-check of that group passed (X after reset, isolation with all five runs,
-shift through 36 chains, SLVT, carries, the accumulator proof, flat timing
-in five modes at SS and FF, the placed checks and the tile rows). The rest
-of the recipe was then run on the same build with the same targets and
-variables (``make BUILD=build/gated RELEASE=2.0 ...``): the FF view check
-(largest difference 2.67 ps), the floorplan and placed checks, both netlist
-proofs (EQUIVALENT), ``check-gating-proof`` (the unchanged modules and the
-beat gate proved, both normalizer tasks undecided after their 300 s
-time-outs, printed as open), ``check-gates``, ``check-gate-mutants`` (38 of
-42 caught, the survivors held open), the capture simulation and its seven
-failing runs, and ``make handoff`` (42 files). All passed but the open
-proof. Release 2.0 is therefore signed off by the sign-off command at both
-levels, and misses one own check, the SS view, by 0.81 ps.
-
-On that build ``signoff run --release`` was then run on the tile and on the
-top, each with its own ``--out``, one after the other. Both gave SIGNOFF
-PASS with the release bars (tile 28 checks, top 30). ``signoff/pending`` and
-``tb/pending`` do not exist in the project, so nothing is open at the
-sign-off. ``make signoff-release-1.2`` ran once, on a fresh clone of commit
-``e3965ad`` whose release 1.x inputs are those of ``7506892`` but for two
-scripts that read the same files for release 1.x (the count check's
-patched file and the proof script, restored to its release 1.2 text), and
-gave SIGNOFF PASS on the release 1.0 tile (28 checks) and the release 1.2
-top (31 checks), every own check of release 1.2 and its hand-off, in 125
-minutes. Releases 1.0 and 1.1 rebuilt byte for byte there. CI
-(``.ci/run``), which now checks release 2.0, passed 12 of 12 steps in 13
-minutes 45 seconds on a fresh clone of ``1157e87`` with an empty HOME.
+The commits after ``d6ed4a1`` change documents, run records, a comment of
+the view hook script and the tools' notes. The comment changes the hook's
+hash, so a build of a later commit writes the top's views again; they came
+out byte for byte the same on the working build.
 
 1 Build
 =======
 
-The routed DEFs and netlists of release 2.0 are listed below by SHA-256.
-The clean build's files equal those of the working build on which run
+The routed DEFs and netlists of release 2.0 and the top's SS and FF views
+are listed below by SHA-256. The clean build's layout files equal those of
+the clean build of ``7506892`` and of the working build on which run
 records tile-2.0, top-2.0, capture-sim (section 6) and fault-sample
 (section 6) were made, and on which the record rows were written.
 
@@ -75,6 +70,8 @@ tile ``final.def``             ``d1e0527d21575244``
 tile ``final.v``               ``45f613b969d5b56e``
 top ``final.def``              ``0961940d4e500467``
 top ``final.v``                ``ebebc5d5a5769f86``
+top ``ssr_top.lib`` (SS)       ``41392d4588249537``
+top ``ssr_top_ff.lib``         ``3f39898ea303e1ad``
 =============================  ================================================================
 
 2 Verdicts
@@ -86,6 +83,17 @@ The verdict lines of the clean build's sign-off runs follow.
 
    SIGNOFF PASS ssr_tile_gated: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS ssr_top_gated: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release runs (``--release``, out folders ``build/gated/rel_tile`` and
+``build/gated/rel_top``) and ``make signoff-release-1.2`` on the same build
+ended as follows.
+
+.. code-block:: text
+
+   SIGNOFF PASS ssr_tile_gated: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ssr_top_gated: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ssr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ssr_top_scan: 31 passed; not applicable: antenna, rebuilt, faults
 
 The top's goals read ``power_mw`` 51.85 (at most 56.5), ``own_power_mw``
 4.35 (at most 6.35), ``bench_throughput_pct`` 100 and ``die_area_um2``
@@ -149,7 +157,7 @@ The own checks on the clean build gave the figures below.
 Check                               Release 2.0
 ==================================  ========================================================
 Flat timing, 5 modes, SS and FF     setup +25.2 ps (func_on SS), hold +9.7 ps (FF)
-Top views against flat timing       SS 5.81 ps on one arc (bound 5 ps), FF 2.67 ps
+Top views against flat timing       SS 1.85 ps, FF 0.81 ps (bound 5 ps)
 Isolation                           5 runs pass, rail loss known by edge 13
 X after reset                       454 cycles, 192 pixels, known
 Shift                               36 chains, longest 821
@@ -157,15 +165,19 @@ Capture, tile, top and full         0 wrong, 0 unknown; 7 failing runs fail
 Clock gates in the layout           pass at SS, TT and FF, largest distance 35.7 um
 Gate mutants                        38 of 42 caught, survivors held open
 Netlists against RTL                EQUIVALENT at both levels
-RTL against release 1.2             diff and beat gate proved, normalizer open
+RTL against release 1.2             diff and beat gate proved; normalizer proved in
+                                    three parts, each failing on its bad copy; direct
+                                    miter undecided (2 tasks)
 Tile power rows                     5.913 to 5.937 mW, u_tile3 highest
 ==================================  ========================================================
 
 5 Not Checked
 =============
 
-The top's SS timing view misses the view check's bound by 0.81 ps on one
-arc, and its cause was not traced. The release 2.0 RTL is not proved equal
-to release 1.2 as a whole: the normalizer's proof in ``make
-check-gating-proof`` is undecided (README, Open). The stuck-at figures are samples, and the combined IR drop is the
-sum of two worst figures at different places.
+The normalizer's equality with release 1.2 joins three proved parts by the
+argument of the specification, section 12.7, which no tool runs, and its
+direct miter does not decide within its time-out. The tile's views keep
+the router's joint-input term and are pessimistic at the level above by up
+to 12.4 ps on its configuration inputs. The stuck-at figures are samples,
+and the combined IR drop is the sum of two worst figures at different
+places.

@@ -24,9 +24,9 @@ SIGNOFF PASS with the release bars (tile 28 checks, top 30), in 24 and 28
 minutes. ``signoff/pending`` and ``tb/pending`` do not exist in the
 project, so nothing is open at the sign-off. ``make signoff-release-1.2``
 then ran once on the same build and gave SIGNOFF PASS on the release 1.0
-tile (28 checks) and the release 1.2 top (31 checks). Its own checks of
-release 1.2 and its hand-off were still running when this record was
-written. The release 1.x
+tile (28 checks) and the release 1.2 top (31 checks), passed every own
+check of release 1.2 and made its hand-off, and exited 0 after 101 minutes,
+part of them beside CI. The release 1.x
 layouts had been built in that build beside the release 2.0 sign-off, from
 the same checkout, by ``make layout-tile layout-top eco-src eco-synth
 eco-layout scan-layout``, and the routed DEFs of the release 1.0 tile and

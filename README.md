@@ -12,8 +12,7 @@ outlines, pins, pin order and floorplan of release 1.2. A clean checkout of
 PASS on the tile (28 checks) and the top (30 checks) with the three power
 goals met, passed every own check and made the hand-off. `signoff run
 --release` then gave SIGNOFF PASS on both, and `make signoff-release-1.2`
-on the same build gave SIGNOFF PASS on the release 1.0 tile and the release
-1.2 top; its own checks were still running at this commit (run record
+passed on the same build, sign-off, own checks and hand-off (run record
 release-2.0). Release 2.0 is signed off. The power at the workload is listed below against release 1.2 and the
 bounds of release 2.0.
 

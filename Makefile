@@ -58,8 +58,9 @@ ssr_top_RESETS  := core_rst_n cfg_rst_n
 # keep the router's default, with which the top was laid out.
 RELEASE ?= 1.2
 GATED   := $(BUILD)/gated
+SPARES  := $(BUILD)/spares
 
-ifeq ($(RELEASE),2.0)
+ifneq ($(filter 2.0 2.1 2.2,$(RELEASE)),)
 GATING_PATCHES       := $(sort $(wildcard gating/*.patch))
 ssr_top_RTL          := $(addprefix $(BUILD)/eco/src/,$(ssr_top_RTL))
 ssr_tile_GATING      := $(SYNTH_GATING)
@@ -71,6 +72,29 @@ VIEW_HOOK            := $(PNR_VIEW_HOOK)
 ssr_top_FLOW_EXTRA   := REPAIR_TEST_CONTROLS=1
 FLOORPLAN_CHECK_EXTRA := --measured-utilization
 endif
+
+# ------------------------------------------------------------------------------
+# Release 2.1
+# ------------------------------------------------------------------------------
+
+# Release 2.1 is release 2.0 laid out again with spare cells, built by a
+# make with RELEASE=2.1 in its own folder. Its mode files add the clock
+# transition target to those of release 2.0.
+ifneq ($(filter 2.1 2.2,$(RELEASE)),)
+SDC_DIR             := constraints/r2.1
+ssr_tile_SDC        := $(SDC_DIR)/ssr_tile_func.sdc $(SDC_DIR)/ssr_tile_shift.sdc
+ssr_top_SDC         := $(SDC_DIR)/ssr_top_func_on.sdc $(SDC_DIR)/ssr_top_func_off.sdc $(SDC_DIR)/ssr_top_shift.sdc
+ssr_tile_SYNTH_SDC  := $(SDC_DIR)/ssr_tile_func.sdc
+ssr_top_SYNTH_SDC   := $(SDC_DIR)/ssr_top_func_on.sdc
+ssr_tile_PLACE_SDC  := $(SDC_DIR)/ssr_tile_func.sdc
+ssr_top_PLACE_SDC   := $(SDC_DIR)/ssr_top_func_on.sdc
+ssr_tile_VIEW_SDC   := $(SDC_DIR)/ssr_tile_scan_enable.sdc
+ssr_tile_SDC_FILES  += constraints/ssr_clock_transition.sdc $(sort $(wildcard $(SDC_DIR)/ssr_tile_*.sdc))
+ssr_top_SDC_FILES   += constraints/ssr_clock_transition.sdc $(sort $(wildcard $(SDC_DIR)/ssr_top_*.sdc))
+SCAN_STITCH_SCRIPT  := flow/spares.tcl
+spare_inputs         = scripts/scan_stitch.tcl flow/spare_cells.csv flow/spares_$(1).csv
+endif
+SDC_DIR ?= constraints
 
 # ------------------------------------------------------------------------------
 # Tile views at the top
@@ -160,6 +184,8 @@ include flow/eco_scan.mk
 include tests/eco.mk
 include tests/gate_mutants.mk
 include tests/gating_proof.mk
+include flow/aborted.mk
+include tests/spares.mk
 
 layout-tile: $(ssr_tile_LAYOUT)
 layout-top:  $(ssr_top_LAYOUT)
@@ -218,7 +244,7 @@ $(FLAT_DIR)/%.log: $(FLAT_TOP)/final.v $(BUILD)/ssr_tile/final.v flow/flat_timin
 	@mkdir -p $(@D)
 	@rm -f $@
 	FLOW_HOME=$(FLOW_HOME) CORNER=$(call flat_corner,$*) MODE=$(call flat_mode,$*) TILE_RESULTS=$(BUILD)/ssr_tile \
-	    TOP_RESULTS=$(FLAT_TOP) THREADS=$(PNR_THREADS) $(STA) -exit -no_splash flow/flat_timing.tcl \
+	    SDC=$(SDC_DIR)/ssr_top_$(call flat_mode,$*).sdc TOP_RESULTS=$(FLAT_TOP) THREADS=$(PNR_THREADS) $(STA) -exit -no_splash flow/flat_timing.tcl \
 	    > $@.run 2>&1 || { grep -h '^FAIL' $@.run; exit 1; }
 	@grep -q '^PASS' $@.run || { echo "FAIL: $@.run has no PASS line"; exit 1; }
 	@mv $@.run $@
@@ -260,13 +286,13 @@ HANDOFF_CHECKS           := $(SCAN)/checks
 HANDOFF_BUILD_ssr_tile   := release 1.0
 HANDOFF_BUILD_ssr_top    := release 1.2, test mode ECO on release 1.1
 
-# Release 2.0 delivers both levels from its own folder.
-ifeq ($(RELEASE),2.0)
+# Releases 2.0 and 2.1 deliver both levels from their own folders.
+ifneq ($(filter 2.0 2.1,$(RELEASE)),)
 HANDOFF_FROM_ssr_top     := $(BUILD)/ssr_top
 HANDOFF_SIGNOFF_ssr_top  := $(SIGNOFF_OUT_ssr_top)
 HANDOFF_CHECKS           := $(CHECKS)
-HANDOFF_BUILD_ssr_tile   := release 2.0
-HANDOFF_BUILD_ssr_top    := release 2.0
+HANDOFF_BUILD_ssr_tile   := release $(RELEASE)
+HANDOFF_BUILD_ssr_top    := release $(RELEASE)
 endif
 
 # The tile's rails are its own supply pins, which the top joins to VDD_SPLAT
@@ -287,7 +313,7 @@ handoff_copies = $(1).gds|$(HANDOFF_FROM_$(1))/final.gds|gds-$($(1)_SHORT) \
                  $(1)_tt.lib|$(HANDOFF_FROM_$(1))/$(1)_tt.lib|views-$($(1)_SHORT) \
                  $(1)_ff.lib|$(HANDOFF_FROM_$(1))/$(1)_ff.lib|views-$($(1)_SHORT)
 handoff_upf    = $(1).upf|upf/$(1).upf|handoff
-handoff_sdcs   = $(foreach mode,$($(1)_MODES),$(1)_$(mode).sdc|constraints/$(1)_$(mode).sdc|handoff)
+handoff_sdcs   = $(foreach mode,$($(1)_MODES),$(1)_$(mode).sdc|$(SDC_DIR)/$(1)_$(mode).sdc|handoff)
 handoff_irs    = $(foreach rail,$($(1)_RAILS),$(1)_ir_$(rail).png|$(HANDOFF_SIGNOFF_$(1))/ir/$(rail).voltage.csv|signoff)
 handoff_isos   = $(if $(filter ssr_top,$(1)),$(foreach file,$(iso_handoff),iso/$(file)|$(HANDOFF_CHECKS)/iso/$(file)|check-iso))
 handoff_list   = $(foreach level,ssr_tile ssr_top,$(addprefix $(level)/,$(call handoff_copies,$(level)) \
@@ -315,7 +341,7 @@ $(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF_FROM_$(1))/final.odb flow/write_sdc.tcl
 	@rm -f $$@ $(BUILD)/$(1)/handoff_$(2).log
 	FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow LEVEL=$(1) RESULTS=$(HANDOFF_FROM_$(1)) THREADS=$(PNR_THREADS) \
 	    TILE_LEF=$(HANDOFF_FROM_ssr_tile)/ssr_tile.lef TILE_LIB=$(HANDOFF_FROM_ssr_tile)/ssr_tile.lib \
-	    SDC=constraints/$(1)_$(2).sdc SDC_OUT=$$@ \
+	    SDC=$(SDC_DIR)/$(1)_$(2).sdc SDC_OUT=$$@ \
 	    $$(PNR) $$(PNR_FLAGS) flow/write_sdc.tcl > $(BUILD)/$(1)/handoff_$(2).log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/handoff_$(2).log; exit 1; }
 endef
@@ -374,13 +400,13 @@ handoff-files: $(handoff_files) scripts/manifest.py scripts/upf_check.py
 	    $(foreach level,ssr_tile ssr_top,--build $(level) '$(HANDOFF_BUILD_$(level))') \
 	    $(foreach entry,$(handoff_list),--file $(subst |, ,$(entry)))
 
-# make handoff delivers release 2.0 from its own folder, and
+# make handoff delivers release 2.1 from its own folder, and
 # handoff-release-1.2 the release 1.2 views from this one.
-ifeq ($(RELEASE),2.0)
+ifneq ($(filter 2.0 2.1,$(RELEASE)),)
 handoff: handoff-files
 else
 handoff:
-	$(MAKE) $(gated_vars) handoff
+	$(MAKE) $(spares_vars) handoff
 
 handoff-release-1.2: handoff-files
 endif
@@ -429,8 +455,12 @@ check-views: $(addprefix check-views-,$(VIEWS_CORNERS))
 # The top's bench gives every tile row its own activity. The tile's power and
 # IR checks run once for each row, and the top's IR analysis must count at
 # least the most active row's power.
-TILE_CONFIG   := $(if $(filter 2.0,$(RELEASE)),signoff/ssr_tile_gated.toml,signoff/ssr_tile.toml)
-TILE_POWER_IN := $(if $(filter 2.0,$(RELEASE)),signoff/ssr_top_gated.toml,signoff/ssr_top_tile_1_0.toml)
+TILE_CONFIG_2.0   := signoff/ssr_tile_gated.toml
+TILE_POWER_IN_2.0 := signoff/ssr_top_gated.toml
+TILE_CONFIG_2.1   := signoff/ssr_tile_spares.toml
+TILE_POWER_IN_2.1 := signoff/ssr_top_spares.toml
+TILE_CONFIG       := $(or $(TILE_CONFIG_$(RELEASE)),signoff/ssr_tile.toml)
+TILE_POWER_IN     := $(or $(TILE_POWER_IN_$(RELEASE)),signoff/ssr_top_tile_1_0.toml)
 .PHONY: power-rows
 power-rows: layout-tile
 	$(PYTHON) scripts/tile_row_power.py --out $(BUILD)/power_rows --jobs 4 --config $(TILE_CONFIG) \
@@ -440,21 +470,31 @@ power-rows: layout-tile
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Release 2.0 is built and signed off by a second make in its own folder:
-# both levels from the sources to GDS, the sign-off command on the tile and
-# then the top, whose levels check reads the tile's report, the project's
-# own checks, and last the hand-off. The tops of earlier releases keep their
-# own targets, and each reads the release 1.0 tile's report.
+# Each release from 2.0 is built and signed off by a second make in its own
+# folder: both levels from the sources to GDS, the sign-off command on the
+# tile and then the top, whose levels check reads the tile's report, the
+# project's own checks, and last the hand-off. The tops of earlier releases
+# keep their own targets, and each reads the release 1.0 tile's report.
 gated_vars = BUILD=$(GATED) RELEASE=2.0 FLAT_MODES="$(FLAT_MODES) scan_enable" \
              xprop_bench="$(addprefix $(GATED)/eco/src/tests/,ssr_host.sv ssr_xprop_tb.sv)" \
              iso_bench="$(addprefix $(GATED)/eco/src/tests/,cases/ssr_tile_off.sv ssr_host.sv ssr_iso_tb.sv)"
+spares_vars = BUILD=$(SPARES) RELEASE=2.1 FLAT_MODES="$(FLAT_MODES) scan_enable" \
+              xprop_bench="$(addprefix $(SPARES)/eco/src/tests/,ssr_host.sv ssr_xprop_tb.sv)" \
+              iso_bench="$(addprefix $(SPARES)/eco/src/tests/,cases/ssr_tile_off.sv ssr_host.sv ssr_iso_tb.sv)"
 
-.PHONY: signoff layout-2.0 release-2.0 signoff-release-1.0 signoff-release-1.1 signoff-release-1.2
+.PHONY: signoff layout-2.0 layout-2.1 release-2.0 release-2.1 signoff-release-1.0 signoff-release-1.1 \
+        signoff-release-1.2 signoff-release-2.0
 signoff:
-	$(MAKE) $(gated_vars) release-2.0
+	$(MAKE) $(spares_vars) release-2.1
 
 layout-2.0:
 	$(MAKE) $(gated_vars) layout-tile layout-top
+
+layout-2.1:
+	$(MAKE) $(spares_vars) layout-tile layout-top
+
+signoff-release-2.0:
+	$(MAKE) $(gated_vars) release-2.0
 
 ifeq ($(RELEASE),2.0)
 release-2.0: layout-tile layout-top
@@ -466,11 +506,25 @@ release-2.0: layout-tile layout-top
 	$(MAKE) handoff
 endif
 
-# The README picture of release 2.0, the routed top beside one routed tile.
-.PHONY: readme-picture-2.0
+ifeq ($(RELEASE),2.1)
+release-2.1: layout-tile layout-top
+	signoff run signoff/ssr_tile_spares.toml --out $(SIGNOFF_OUT_ssr_tile)
+	signoff run signoff/ssr_top_spares.toml  --out $(SIGNOFF_OUT_ssr_top)
+	$(MAKE) -j4 checks check-flat check-views check-place-tile check-tile check-top power-rows check-spares
+	$(MAKE) equiv-tile equiv-top check-gating-proof check-gates check-gate-mutants check-spares-fault
+	$(MAKE) check-capture check-capture-fault
+	$(MAKE) handoff
+endif
+
+# The README pictures, the routed top beside one routed tile.
+.PHONY: readme-picture-2.0 readme-picture-2.1
 readme-picture-2.0: layout-2.0 scripts/readme_picture.py
 	$(PYTHON) scripts/readme_picture.py --top $(GATED)/ssr_top/final.png --tile $(GATED)/ssr_tile/final.png \
 	    --out runs/img/release-2.0-layout.png
+
+readme-picture-2.1: layout-2.1 scripts/readme_picture.py
+	$(PYTHON) scripts/readme_picture.py --top $(SPARES)/ssr_top/final.png --tile $(SPARES)/ssr_tile/final.png \
+	    --out runs/img/release-2.1-layout.png
 
 # Release 1.2: both levels of release 1.0, the patched sources and their
 # synthesis, and both ECOs on the routed top, then the sign-off of the tile

@@ -783,3 +783,168 @@ Each part fails on a bad copy: a datapath that drops one bit less in a
 partial product, a stage 6 register that reads itself, and a gate whose
 history has four bits, which the loads proof fails with a trace. A cover
 shows the gate closed after the reset.
+
+13 Spare Cells
+==============
+
+Release 2.1 is release 2.0 laid out again with spare gates and spare scan
+flip-flops in the base layers, so that a late change can be made in the
+metal and via masks alone. Its RTL, patches and testbench are those of
+release 2.0. Both levels keep the outlines, pins, pin order and floorplan of
+release 2.0.
+
+13.1 Late Changes
+-----------------
+
+The spare mix follows from the changes that this block has needed and can
+be expected to need. The table below lists the kit cells that the two
+earlier ECOs added and that the STATUS.ABORTED change of section 14 needs
+when it is worked through the release 2.1 top netlist.
+
+=========================  =================================================
+Change                     Cells
+=========================  =================================================
+STATUS.IDLE (release 1.1)  two DFFHQNx1, INVx1, NAND2x1, AOI21x1, five
+                           AND5x1, OR2x2, NOR3x1, AO21x1
+test mode (release 1.2)    two SDFHx1, BUFx4 at a port, four BUFx2 for hold
+STATUS.ABORTED             two SDFHx1 (clk_core and clk_cfg), NOR3x1 and
+                           AND4x1 for the write decode, two NOR2x1, two
+                           NAND2x1 and an INVx1 for the flag, AO21x1 for
+                           the read, BUFx2 for hold where needed
+=========================  =================================================
+
+Other plausible changes are a changed reset value of a control register
+(an inverter or a tie cell into the reset term), an extra term in a tile's
+band test (a two- or three-input gate and an AOI or OAI into the compare),
+a gated enable (a NAND or NOR into a clock gate's enable) and a corrected
+read or decode bit (an exclusive OR or a two-way select). Wide decodes are
+built from NAND3, NOR3 and AND4 cells, and a two-way select from AO22x1
+with an inverter, since the kit has no MUX2 cell.
+
+13.2 Set Contents
+-----------------
+
+Every set holds the cells below, all of RVT, the flavor of the earlier
+ECOs. A change that needs more than one set takes the next nearest. The
+kit's reduced cells (``*xp*``) are left out, as elsewhere in the design.
+
+==================  =====  =====================================================
+Kit cell            Count  Use
+==================  =====  =====================================================
+INVx1               2      polarity, select of a two-way select
+BUFx2               2      hold and slew repair on a changed net
+BUFx4               1      a longer net or a port
+NAND2x1, NOR2x1     2, 2   small terms
+NAND3x1, NOR3x1     1, 1   decode terms
+AND4x1, OR2x2       1, 1   wide decode, merge of two terms
+AOI21x1, OAI21x1    1, 1   set, clear and hold terms of a flag
+AOI22x1, OAI22x1    1, 1   two-term merges
+AO21x1, AO22x1      1, 1   read terms, two-way select
+XOR2x1, XNOR2x1     1, 1   compare and parity bits
+TIELOx1, TIEHIx1    1, 1   input ties, constants for an ECO
+SDFHx1              2      one flag or stage each, on the level's core clock
+==================  =====  =====================================================
+
+The set in the top's control block holds two more SDFHx1 on clk_cfg, since
+the clk_cfg registers all sit there. A set has 25 cells (27 in the control
+block) and 3.106 um2 of cell area (3.835 um2).
+
+13.3 Distance and Sites
+-----------------------
+
+An ECO adds delay in two wires, from a released pin to the set and from the
+set back to a released pin, and in up to three gates of the set. For a
+NAND2x1 of RVT at SS, which adds 6.4 ps per fF, and the signal wire of the
+router's estimate (0.173 fF and 32.3 ohm per um), a wire of length D adds
+about 1.11 D + 0.0028 D^2 ps. Three gates with short wires add about
+105 ps. The plan allows an ECO 170 ps at SS, a sixth of the period, which
+the control and lane paths of section 13.1 keep (the IDLE change's new
+paths kept 447 ps and more, run record eco-idle). Two wires of 25 um add
+59 ps, so every standard cell of a level must lie within 25 um of a full
+set, measured centre to centre in x plus y. At FF the same path keeps at
+least three gate delays, about 30 ps, so an ECO meets hold unless it joins
+two registers with no gate between them, and the set's BUFx2 pair serves
+that case.
+
+The sites follow the floorplan of section 6. The tile holds eight sets on
+a grid of four columns and two rows over its lanes and accumulators, so
+that no point of the core is more than 23.7 um from a site. The top's cells
+lie in the west block, the spine channel and the east block, and the
+column channels hold none. The top holds 17 sets, listed below with their
+sites (die coordinates of the set's centre).
+
+============  ======  ===================  ===================================
+Set           Region  Site (um)            Serves
+============  ======  ===================  ===================================
+control       west    3.942, 19.000        control block and register slave
+                                           at the south edge, two clk_cfg
+                                           flip-flops more
+input         west    3.942, 57.105        surfel input, clock muxes
+west_north    west    3.942, 95.000        surfel input, north end
+spine0..9     spine   26.544 + 38.4 k,     spine registers, clamps and return
+                      57.105               merge, one every 38.4 um
+east0..3      east    394.527, 14.681 +    normalizer and pixel output
+                      28.283 k
+============  ======  ===================  ===================================
+
+The plan files ``flow/spares_ssr_tile.csv``, ``flow/spares_ssr_top.csv``
+and ``flow/spare_cells.csv`` hold these sites and the set contents, and
+both the layout and the spare check read them.
+
+13.4 Connection
+---------------
+
+The spares are added after global placement, in the stage that stitches
+the chains, and are legalized with every other cell by detailed placement.
+Every input of a set's gates and flip-flops is tied to the set's TIELOx1,
+and the TIEHIx1 is left open, so that an ECO finds a 0 and a 1 in the set.
+Outputs are open. The gates, the tie cells and the tie net are marked
+do-not-touch, which keeps them through repair and fill. The flip-flops are
+not, because the tree builder stops at a do-not-touch register.
+
+The spare flip-flops' clock pins join the free-running net of their clock
+before the tree is built, the net with the most register clock pins that
+no clock gate drives (``clk`` in the tile, the outputs of the clock muxes
+of clk_core and clk_cfg at the top). An ECO that uses one therefore
+changes no net of the tree, and the tree is balanced with them in it. The
+cost is their clock pins' switching. The flip-flops are on no chain in the
+base. A used one joins the nearest chain in metal: the link between two
+neighbouring flip-flops of the chain is opened, the first drives the spare's
+SI and the spare's QN drives the second's SI, and its SE joins the nearest
+``scan_en`` net. The chain then grows by one, and its inversion count by
+one, which the shift and capture simulations read from the netlist.
+
+The tile's spares lie inside the tile, on VDD_SPLAT at the top, and serve
+the tile only. The top's lie in its own regions, on VDD, and serve the top
+only. A spare is never wired across a power domain, and no chain crosses
+one.
+
+Spares are not part of the planned size of section 9.1. The spare check
+(``make check-spares``) holds each level to this plan: the kinds and count
+of every set, every standard cell within 25 um of a full set, every input
+on its set's tie cell, no output loaded and no spare flip-flop on a chain.
+
+13.5 Clock Transition Target
+----------------------------
+
+The constraints of release 2.0 set no transition limit on clock paths, so
+the library limit of 320 ps applied. The register tables set the target.
+At SS, for a data transition of 20 ps, the setup time of DFFHQNx1 falls and
+its hold time rises as the clock transition grows, and the window of the
+two grows as listed below (ps).
+
+================  ======  ======  ======  ======  ======
+Clock transition  20      40      80      160     320
+================  ======  ======  ======  ======  ======
+Setup (rise)      16.2    14.9    9.8     2.6     -4.5
+Hold (fall)       18.3    24.1    34.6    47.2    66.3
+Window            34.5    39.0    44.4    49.8    61.8
+================  ======  ======  ======  ======  ======
+
+The window grows by 9.9 ps from 20 to 80 ps and by 27.3 ps to 320 ps. The
+target is 80 ps, a window growth within 1% of the period, and the largest
+index of the tables with that property, so no table is read beyond an
+index. Every mode file of release 2.1 sets it on the clock paths
+(``set_max_transition 80 -clock_path``), the tree builder aims at it, and
+the clock slew check holds every clock pin of both levels to it at SS, TT
+and FF.

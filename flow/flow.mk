@@ -10,8 +10,8 @@ PYTHON   ?= python3
 TILE_LEF ?= $(BUILD)/ssr_tile/ssr_tile.lef
 TILE_LIB ?= $(BUILD)/ssr_tile/ssr_tile.lib
 
-ssr_tile_PLACE_SDC := constraints/ssr_tile_func.sdc
-ssr_top_PLACE_SDC  := constraints/ssr_top_func_on.sdc
+ssr_tile_PLACE_SDC ?= constraints/ssr_tile_func.sdc
+ssr_top_PLACE_SDC  ?= constraints/ssr_top_func_on.sdc
 
 tile := $(BUILD)/ssr_tile
 
@@ -23,6 +23,11 @@ TILE_VIEWS  := $(TILE_LEF) $(TILE_LIB) $(TILE_LIB_TT) $(TILE_LIB_FF)
 ssr_tile_LAYOUT := $(tile)/final.odb $(tile)/final.gds $(tile)/final.png $(TILE_VIEWS)
 
 STAGES := floorplan pdn scan-swap global-place scan-stitch detail-place
+
+# Release 2.1 adds the spare cells in the stitch stage, with its own script
+# and plan files.
+SCAN_STITCH_SCRIPT ?= scripts/scan_stitch.tcl
+spare_inputs       ?=
 
 .PHONY: $(foreach stage,$(STAGES) check picture,$(stage)-tile $(stage)-top) \
         clock-tree-tile global-route-tile detail-route-tile fill-tile final-tile \
@@ -73,7 +78,7 @@ $(foreach level,ssr_tile ssr_top,\
                              $(if $(filter ssr_top,$(level)),flow/bumps_ssr_top.csv)))\
   $(eval $(call layout_stage,$(level),3_scan_swap,2_pdn.odb,scripts/scan_swap.tcl))\
   $(if $(filter ssr_tile,$(level)),$(eval $(call layout_stage,$(level),4_global_place,3_scan_swap.odb,flow/global_place.tcl)))\
-  $(eval $(call layout_stage,$(level),5_scan_stitch,4_global_place.odb,scripts/scan_stitch.tcl))\
+  $(eval $(call layout_stage,$(level),5_scan_stitch,4_global_place.odb,$(SCAN_STITCH_SCRIPT),,$(call spare_inputs,$(level))))\
   $(eval $(call layout_stage,$(level),6_detail_place,5_scan_stitch.odb,flow/detail_place.tcl)))
 
 # ------------------------------------------------------------------------------

@@ -8,16 +8,16 @@
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/ssr_tile_func.sdc"]
+sdc  = ["$sdc_dir/ssr_tile_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/ssr_tile_shift.sdc"]
+sdc  = ["$sdc_dir/ssr_tile_shift.sdc"]
 
 # scan_en free, so that it is timed to every SE pin in both directions
 [[mode]]
 name = "scan_enable"
-sdc  = ["constraints/ssr_tile_scan_enable.sdc"]
+sdc  = ["$sdc_dir/ssr_tile_scan_enable.sdc"]
 
 # ------------------------------------------------------------------------------
 # Clocks

@@ -5,6 +5,10 @@
 include = ["signoff/ssr_tile.limits.toml", "signoff/ssr_tile_common.toml"]
 design  = "designs/ssr_tile.json"
 
+# Mode files of releases 1.0 to 2.0
+[vars]
+sdc_dir = "constraints"
+
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------

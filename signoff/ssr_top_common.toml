@@ -12,19 +12,19 @@ related_clocks = [["clk_core", "clk_cfg"]]
 
 [[mode]]
 name = "func_on"
-sdc  = ["constraints/ssr_top_func_on.sdc"]
+sdc  = ["$sdc_dir/ssr_top_func_on.sdc"]
 
 [[mode]]
 name = "func_off"
-sdc  = ["constraints/ssr_top_func_off.sdc"]
+sdc  = ["$sdc_dir/ssr_top_func_off.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/ssr_top_shift.sdc"]
+sdc  = ["$sdc_dir/ssr_top_shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/ssr_top_capture.sdc"]
+sdc  = ["$sdc_dir/ssr_top_capture.sdc"]
 
 # ------------------------------------------------------------------------------
 # Port budgets

@@ -5,6 +5,10 @@
 include = ["signoff/ssr_top.limits.toml", "signoff/ssr_top_common.toml", "signoff/ssr_top_scan_enable.toml"]
 design  = "designs/ssr_top_gated.json"
 
+# Mode files of releases 1.0 to 2.0
+[vars]
+sdc_dir = "constraints"
+
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------

@@ -8,7 +8,7 @@
 
 [[mode]]
 name = "scan_enable"
-sdc  = ["constraints/ssr_top_scan_enable.sdc"]
+sdc  = ["$sdc_dir/ssr_top_scan_enable.sdc"]
 
 # The functional interfaces keep their budgets against test_clk, as in
 # capture, and scan_en has the chain ports' tester window.

@@ -1,0 +1,67 @@
+# ------------------------------------------------------------------------------
+# ssr_top_spares.toml    Release 2.1 top sign-off configuration
+# ------------------------------------------------------------------------------
+
+include = ["signoff/ssr_top.limits.toml", "signoff/ssr_top_common.toml", "signoff/ssr_top_scan_enable.toml"]
+design  = "designs/ssr_top_spares.json"
+
+# The mode files of release 2.1 add the clock transition target.
+[vars]
+sdc_dir = "constraints/r2.1"
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# The RTL is the copy with the IDLE and the gating patches applied.
+[files]
+synth = "build/spares/ssr_top/synth.v"
+def   = "build/spares/ssr_top/final.def"
+gds   = "build/spares/ssr_top/final.gds"
+
+# ------------------------------------------------------------------------------
+# Tile
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name   = "ssr_tile"
+lef    = "build/spares/ssr_tile/ssr_tile.lef"
+gds    = "build/spares/ssr_tile/final.gds"
+report = "build/spares/so_tile/report.json"
+
+[macro.lib]
+slow    = "build/spares/ssr_tile/ssr_tile.lib"
+typical = "build/spares/ssr_tile/ssr_tile_tt.lib"
+fast    = "build/spares/ssr_tile/ssr_tile_ff.lib"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Each tile counts with the workload power of the most active row of the
+# release 2.0 tile, u_tile3 at 5.937 mW, from the tile's power check run once
+# for each row by make power-rows (rows 0 to 7 lie between 5.913 and
+# 5.937 mW).
+[power]
+macro_mw.ssr_tile = 5.937
+
+# Release 1.2 took 71.07 mW with its tiles and 8.47 mW of its own.
+[[goal]]
+figure = "power_mw"
+max    = 56.5
+
+[[goal]]
+figure = "own_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 6.35
+
+# ------------------------------------------------------------------------------
+# Extra bench
+# ------------------------------------------------------------------------------
+
+[[extra_bench]]
+top       = "ssr_tb"
+files     = ["build/spares/eco/src/model/ssr_model.sv", "build/spares/eco/src/tb/ssr_tb_stim.sv",
+             "build/spares/eco/src/tb/ssr_tb.sv", "build/spares/eco/src/tb/ssr_tb_boundary.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=boundary"]

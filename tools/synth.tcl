@@ -100,7 +100,9 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
-read_sdc -read_dir /opt/signoff [dict get $options -sdc]
+# The mode files of release 2.1 lie a folder below those that they source,
+# so the constraints folder is opened to them too.
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] [dict get $options -sdc]
 
 # ------------------------------------------------------------------------------
 # Synthesis

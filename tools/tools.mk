@@ -19,7 +19,10 @@ SYNTH_HINTS  := hints
 
 # synthesize(top, sdc, out, files, extra) and its summary of out/synth.log
 synthesize    = $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_FLAGS) -top $(1) -sdc $(2) -out $(3) -files "$(4)" $(5)
-synth_summary = grep -h 'FLOW-040' $(1)/synth.log; cat $(1)/synth_flavours.txt
+# An SDC line that synthesis cannot run is only a warning (SDC-002), which
+# left release 2.1's first netlists without a clock, so the summary fails on it.
+synth_summary = ! grep -h 'SDC-002' $(1)/synth.log || { echo "FAIL: $(1)/synth.log: constraints not read"; exit 1; }; \
+                grep -h 'FLOW-040' $(1)/synth.log; cat $(1)/synth_flavours.txt
 
 # ------------------------------------------------------------------------------
 # Place and route

@@ -275,6 +275,7 @@ SIGNOFF_OUT_ssr_tile     := $(BUILD)/so_tile
 SIGNOFF_OUT_ssr_top      := $(BUILD)/so_top
 SIGNOFF_OUT_ssr_top_eco  := $(BUILD)/so_eco
 SIGNOFF_OUT_ssr_top_scan := $(BUILD)/so_scan
+SIGNOFF_OUT_ssr_top_aborted := $(BUILD)/so_aborted
 
 # Release 1.2 delivers the tile of release 1.0 and the top of the test mode
 # ECO, each with the build folder, sign-off run and checks that made it.
@@ -286,13 +287,21 @@ HANDOFF_CHECKS           := $(SCAN)/checks
 HANDOFF_BUILD_ssr_tile   := release 1.0
 HANDOFF_BUILD_ssr_top    := release 1.2, test mode ECO on release 1.1
 
-# Releases 2.0 and 2.1 deliver both levels from their own folders.
+# Releases 2.0 and 2.1 deliver both levels from their own folders, and
+# release 2.2 the 2.1 tile with the ECO top from the 2.1 folder.
 ifneq ($(filter 2.0 2.1,$(RELEASE)),)
 HANDOFF_FROM_ssr_top     := $(BUILD)/ssr_top
 HANDOFF_SIGNOFF_ssr_top  := $(SIGNOFF_OUT_ssr_top)
 HANDOFF_CHECKS           := $(CHECKS)
 HANDOFF_BUILD_ssr_tile   := release $(RELEASE)
 HANDOFF_BUILD_ssr_top    := release $(RELEASE)
+endif
+ifeq ($(RELEASE),2.2)
+HANDOFF_FROM_ssr_top     := $(ABORTED_TOP)
+HANDOFF_SIGNOFF_ssr_top  := $(SIGNOFF_OUT_ssr_top_aborted)
+HANDOFF_CHECKS           := $(ABORTED)/checks
+HANDOFF_BUILD_ssr_tile   := release 2.1
+HANDOFF_BUILD_ssr_top    := release 2.2, STATUS.ABORTED ECO on release 2.1
 endif
 
 # The tile's rails are its own supply pins, which the top joins to VDD_SPLAT
@@ -385,7 +394,8 @@ $(HANDOFF)/ssr_top/iso/inputs.sha256: $(HANDOFF_CHECKS)/iso/inputs.sha256 $(HAND
 
 # The sign-off runs and the project checks make these. make handoff does not
 # run them, and stops where one is missing.
-$(SIGNOFF_OUT_ssr_tile)/% $(SIGNOFF_OUT_ssr_top)/% $(SIGNOFF_OUT_ssr_top_eco)/% $(SIGNOFF_OUT_ssr_top_scan)/%:
+$(SIGNOFF_OUT_ssr_tile)/% $(SIGNOFF_OUT_ssr_top)/% $(SIGNOFF_OUT_ssr_top_eco)/% $(SIGNOFF_OUT_ssr_top_scan)/% \
+$(SIGNOFF_OUT_ssr_top_aborted)/%:
 	@echo "FAIL: $@ is missing. It is written by the sign-off run of the level (make signoff)."; exit 1
 
 $(HANDOFF_CHECKS)/iso/%:
@@ -402,7 +412,7 @@ handoff-files: $(handoff_files) scripts/manifest.py scripts/upf_check.py
 
 # make handoff delivers release 2.1 from its own folder, and
 # handoff-release-1.2 the release 1.2 views from this one.
-ifneq ($(filter 2.0 2.1,$(RELEASE)),)
+ifneq ($(filter 2.0 2.1 2.2,$(RELEASE)),)
 handoff: handoff-files
 else
 handoff:
@@ -503,6 +513,32 @@ release-2.0: layout-tile layout-top
 	$(MAKE) -j4 checks check-flat check-views check-place-tile check-tile check-top power-rows
 	$(MAKE) equiv-tile equiv-top check-gating-proof check-gates check-gate-mutants
 	$(MAKE) check-capture check-capture-fault
+	$(MAKE) handoff
+endif
+
+# Release 2.2 is the STATUS.ABORTED ECO on the release 2.1 top, in the 2.1
+# folder: the 2.1 tile's sign-off, the ECO top's, the release's checks on
+# the ECO netlist and the patched sources, and the hand-off.
+aborted_vars = BUILD=$(SPARES) RELEASE=2.2 FLAT_MODES="$(FLAT_MODES) scan_enable"
+
+.PHONY: release-2.2 signoff-release-2.1
+signoff-release-2.1:
+	$(MAKE) $(spares_vars) release-2.1
+
+ifeq ($(RELEASE),2.2)
+aborted_check_vars = CHECKS=$(ABORTED)/checks ssr_top_CHECK_NETLIST=$(ABORTED_TOP)/final.v \
+                     xprop_bench="$(ABORTED_SRC)/tests/ssr_host.sv $(ABORTED_SRC)/tests/ssr_xprop_tb.sv" \
+                     iso_bench="$(addprefix $(ABORTED_SRC)/tests/,cases/ssr_tile_off.sv ssr_host.sv ssr_iso_tb.sv)" \
+                     ssr_top_SCAN_NETLIST=$(ABORTED_TOP)/final.v ssr_top_SCAN_CHAINS=$(ABORTED_TOP)/scan_chains.txt \
+                     ssr_top_CHECK_RTL="$(ssr_top_ABORTED_RTL)" FLAT_TOP=$(ABORTED_TOP) FLAT_DIR=$(ABORTED)/flat \
+                     VIEWS=$(ABORTED)/views CAPTURE_TOP=$(ABORTED_TOP) CAPTURE_GATED=2.2
+
+release-2.2: layout-tile layout-top aborted-src aborted-synth aborted-layout
+	signoff run signoff/ssr_tile_spares.toml  --out $(SIGNOFF_OUT_ssr_tile)
+	signoff run signoff/ssr_top_aborted.toml --out $(SIGNOFF_OUT_ssr_top_aborted)
+	$(MAKE) -j4 checks check-flat check-views check-spares $(aborted_check_vars)
+	$(MAKE) aborted-equiv check-aborted-bench check-aborted-mutants check-spares-fault $(aborted_check_vars)
+	$(MAKE) check-capture check-capture-fault $(aborted_check_vars)
 	$(MAKE) handoff
 endif
 

@@ -179,7 +179,9 @@ The power-down sequence is:
    A binner stopped inside a screen tile leaves IDLE at 0, and that screen
    tile is aborted by step 2.
 2. Software writes CTRL.ISO = 1. The clamps engage, the tiles enter reset and
-   TREADY falls within 3 clk_core cycles of the write response.
+   TREADY falls within 3 clk_core cycles of the write response. If IDLE was
+   still 0, STATUS.ABORTED reads 1 after the write response (section 7.2),
+   and software clears it by writing 1 to it.
 3. The PMIC switches VDD_SPLAT off. ``pgood`` falls and the tile clock stops.
    RAIL_LOST stays 0, because ISO is 1.
 
@@ -449,15 +451,17 @@ Address   Name        Access  Reset         Fields
 0x00      CTRL        RW      0x00000000    [0] ISO, clamp enable request
 0x04      BAND        RW      0x00000100    [11:0] band width in depth codes
 0x08      STATUS      R/W1C   see fields    [0] PGOOD, [1] READY, [2] RAIL_LOST
-                                            (W1C), [3] CLAMPED, [4] IDLE
+                                            (W1C), [3] CLAMPED, [4] IDLE,
+                                            [5] ABORTED (W1C)
 0x0C      TILE_COUNT  RO      0x00000000    [31:0] screen tiles flushed
 ========  ==========  ======  ============  ======================================
 
 STATUS shows the synchronized power-good, the tiles' ready state, RAIL_LOST,
-the clamp enable register and IDLE (section 7.1). PGOOD, READY, RAIL_LOST,
-CLAMPED and IDLE follow the core domain, and TILE_COUNT counts each flush
-whose 64th pixel left; both are reset only by core_rst_n. Unwritten bits read
-0. Release 1.0 has no IDLE and reads bit 4 as 0.
+the clamp enable register, IDLE (section 7.1) and ABORTED (section 7.2).
+PGOOD, READY, RAIL_LOST, CLAMPED, IDLE and ABORTED follow the core domain, and
+TILE_COUNT counts each flush whose 64th pixel left; both are reset only by
+core_rst_n. Unwritten bits read 0. Release 1.0 has no IDLE and reads bit 4 as
+0. Releases before 2.2 have no ABORTED and read bit 5 as 0.
 
 The write channel accepts an address and its data together: AWREADY and
 WREADY are 1 together in one cycle when AWVALID and WVALID are both 1 and no
@@ -532,6 +536,62 @@ power-down sequence stops the binner first.
 In shift and capture IDLE is clocked by test_clk. From release 1.2 its two
 registers are on chain 32, and their values are undefined until core_rst_n
 is asserted after ``test_mode`` returns to 0.
+
+7.2 STATUS.ABORTED
+------------------
+
+ABORTED tells software that an abort lost a screen tile. It is a clk_core
+register, set at every edge at which the clamp enable register is loaded with
+1 while IDLE is 0 in the cycle that ends at that edge, that is while a screen
+tile is open or a flush is in flight (section 7.1). IDLE is loaded with 1 at
+the same edge, so ABORTED can be set only at the edge at which CLAMPED rises,
+and once for each abort. ABORTED then stays set until software clears it or
+core_rst_n is asserted.
+
+The set edge for each cause of an abort (sections 3.3 and 5.5) is listed
+below. The same event while IDLE is 1 leaves ABORTED unchanged.
+
+==========================================  ================================
+Cause                                       ABORTED set at clk_core edge
+==========================================  ================================
+CTRL.ISO written with 1 at clk_cfg edge W   W + 1
+RAIL_LOST set at clk_core edge e            e + 1
+READY falls at clk_core edge e              e + 1
+==========================================  ================================
+
+A rail loss sets RAIL_LOST and clears READY at the same edge, so both give
+one set edge. An abort by ISO needs ISO to change from 0 to 1, because the
+clamps are already engaged while ISO is 1.
+
+Software clears ABORTED by writing 1 to STATUS bit 5 with byte strobe 0 set.
+As for RAIL_LOST, the clear is taken once, at clk_core edge W + 1 for a write
+that transfers at clk_cfg edge W. Writing 0 to bit 5 has no effect, and a
+write with bits 2 and 5 set clears RAIL_LOST and ABORTED at the same edge. If
+ABORTED is set at the edge at which a clear is taken, it stays set, so no
+abort goes unreported.
+
+A read returns ABORTED as it stood in the last clk_core cycle before the
+clk_cfg edge at which the read address transfers, as for IDLE. A set at edge e
+is seen by every read whose address transfers at a clk_cfg edge after e. After
+an abort by ISO written at W, reads from edge W + 2 on return ABORTED = 1 with
+CLAMPED = 1. A read whose address transfers at the edge W of a clear still
+returns 1, and reads from W + 2 on return 0 unless a later abort set it
+again.
+
+The resets act on ABORTED as follows:
+
+* core_rst_n clears ABORTED from the first edge at which the core logic is in
+  reset (section 3.2). The clamp enable register is loaded with 1 in core
+  reset, but ABORTED stays 0, so an abort by core reset is not flagged. After
+  the release the clamps stay engaged and IDLE stays 1 until the tiles are
+  ready, so ABORTED stays 0. A clear written while the core logic is in reset
+  has no effect.
+* cfg_rst_n does not change ABORTED. A clear that transfers at the last edge
+  before the register logic enters reset is still taken at W + 1.
+
+In shift and capture ABORTED and its clear request are clocked by test_clk,
+and a scan load can leave any value in them. The core reset that section 3.1
+requires after test mode clears ABORTED before functional use.
 
 8 Tile Ports
 ============

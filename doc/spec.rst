@@ -808,9 +808,10 @@ STATUS.IDLE (release 1.1)  two DFFHQNx1, INVx1, NAND2x1, AOI21x1, five
                            AND5x1, OR2x2, NOR3x1, AO21x1
 test mode (release 1.2)    two SDFHx1, BUFx4 at a port, four BUFx2 for hold
 STATUS.ABORTED             two SDFHx1 (clk_core and clk_cfg), NOR3x1 and
-                           AND4x1 for the write decode, two NOR2x1, two
-                           NAND2x1 and an INVx1 for the flag, AO21x1 for
-                           the read, BUFx2 for hold where needed
+                           AND4x1 for the write request, XNOR2x1 and NOR2x1
+                           for the clear, NAND2x1, two INVx1, NOR2x1 and
+                           OAI21x1 for the flag, INVx1 and AO21x1 for the
+                           read (section 14)
 =========================  =================================================
 
 Other plausible changes are a changed reset value of a control register
@@ -866,6 +867,16 @@ least three gate delays, about 30 ps, so an ECO meets hold unless it joins
 two registers with no gate between them, and the set's BUFx2 pair serves
 that case.
 
+The allowance holds for the control, flush and register slave paths, where
+late changes are expected, and not for every path. In the release 2.1 tile
+687 of 5,692 endpoints keep less than 170 ps at SS (771 of 5,858 in release
+2.0), among them the lanes' band and write flags and the tile outputs, so a
+change on those paths cannot be made in metal alone unless a later layout
+keeps a margin on them (design review, finding 52). The model also leaves
+out the slew at the changed pin, which a far driver raises (finding 54).
+The sign-off times every ECO in full, so these limits show as a failed
+slack check, never as a silent miss.
+
 The sites follow the floorplan of section 6. The tile holds eight sets on
 a grid of four columns and two rows over its lanes and accumulators, so
 that no point of the core is more than 23.7 um from a site. The top's cells
@@ -886,6 +897,11 @@ spine0..9     spine   26.544 + 38.4 k,     spine registers, clamps and return
 east0..3      east    394.527, 14.681 +    normalizer and pixel output
                       28.283 k
 ============  ======  ===================  ===================================
+
+The spine sets stand 38.4 um apart, so the spine's edge rows lie up to
+19.2 + 5.8 = 25.0 um from a set, with no margin (24.99 um measured in the
+release 2.1 top). A later layout that moves a clamp row must move the sets
+closer (finding 58).
 
 The plan files ``flow/spares_ssr_tile.csv``, ``flow/spares_ssr_top.csv``
 and ``flow/spare_cells.csv`` hold these sites and the set contents, and
@@ -912,7 +928,10 @@ base. A used one joins the nearest chain in metal: the link between two
 neighbouring flip-flops of the chain is opened, the first drives the spare's
 SI and the spare's QN drives the second's SI, and its SE joins the nearest
 ``scan_en`` net. The chain then grows by one, and its inversion count by
-one, which the shift and capture simulations read from the netlist.
+one, which the shift and capture simulations read from the netlist. A
+register added inside a gated group (the normalizer, the tile accumulators)
+loads at every edge from a spare, so the change must add the hold select
+(AO22x1 and INVx1 with the group's enable) and count its delay (finding 59).
 
 The tile's spares lie inside the tile, on VDD_SPLAT at the top, and serve
 the tile only. The top's lie in its own regions, on VDD, and serve the top
@@ -929,22 +948,129 @@ on its set's tie cell, no output loaded and no spare flip-flop on a chain.
 
 The constraints of release 2.0 set no transition limit on clock paths, so
 the library limit of 320 ps applied. The register tables set the target.
-At SS, for a data transition of 20 ps, the setup time of DFFHQNx1 falls and
-its hold time rises as the clock transition grows, and the window of the
-two grows as listed below (ps).
+At SS, for a data transition of 20 ps, the setup time falls and the hold
+time rises as the clock transition grows. The window of the two register
+cells of the design (RVT, D pin, the larger of the rise and fall setup
+times plus the larger of the hold times) is listed below in ps. Nearly all
+registers are SDFHx1, and the reset synchronizers are DFFHQNx1.
 
 ================  ======  ======  ======  ======  ======
 Clock transition  20      40      80      160     320
 ================  ======  ======  ======  ======  ======
-Setup (rise)      16.2    14.9    9.8     2.6     -4.5
-Hold (fall)       18.3    24.1    34.6    47.2    66.3
-Window            34.5    39.0    44.4    49.8    61.8
+DFFHQNx1 window   34.5    39.0    44.4    49.8    61.8
+SDFHx1 window     37.4    34.4    40.6    46.6    54.3
 ================  ======  ======  ======  ======  ======
 
-The window grows by 9.9 ps from 20 to 80 ps and by 27.3 ps to 320 ps. The
-target is 80 ps, a window growth within 1% of the period, and the largest
-index of the tables with that property, so no table is read beyond an
-index. Every mode file of release 2.1 sets it on the clock paths
-(``set_max_transition 80 -clock_path``), the tree builder aims at it, and
-the clock slew check holds every clock pin of both levels to it at SS, TT
-and FF.
+From 20 to 80 ps the window grows by 9.9 ps for DFFHQNx1 and 3.2 ps for
+SDFHx1, and to 320 ps by 27.3 and 16.9 ps. The target is 80 ps, the largest
+index of the tables at which no register's window grows by more than 1% of
+the period, so no table is read beyond an index. Every mode file of
+release 2.1 sets it on the clock paths (``set_max_transition 80
+-clock_path``), the tree builder aims at it, and the clock slew check holds
+every clock pin of both levels to it at SS, TT and FF.
+
+14 STATUS.ABORTED Change
+========================
+
+Release 2.2 is release 2.1 with STATUS bit 5, ABORTED (Interface
+Specification, section 7.2). Its RTL, model and testbench changes are a
+patch set of their own, applied to the copy after the IDLE and the gating
+patches. The layout is a metal-only ECO on the routed release 2.1 top: it
+reconnects spare cells and changes no base layer. The tile is that of
+release 2.1.
+
+14.1 Logic
+----------
+
+Two registers are added to the control block. Both reset synchronously, as
+the block's other registers do.
+
+================  =========  ===================================================
+Register          Clock      Next state
+================  =========  ===================================================
+abort_clear_q     clk_cfg    cfg reset released, write to STATUS with strobe 0
+                             and data bit 5
+aborted           clk_core   core reset released and (clamp_next and not IDLE,
+                             or aborted and not (abort_clear_q and not
+                             cfg_edge_next))
+================  =========  ===================================================
+
+The STATUS read returns ``aborted`` in bit 5. The clear follows the
+RAIL_LOST clear, so it is taken once, at the first clk_core edge after the
+write, and a set in the same cycle wins.
+
+14.2 Gate-Level Mapping
+-----------------------
+
+The ECO script (``flow/eco_aborted.tcl``) finds the released nets by
+register name and by structure, and stops if a structure is not the one
+expected. The write request is the RAIL_LOST clear request with data bit 5
+in place of bit 2: the script follows the AND tree from ``rail_clear_q``'s
+D pin to ``write_data_q[2]`` and takes the other inputs of its gates. The
+three that an inverter makes from a register's QN go to a NOR3x1 as those
+QN nets, with ``write_data_q[5]``'s QN, and the other three to an AND4x1.
+``cfg_edge_next`` has no net of its own in the released netlist, so an
+XNOR2x1 makes it again from the two phase registers. The clamp enable's
+next value is taken at its first copy, in the west block, after the buffers
+that carry it to the register in the middle of the spine. The STATUS read
+select is the AND gate on ``~read_addr_q[2]``, and the read term is merged
+into bit 5 behind the released gate, ahead of the hold buffers that the
+release put before the register.
+
+The register slave, the phase registers and the read path lie at the south
+end of the west block, near the control set, and IDLE, the clamp enable's
+next value and the core reset at its north end, near the west_north set
+(about 70 um apart). The change takes the cells listed below, and two new
+nets, the clear and the flag, join the two sets.
+
+===================  ====================================================
+Set                  Cells and function
+===================  ====================================================
+control              SDFHx1 on clk_cfg (abort_clear_q), NOR3x1 and AND4x1
+                     (request), XNOR2x1 (cfg_edge_next), NOR2x1 (clear),
+                     INVx1 (flag for the read), AO21x1 (read bit 5)
+west_north           SDFHx1 on clk_core (aborted), NAND2x1 and INVx1
+                     (set), NOR2x1 (hold), OAI21x1 and INVx1 (next state)
+===================  ====================================================
+
+Each used register keeps the polarity of the synthesized one, so that the
+proofs pair them. Their base names stay in the layout, and the proof reads
+a copy of the netlist in which they take the synthesized names.
+
+14.3 Scan
+---------
+
+Each used flip-flop joins a chain of its own clock in metal, at the link
+near it that adds the least wire (section 13.4): the clk_cfg register joins
+chain 35 (85 to 86 flip-flops) and the clk_core register chain 32 (820 to
+821). Its SE pin takes the SE net of the flip-flop that it precedes. The
+longest chain stays at 821 flip-flops, so a shift takes as many cycles as in
+release 2.1.
+
+14.4 Routing and Masks
+----------------------
+
+The nets that gain or lose a pin are routed again by incremental global
+and detailed routing. No cell is added, moved or removed, so the fill
+stays. The global router is held to M2 to M4, but the detailed router
+keeps the release's top layer, because below it every net with wire above
+is routed anew, and it takes the two long nets (the clear and the flag, over
+70 um each) and some changed nets to M5 to M7. The change therefore opens
+V1 to V6 and M2 to M7, and keeps the base layers, V0 and M1, and the supply
+layers V7, M8, V8 and M9. Holding M5 to M7 would need the held nets made
+special in a session of their own and the new wiring spliced back, which
+was not done.
+
+14.5 Sign-Off
+-------------
+
+The configuration of release 2.2 includes the top's locked limits and every
+mode of release 2.1, with the 2.1 tile's views. Its ``[frozen]`` table
+starts from the release 2.1 top's final DEF and keeps ports, pins, pin
+order, outline, placement and base layers, and the layers V0, M1, V7, M8,
+V8 and M9. Its goals are derived as follows:
+
+* cells added, removed and moved: 0, since only spares are reconnected;
+* nets rerouted: at most 36, the 32 nets that gain or lose a pin (13 new,
+  17 released and the two sets' tie nets) and up to four neighbours that
+  the detailed router moves (two in the trials).

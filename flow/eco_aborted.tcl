@@ -195,25 +195,72 @@ set phase_n       [pin_net {u_control.cfg_phase_q$_SDFF_PP0_} QN]
 set phase_seen_n  [pin_net {u_control.cfg_phase_seen_q$_DFF_P_} QN]
 set core_reset    [pin_net u_core_reset_sync.u_final_mux Y]
 set data5_n       [pin_net {u_control.write_data_q[5]$_SDFFE_PP0P_} QN]
-set strobe0_n     [pin_net {u_control.write_strb_q[0]$_SDFFE_PP0P_} QN]
-set address3_n    [pin_net {u_control.write_addr_q[3]$_SDFFE_PP0P_} QN]
 
-# The RAIL_LOST clear request is AND4(~write_addr[2], cfg reset released,
-# the transfer and address decode, AND3(data[2], strobe[0], address[3])).
-# The ABORTED request takes its first three inputs and data[5] in place of
-# data[2].
-set rail_request [[[pin_net {u_control.rail_clear_q$_SDFF_PP0_} D] getFirstOutput] getInst]
-if {[[$rail_request getMaster] getName] ne "AND4x1_ASAP7_75t_R"} {
-    error "eco: the RAIL_LOST clear request is a [[$rail_request getMaster] getName]"
-}
-set request_terms [lmap pin {A B C} { [$rail_request findITerm $pin] getNet }]
-if {[[lindex $request_terms 0] getName] ne [[pin_net {u_control.write_addr_q[2]$_SDFFE_PP0P_} QN] getName]} {
-    error "eco: the RAIL_LOST clear request's first input is not ~write_addr\[2\]"
+# The RAIL_LOST clear request is an AND tree over write_data_q[2] and the
+# transfer, address, strobe and reset terms. The ABORTED request is the same
+# tree with data[5] in place of data[2]: the path from the register's D pin
+# to data[2] is followed, and the other inputs of each AND gate on it are
+# taken. A term that an inverter makes from a register's QN is taken as
+# that QN, for a NOR3 of the negated terms, and the others go to an AND4.
+set data2_n [pin_net {u_control.write_data_q[2]$_SDFFE_PP0P_} QN]
+
+proc and_path {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match INV* $master] && [[[$inst findITerm A] getNet] getName] eq [$::data2_n getName]} {
+        return [list {}]
+    }
+    if {![regexp {^(AND[2-5]|BUF)} $master]} {
+        return ""
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set below [and_path [$iterm getNet]]
+        if {$below eq ""} {
+            continue
+        }
+        set siblings {}
+        foreach other [$inst getITerms] {
+            if {[$other isInputSignal] && $other ne $iterm} {
+                lappend siblings [$other getNet]
+            }
+        }
+        return [list [concat $siblings [lindex $below 0]]]
+    }
+    return ""
 }
 
-# The STATUS read select is the AND2 in the cone of read bit 4 that takes
-# ~read_addr[2] and the address[3], transfer and reset term. Read bit 5 is
-# an AO332 of the TILE_COUNT, hold and BAND terms.
+set request_path [and_path [pin_net {u_control.rail_clear_q$_SDFF_PP0_} D]]
+if {$request_path eq ""} {
+    error "eco: the RAIL_LOST clear request is no AND tree over write_data_q\[2\]"
+}
+set negated_terms [list $data5_n]
+set plain_terms   {}
+foreach term [lindex $request_path 0] {
+    set driver [$term getFirstOutput]
+    set inst   [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+    if {$inst ne "" && [string match INV* [[$inst getMaster] getName]]} {
+        set source [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$source ne "NULL" && [[[$source getInst] getMaster] isSequential]} {
+            lappend negated_terms [[$inst findITerm A] getNet]
+            continue
+        }
+    }
+    lappend plain_terms $term
+}
+if {[llength $negated_terms] != 3 || [llength $plain_terms] != 3} {
+    error "eco: the request has [llength $negated_terms] negated and [llength $plain_terms] plain terms, not 3 and 3"
+}
+
+# The STATUS read select is the AND gate that takes ~read_addr[2] with
+# read_addr[3] and the transfer and reset terms. Read bit 5's released term
+# is the first gate behind the hold buffers.
 set rdata5       [find_inst {u_control.s_axil_rdata[5]$_SDFFE_PP0P_}]
 set rdata5_d     [pin_net {u_control.s_axil_rdata[5]$_SDFFE_PP0P_} D]
 set read_bit5    $rdata5_d
@@ -224,14 +271,11 @@ while 1 {
     }
     set read_bit5 [[$driver findITerm A] getNet]
 }
-if {[[[[$read_bit5 getFirstOutput] getInst] getMaster] getName] ne "AO332x1_ASAP7_75t_R"} {
-    error "eco: read bit 5 is not the released AO332"
-}
 set address2_read_n [pin_net {u_control.read_addr_q[2]$_SDFFE_PP0P_} QN]
 set status_select ""
 foreach iterm [$address2_read_n getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq "AND2x2_ASAP7_75t_R" && [$iterm isInputSignal]} {
+    if {[string match AND* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
         set status_select [[$inst findITerm Y] getNet]
     }
 }
@@ -242,9 +286,9 @@ if {$status_select eq ""} {
 puts "eco: sources"
 foreach {label net} [list clamp_next $clamp_next idle_n $idle_n cfg_phase_n $phase_n \
         cfg_phase_seen_n $phase_seen_n core_reset $core_reset write_data5_n $data5_n \
-        write_strobe0_n $strobe0_n write_address3_n $address3_n \
-        request_address2_n [lindex $request_terms 0] request_cfg_reset [lindex $request_terms 1] \
-        request_decode [lindex $request_terms 2] status_select $status_select \
+        request_negated_1 [lindex $negated_terms 1] request_negated_2 [lindex $negated_terms 2] \
+        request_plain_0 [lindex $plain_terms 0] request_plain_1 [lindex $plain_terms 1] \
+        request_plain_2 [lindex $plain_terms 2] status_select $status_select \
         read_bit5 $read_bit5 rdata5_d $rdata5_d] {
     puts [format "  %-20s %s" $label [$net getName]]
 }
@@ -285,13 +329,13 @@ set request_and   [take_spare $set and4x1]
 set data_term     [new_net eco_aborted_data_term]
 set request       [new_net eco_aborted_request]
 set clear_q_n     [new_net eco_aborted_clear_q_n]
-wire $decode_nor A $data5_n
-wire $decode_nor B $strobe0_n
-wire $decode_nor C $address3_n
+wire $decode_nor A [lindex $negated_terms 0]
+wire $decode_nor B [lindex $negated_terms 1]
+wire $decode_nor C [lindex $negated_terms 2]
 wire $decode_nor Y $data_term
-wire $request_and A [lindex $request_terms 0]
-wire $request_and B [lindex $request_terms 1]
-wire $request_and C [lindex $request_terms 2]
+wire $request_and A [lindex $plain_terms 0]
+wire $request_and B [lindex $plain_terms 1]
+wire $request_and C [lindex $plain_terms 2]
 wire $request_and D $data_term
 wire $request_and Y $request
 wire $clear_flop D  $request

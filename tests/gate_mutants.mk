@@ -30,7 +30,7 @@ gate_bench      := $(ECO_SRC)/model/ssr_model.sv $(ECO_SRC)/tb/ssr_tb_stim.sv $(
 .PHONY: check-gate-mutants
 
 check-gate-mutants: $(ECO_SRC)/applied $(CHECKS)/cells/cells.f
-	@test "$(RELEASE)" = 2.0 || { echo "CHECK FAIL gate-mutants: run with RELEASE=2.0 on the release 2.0 build"; exit 1; }
+	@case "$(RELEASE)" in 2.0|2.1) ;; *) echo "CHECK FAIL gate-mutants: run with RELEASE=2.0 or 2.1 on that release's build"; exit 1;; esac
 	$(PYTHON) scripts/gate_mutants.py --work $(GATE_WORK) --cells $(CHECKS)/cells/cells.f \
 	    --bench "$(gate_bench)" --pulse-check tests/cases/ssr_gate_pulse_check.sv \
 	    --simulate '$(call simulate,bench.f,ssr_tb,$(CHECK_SEED),)' --limit $(CHECK_SECONDS) --jobs $(GATE_JOBS) \

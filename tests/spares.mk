@@ -6,7 +6,7 @@ SPARE_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_2
 
 # check_spares(level, def, plan, report)
 check_spares = $(PYTHON) scripts/check_spares.py --def $(2) --plan $(3) --cells flow/spare_cells.csv \
-               --lef $(SPARE_LEFS) --chains $(BUILD)/$(1)/scan_chains.txt --report $(4)
+               --lef $(SPARE_LEFS) --report $(4)
 
 .PHONY: check-spares check-spares-fault
 

@@ -185,6 +185,7 @@ include tests/eco.mk
 include tests/gate_mutants.mk
 include tests/gating_proof.mk
 include flow/aborted.mk
+include tests/aborted.mk
 include tests/spares.mk
 
 layout-tile: $(ssr_tile_LAYOUT)

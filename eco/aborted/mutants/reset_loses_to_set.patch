@@ -1,0 +1,15 @@
+A set wins over core reset, so an abort by core reset is flagged.
+Runs: aborted
+--- a/rtl/ssr_control.sv
++++ b/rtl/ssr_control.sv
+@@ -279,8 +279,8 @@
+   assign abort_clear = abort_clear_q && !cfg_edge_next;
+ 
+   always_ff @(posedge clk_core) begin
+-    if (!core_rst_n)      aborted <= 1'b0;
+-    else if (abort_set)   aborted <= 1'b1;
++    if (abort_set)        aborted <= 1'b1;
++    else if (!core_rst_n) aborted <= 1'b0;
+     else if (abort_clear) aborted <= 1'b0;
+   end
+ 

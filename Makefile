@@ -93,6 +93,8 @@ ssr_tile_SDC_FILES  += constraints/ssr_clock_transition.sdc $(sort $(wildcard $(
 ssr_top_SDC_FILES   += constraints/ssr_clock_transition.sdc $(sort $(wildcard $(SDC_DIR)/ssr_top_*.sdc))
 SCAN_STITCH_SCRIPT  := flow/spares.tcl
 spare_inputs         = scripts/scan_stitch.tcl flow/spare_cells.csv flow/spares_$(1).csv
+TOP_ROUTE_SCRIPT    := flow/global_route_test_hold.tcl
+TOP_ROUTE_EXTRA     := flow/global_route_ssr_top.tcl
 endif
 SDC_DIR ?= constraints
 

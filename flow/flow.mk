@@ -29,6 +29,11 @@ STAGES := floorplan pdn scan-swap global-place scan-stitch detail-place
 SCAN_STITCH_SCRIPT ?= scripts/scan_stitch.tcl
 spare_inputs       ?=
 
+# Release 2.1 repairs the top's AXI4-Lite hold of the test modes after the
+# release's global routing stage, in the same session.
+TOP_ROUTE_SCRIPT ?= flow/global_route_ssr_top.tcl
+TOP_ROUTE_EXTRA  ?=
+
 .PHONY: $(foreach stage,$(STAGES) check picture,$(stage)-tile $(stage)-top) \
         clock-tree-tile global-route-tile detail-route-tile fill-tile final-tile \
         gds-tile views-tile abstract-tile route-trial-top
@@ -225,7 +230,7 @@ $(eval $(call layout_stage,ssr_top,4_global_place,3_scan_swap.odb,flow/global_pl
 top := $(BUILD)/ssr_top
 
 $(eval $(call layout_stage,ssr_top,7_clock_tree,6_detail_place.odb,flow/clock_tree_ssr_top.tcl,$(repair_corners),flow/regions_ssr_top.tcl $(TILE_VIEWS)))
-$(eval $(call layout_stage,ssr_top,8_global_route,7_clock_tree.odb,flow/global_route_ssr_top.tcl,$(repair_corners),flow/regions_ssr_top.tcl))
+$(eval $(call layout_stage,ssr_top,8_global_route,7_clock_tree.odb,$(TOP_ROUTE_SCRIPT),$(repair_corners),flow/regions_ssr_top.tcl $(TOP_ROUTE_EXTRA)))
 $(eval $(call layout_stage,ssr_top,9_detail_route,8_global_route.odb,flow/detail_route_ssr_top.tcl))
 $(eval $(call layout_stage,ssr_top,10_fill,9_detail_route.odb,flow/fill.tcl))
 

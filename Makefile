@@ -472,11 +472,13 @@ TILE_CONFIG_2.0   := signoff/ssr_tile_gated.toml
 TILE_POWER_IN_2.0 := signoff/ssr_top_gated.toml
 TILE_CONFIG_2.1   := signoff/ssr_tile_spares.toml
 TILE_POWER_IN_2.1 := signoff/ssr_top_spares.toml
+TILE_DESIGN_2.1   := designs/ssr_tile_spares.json
 TILE_CONFIG       := $(or $(TILE_CONFIG_$(RELEASE)),signoff/ssr_tile.toml)
+TILE_DESIGN       := $(or $(TILE_DESIGN_$(RELEASE)),designs/ssr_tile.json)
 TILE_POWER_IN     := $(or $(TILE_POWER_IN_$(RELEASE)),signoff/ssr_top_tile_1_0.toml)
 .PHONY: power-rows
 power-rows: layout-tile
-	$(PYTHON) scripts/tile_row_power.py --out $(BUILD)/power_rows --jobs 4 --config $(TILE_CONFIG) \
+	$(PYTHON) scripts/tile_row_power.py --out $(BUILD)/power_rows --jobs 4 --config $(TILE_CONFIG) --design $(TILE_DESIGN) \
 	    --against $(TILE_POWER_IN)
 
 # ------------------------------------------------------------------------------

@@ -357,3 +357,186 @@ No.   Failing case                                        Severity  Fix         
       both sides, and the induction step ran 30                     Specification, section 12.7). The miter still       bad copy)
       minutes without an answer.                                    runs and is printed as undecided.
 ====  ==================================================  ========  ==================================================  ===============================
+
+7 Review of the Spare Cell Plan
+===============================
+
+The spare cell plan of release 2.1 (Pitcairn-SSR Specification, section 13)
+was reviewed by reading before the release build, with its set and site
+files, the insertion script, the spare check and the clock transition
+constraint. Concrete changes were worked through the release 2.1 trial
+layouts of both levels, of which the tile's is the one that the 2.1 tile
+sign-off read. Each change was made in the router's timer on the level's
+final database and parasitics (func_on at the top, func in the tile, SS and
+FF), by moving the spare inputs off their tie net and connecting the outputs
+in the session. New wires count as capacitance of 0.173 fF per um of
+Manhattan length, without resistance. Figures marked "router" come from
+these sessions. The 2.1 tile sign-off had finished during the review, and
+the 2.1 top sign-off had reported timing but no power. No change was routed,
+and nothing was simulated. The findings are listed in the table below.
+
+====  ==================================================  ========  ==================================================  ===============================
+No.   Failing case                                        Severity  Fix                                                 Covered by
+====  ==================================================  ========  ==================================================  ===============================
+52    An extra term in lane 1's band test misses setup.   serious   None in the plan yet. Section 13.3 must give the    not covered (the spare check
+      The AO21x1 of tile set r1c1, put between                      allowance by path group from the released slack,    measures distance only)
+      remap6686/Y and sum_wr5/D (12.6 and 12.9 um),                 and must say that the band and write flags of the
+      takes that flag from 22.1 ps to -44.9 ps at SS                lanes and the tile outputs take no metal-only
+      (router, 2.1 tile). Lane 0's flag has 33.7 ps and             change unless the layout keeps a margin on them.
+      out_pixel[48] 28.6 ps, and an XOR2x1 of set r1c3
+      on that output leaves 0.0 ps. Of the tile's 5,692
+      endpoints 687 have less than the 170 ps of section
+      13.3 (771 of 5,858 in release 2.0).
+53    Release 2.1 is not release 2.0 with spares.         serious   The release 2.1 mode files must be read by          2.1 tile sign-off ``goals``
+      Synthesis of both levels could not read the                   synthesis as they are by the router, and the build  (fails on power_mw); no check
+      release 2.0 mode files that the release 2.1 mode              must stop on a constraint file that it cannot       reads the synthesis log
+      files source, as both synthesis logs report, so it            read. The cost of the spares is then taken from a
+      timed no path and built for area. The 2.1 tile has            rebuilt 2.1 against release 2.0.
+      no clock gate where release 2.0 has 290, and its
+      sign-off reads 7.565 mW against the goal of 6.25
+      mW (5.918 mW in release 2.0).
+54    The wire model of section 13.3 leaves out the slew  moderate  Section 13.3 counts the setup time at the slew of   ECO sign-off ``slack`` at every
+      at the changed pin. In the case of finding 52 the             the new driver and uses M2's resistance for local   corner
+      AO21x1 drives sum_wr5/D at 45.0 ps against 11.1               wires.
+      ps, and the register's setup time grows from 23.7
+      to 33.6 ps, which the 170 ps sum does not count.
+      It also takes 32.3 ohm per um, where M2 and M3
+      have 46.2 and 36.3 in the platform's values.
+55    The clock transition table of section 13.5 is that  minor     The table is to be taken from SDFHx1, and the hold  sign-off ``clocks`` slew (2.1
+      of DFFHQNx1, while 2,704 of the tile's 2,713                  growth that matters is at FF (1.3 to 12.1 ps from   tile 40.6 ps at TT); ``make
+      registers and 2,580 of the top's 2,591 are SDFHx1             20 to 80 ps). The 80 ps target stands, on the safe  check-gates`` slew at SS, TT
+      (2.1 final netlists). For SDFHx1 (RVT, SS, data at            side.                                               and FF
+      20 ps) the window is 39.0 ps at a clock transition
+      of 20 ps, 41.1 ps at 80 ps and 58.3 ps at 320 ps,
+      so it grows by 2.1 ps to 80 ps, not 9.9 ps.
+56    The cell list of section 13.1 for STATUS.ABORTED    minor     The list is to be corrected. Section 14 names the   ECO script log (masters and
+      has no XNOR2x1, but the released top has no                   cells of the worked mapping, and no BUFx2 is        sites of the used cells)
+      cfg_edge_next net. Synthesis merged the compare               needed for hold (18.9 ps or more at FF).
+      into RAIL_LOST's hold term (_23351_, AO221x1), so
+      the clear needs its own XNOR2x1. The worked
+      mapping takes 14 of the control set's 27 cells and
+      leaves no INVx1, so a second change there uses the
+      XOR2x1 as its inverter.
+57    The spare check looks for spare names in            minor     The check is to read chain membership from the SI   ``make check-spares-fault`` (no
+      scan_chains.txt, which holds one line per chain               and QN pins of the netlist, with a planted          chain case yet)
+      (number, clock, length) and no flip-flop names, so            stitched spare among its bad inputs.
+      its chain test can never fail. A stitched spare is
+      caught only because its SI leaves the tie net and
+      its QN gains a load.
+58    The top's spine sets stand 38.4 um apart and the    minor     The pitch of the spine sets is to be derived with   ``make check-spares``
+      clamps fill the spine's edge rows, so the distance            a stated margin under 25 um.
+      reaches 19.2 + 5.8 = 25.0 um. The 2.1 top measures
+      24.96 um (u_clamp0.g_bit[51].u_and to spine1), and
+      25 cells lie more than 24 um from a set. A rebuild
+      that moves one clamp by 0.1 um fails the check.
+59    A spare flip-flop cannot join a gated group. The    minor     Section 13.4 is to state that a change inside a     not covered
+      spares sit on the free-running nets, while the                gated group adds the hold select, and count its
+      normalizer's registers are behind its gate (leaves            delay.
+      of _03836_). A register added there loads in every
+      cycle unless an AO22x1 and an INVx1 hold it with
+      the gate's enable, and 50 normal_mean and 61
+      color_mean endpoints have less than 100 ps at SS
+      (router, 2.1 top).
+====  ==================================================  ========  ==================================================  ===============================
+
+The following cases were worked through and held.
+
+* STATUS.ABORTED at the top. The change reads ``write_data_q[5]``,
+  ``write_strb_q[0]`` and ``write_addr_q[3:2]`` (QN pins), the write decode
+  ``_04761_``, the synchronized cfg reset ``net2803``, the QN pins of
+  ``cfg_phase_q`` and ``cfg_phase_seen_q``, the clamp term ``_04386_`` (ISO,
+  RAIL_LOST and not READY, at ``_15865_/Y``), the inverted IDLE on
+  ``net1087`` (tapped at ``_16319_/A1``), the core reset ``net2778`` and the
+  STATUS read select ``_04843_``. It drives ``hold12493/A``, the first hold
+  buffer ahead of ``s_axil_rdata[5]/D``, which it takes from ``_04864_``.
+  The clamp enable's own D net runs through ``_22562_`` about 69 um north of
+  the control set, so the mapping reads ``_04386_`` instead. The two differ
+  only in core reset, where ABORTED's own reset wins. The control set serves
+  all of it with 89.6 um of new wire in 26 connections, the longest 11.3 um.
+  The new register's D has 619.5 ps of setup slack at SS and 27.6 ps of hold
+  slack at FF, and the clear request's D 758.8 ps and 18.9 ps
+  (``rail_clear_q`` has 739.8 ps and 25.9 ps). ``s_axil_rdata[5]/D`` goes
+  from 471.1 to 440.4 ps at SS and from 41.5 to 30.1 ps at FF. The level's
+  worst stays at 24.96 ps and 9.74 ps (router, 2.1 top).
+* CTRL.ISO reset to 1 at the top. The XOR2x1 left in the control set, with
+  its second input on the set's TIEHIx1, inverts ``_15087_`` (the iso
+  register's D, ``_23345_/Y``), and a NAND2x1 with ``net2803`` drives iso's
+  D, with 13.0 um of wire. Setup goes from 669.9 to 615.2 ps at SS, and hold
+  from 38.6 to 59.4 ps at FF (router, 2.1 top).
+* A further term in the normalizer's gate enable. The OR2x2 of set spine9
+  takes ``_04740_`` (``remap9702/Y``) and drives
+  ``u_normalizer.u_clock_gate.u_icg/ENA`` over 16.3 and 14.9 um. Setup goes
+  from 182.9 to 118.5 ps at SS, and hold from 179.6 to 206.8 ps at FF
+  (router, 2.1 top).
+* Spare clocks. Each spare flip-flop is a leaf of the built tree and is
+  clocked as its neighbours are. The clk_core spare of the control set is on
+  ``clknet_leaf_7__04140_`` at 387.7 to 445.5 ps at SS (``rail_lost`` 391.1
+  to 450.3 ps) with a slew of 28.3 ps (36.9 ps). The clk_cfg spare is on
+  ``clknet_leaf_5__04751_`` at 419.1 to 476.3 ps (``rail_clear_q`` 418.9 to
+  476.3 ps). The tile spare of set r1c1 is on ``clknet_leaf_15_clk`` at
+  110.4 to 132.9 ps (``sum_wr5`` of lane 0 at 109.9 to 132.3 ps). The worst
+  clock pin slew is 58.2 ps in the tile and 47.2 ps at the top, the spares'
+  54.1 and 40.4 ps (router, largest over SS and FF).
+* Chains. The nearest links add little wire. The clk_core spare goes between
+  ``u_flush.tile_count[19]`` and ``u_control.u_pgood_sync.meta_q`` (1.2 um
+  more) with hold slacks of 24.4 and 28.0 ps at FF on the two SI pins, and
+  the clk_cfg spare between ``s_axil_rdata[8]`` and ``s_axil_rdata[5]`` (no
+  more wire) with 26.9 and 27.4 ps. The tile spare of r1c1 goes between
+  ``g_lane[1].u_lane.zx_high2[11]`` and ``zx_low2[11]`` (1.2 um more).
+* Masks. Every spare input reaches its tie net through a V1 on its M1 pin
+  (the control set's tie net has 52 V1, 8.8 um of M2, 3.4 um of M3 and 0.2
+  um of M4), and every worked change taps a released net at one of its
+  existing pins. The new wires therefore need V1, M2, V2 and M3. Around the
+  control set the routing fills 8.2% of the M2 and 22.6% of the M3 tracks,
+  and at the spine's east end 25.0% and 35.6%, so none of the worked changes
+  needs M4 or above. No layer below V1 changes, and no cell is added, moved
+  or removed.
+* Distance. The largest distance to a full set is 23.59 um in the tile and
+  24.96 um at the top (2.1 spare check reports). The tile grid leaves at
+  most 23.7 um, as section 13.3 states.
+* Derivations. NAND2x1 (RVT, SS, input at 20 ps) rises in 53.1 ps into 5.76
+  fF and 90.0 ps into 11.52 fF, which gives the 6.4 ps per fF of section
+  13.3 (its fall gives 4.4). With the router's signal wire estimate this
+  gives 1.11 D + 0.0028 D^2 ps and 59 ps for two wires of 25 um. Three gates
+  of the ABORTED set path took 62.6 ps at SS against the 105 ps allowed, and
+  three gates on its clear path 24.0 ps at FF against about 30 ps. A set
+  holds 3.106 um2 of cells and the control set 3.835 um2.
+* Area. The tile's 200 spare cells take 24.85 um2, 0.55% of its core of
+  4,477.5 um2. The top's 427 take 53.5 um2, of which 10.0 um2 lie in the
+  west fence (1.31% of 769.7 um2), 12.4 um2 in the east fence (0.54% of
+  2,315.3 um2) and 31.1 um2 in the spine channel. With cells and taps over
+  the fence area, the west fence holds 60.18% and the east fence 72.68%,
+  against 58.75% and 75.14% in release 2.0 (final DEF of each).
+* Power. In the 2.1 tile's sign-off power, the 16 spare flip-flops take 19.3
+  uW at their clock pins and the 184 spare gates 0.02 uW of leakage, 0.26%
+  of the tile's 7.565 mW. At the same 1.21 uW each, the top's 36 spare
+  flip-flops would take about 43 uW, 1.0% of release 2.0's own 4.352 mW
+  (estimate, since the 2.1 top has no power figure yet).
+
+The findings were answered before the release build as listed below.
+
+====  ==================================================================  ===============================
+No.   Action                                                              Covered by
+====  ==================================================================  ===============================
+52    Section 13.3 states that the 170 ps allowance holds for the         not covered (a documented
+      control, flush and register slave paths only, and that the         limit, also in the
+      tile's band and write flags and outputs take no metal-only         integration notes, section 11)
+      change without a margin. The sign-off times any ECO in full.
+53    Synthesis opens the constraints folder to the release 2.1 mode     synthesis summary of every
+      files, and its summary fails on a constraint line that it could    level; 2.1 tile sign-off
+      not run. The rebuilt 2.1 tile has 290 clock gates and reads        ``goals`` (5.90 mW)
+      5.90 mW, and both 2.1 synthesized netlists have their clocks.
+54    Section 13.3 names the slew at the changed pin as left out of      ECO sign-off ``slack`` in every
+      the model.                                                          mode and corner
+55    Section 13.5 gives the window of both register cells. SDFHx1's     ``make check-gates`` slew at SS,
+      grows by 3.2 ps to 80 ps (the larger setup plus the larger hold),  TT and FF; sign-off ``clocks``
+      DFFHQNx1's by 9.9 ps, and the target stands.
+56    Section 13.1 lists the XNOR2x1, and section 14 the 13 cells of     ECO script log (spares used)
+      the mapping as built. No hold buffer was needed.
+57    The chain test is removed. A spare on a chain shows as an input    ``make check-spares-fault``
+      off its tie net or a loaded output, and the fault check plants     (loaded spare output)
+      a loaded spare output.
+58    Section 13.3 states that the spine sets leave no margin.           ``make check-spares``
+59    Section 13.4 states that a register added in a gated group needs   not covered
+      the hold select and its delay.
+====  ==================================================================  ===============================

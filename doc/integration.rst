@@ -837,7 +837,49 @@ loss_limit  rail loss with ISO at 0, tiles failing 2 edges before the fall
 
 The figures of the rail loss runs are given in section 5.4.
 
-11 Unchecked and Estimated
+11 Spare Cells and Late Changes
+===============================
+
+From release 2.1 both levels carry spare cells in their base layers, so
+that a late change can be made in the metal and via masks alone. Every set
+holds 21 gates of RVT (inverters, buffers, two- and three-input NAND and
+NOR, AND4, OR2, AOI, OAI, AO21, AO22, XOR2 and XNOR2), a TIELOx1 that ties
+every spare input, a TIEHIx1 left open for the change to use, and two
+SDFHx1 on the level's free-running core clock, off the chains. The set in
+the top's control block holds two more SDFHx1 on clk_cfg. Spare instances
+are named ``spare_SET_KIND_N`` and their tie net ``spare_SET_low``.
+
+The table below lists the sets of each level. The sites are the set
+centres in the level's own coordinates, from the plan files
+``flow/spares_ssr_tile.csv`` and ``flow/spares_ssr_top.csv``. Every
+standard cell lies within 25 um of a full set (Pitcairn-SSR Specification,
+section 13.3).
+
+=====  =================================  ========================================
+Level  Sets                               Sites (um)
+=====  =================================  ========================================
+tile   r0c0..r0c3, r1c0..r1c3             x 11.806 + 22.531 k, y 12.960 and 37.800
+top    control, input, west_north         west block, x 3.942, y 19.0, 57.1, 95.0
+top    spine0..spine9                     x 26.544 + 38.4 k, y 57.105
+top    east0..east3                       east block, x 394.527, y 14.681 + 28.283 k
+=====  =================================  ========================================
+
+A change takes the nearest set whose cells it needs. Its gates leave the
+tie net and join the change's nets, outputs and inputs alike, and the tie
+net keeps the rest of the set. A used flip-flop is already on the clock
+tree, so the tree is not touched. It joins a chain of its own clock at the
+nearest link: the link's driver feeds its SI, its QN feeds the link's load,
+and its SE joins that load's SE net. The chain then grows by one, and the
+test program must use the new length. The tile's spares lie on VDD_SPLAT
+and serve the tile only, and the top's on VDD. A spare is never wired
+across a power domain, and no chain crosses one. Release 2.2 is such a
+change (Pitcairn-SSR Specification, section 14).
+
+A change on a path with less slack than its added delay cannot be made in
+metal alone. In the tile, the lanes' band and write flags and the tile
+outputs are among 687 endpoints with less than 170 ps at SS (release 2.1).
+
+12 Unchecked and Estimated
 ==========================
 
 The following were not checked, or rest on an estimate.

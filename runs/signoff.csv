@@ -31,6 +31,22 @@ ssr_tile_gated,setup_slack_ns,0.031387
 ssr_tile_gated,synth_cells,17806
 ssr_tile_gated,timed_endpoints,20519
 ssr_tile_gated,wire_length_um,81593.3
+ssr_tile_spares,bench_cycles,8016
+ssr_tile_spares,bench_pass2_from_ns,3690.5
+ssr_tile_spares,bench_pass2_to_ns,5734.5
+ssr_tile_spares,bench_throughput_pct,100
+ssr_tile_spares,cell_area_um2,2975.01
+ssr_tile_spares,core_area_um2,4477.46
+ssr_tile_spares,die_area_um2,4629.62
+ssr_tile_spares,excepted_endpoints,0
+ssr_tile_spares,exceptions,2
+ssr_tile_spares,hold_slack_ns,0.005234
+ssr_tile_spares,period_ns,1
+ssr_tile_spares,power_mw,5.8995
+ssr_tile_spares,setup_slack_ns,0.030322
+ssr_tile_spares,synth_cells,17806
+ssr_tile_spares,timed_endpoints,20519
+ssr_tile_spares,wire_length_um,81257.8
 ssr_top,bench_cycles,8016
 ssr_top,bench_pass2_from_ns,3690.5
 ssr_top,bench_pass2_to_ns,5734.5

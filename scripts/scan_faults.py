@@ -19,12 +19,17 @@ import scan_capture as capture_script  # noqa: E402
 from scan_netlist import ScanError, fail  # noqa: E402
 
 # Cells and pins whose faults the test mode is known to hide, and why
+# Spare cells have every input on a tie net and no load, so no pattern can
+# detect a fault on them. They are counted apart from the design's faults.
+SPARE_REASON = "spare cell, inputs tied and outputs open"
+
 KNOWN_REASONS = [
     (r"u_(core|cfg)_reset_sync\.", r".*", "reset synchronizer, bypassed while test_mode is 1"),
     (r"u_clamp\d*\.", r"B", "clamp pass input, held at 1 by test_mode"),
     (r"u_tile_clock_gate\.", r".*", "tile clock gate, enabled by test_mode"),
     (r"u_\w+\.u_(beat_)?clock_gate\.", r"ENA|SE", "clock gate, enabled by test_mode"),
     (r"u_clock_mux_(core|cfg)\.", r".*", "root clock mux, functional clock held low"),
+    (r"spare_", r".*", SPARE_REASON),
 ]
 
 
@@ -35,6 +40,8 @@ KNOWN_REASONS = [
 def module_of(name):
     # First level of the instance path, without its bit index or copy number
     name = name.split("/")[-1]
+    if name.startswith("spare_"):
+        return "spares"
     if "." not in name:
         return None
     return re.sub(r"(\[\d+\]|\d+)$", "", name.split(".")[0])
@@ -301,6 +308,14 @@ def report(args):
         f"{counts['unknown']}, time-out {counts['time-out']}, crashed {counts['crashed']}",
         f"FIGURE faults {args.level}: {elapsed}",
     ]
+    spares = [fault for fault in faults if fault["reason"] == SPARE_REASON]
+    if spares:
+        design = total - len(spares)
+        design_detected = detected - sum(results[fault["number"]]["outcome"] == "detected" for fault in spares)
+        low, high = wilson(design_detected, design)
+        lines.append(f"FIGURE faults {args.level}: {len(spares)} of the sampled faults lie on spare cells "
+                     f"({SPARE_REASON}); without them {design_detected} of {design} detected, "
+                     f"{100 * design_detected / design:.1f}% (95% interval {100 * low:.1f}% to {100 * high:.1f}%)")
     table = collections.defaultdict(collections.Counter)
     for fault in faults:
         outcome = results[fault["number"]]["outcome"]

@@ -39,11 +39,11 @@ fast    = "build/spares/ssr_tile/ssr_tile_ff.lib"
 # ------------------------------------------------------------------------------
 
 # Each tile counts with the workload power of the most active row of the
-# release 2.0 tile, u_tile3 at 5.937 mW, from the tile's power check run once
-# for each row by make power-rows (rows 0 to 7 lie between 5.913 and
-# 5.937 mW).
+# release 2.1 tile, u_tile3 at 5.918 mW, from the tile's power check run once
+# for each row by make power-rows (rows 0 to 7 lie between 5.894 and
+# 5.918 mW).
 [power]
-macro_mw.ssr_tile = 5.937
+macro_mw.ssr_tile = 5.918
 
 # Release 1.2 took 71.07 mW with its tiles and 8.47 mW of its own.
 [[goal]]

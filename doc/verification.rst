@@ -420,3 +420,74 @@ pulse check fails it. The normalizer's gate also stays open while a
 flushed pixel is on its way, which hides a gate opened a cycle late from
 the bench, so the pulse check requires a pulse at every edge at which a
 register term of its enable is 1.
+
+9 Spare Cells
+=============
+
+Release 2.1 adds spare cells to the base layers and changes no function.
+Its bench runs and mutants are those of release 2.0. ``make check-spares``
+holds both levels' final layouts to the plan of the specification's
+section 13: the kinds and count of every set, every standard cell within
+25 um of a full set, every spare input on its set's tie net, every spare
+output unloaded and every spare flip-flop's clock pin on a clock net. A
+spare flip-flop on a chain shows there as a tied input moved or a loaded
+output. ``make check-spares-fault`` runs the check on a plan without set
+r1c2, on a tile whose spare NAND input is moved off its tie net and on a
+tile whose spare inverter drives a register's SI pin, and fails unless all
+three fail. The sampled stuck-at figure lists faults on spare cells apart,
+since no pattern can detect them.
+
+10 STATUS.ABORTED
+=================
+
+Release 2.2 adds STATUS.ABORTED (Interface Specification, section 7.2). The
+model and bench changes are patches of their own, written from the
+specification, not from the RTL patch. The model sets ABORTED at the edge
+that loads the clamp enable with 1 while its IDLE model was 0, clears it at
+the first clk_core edge after a write of 1 to bit 5, lets a set win over a
+clear, and clears it in core reset. Every STATUS read of every run compares
+bit 5 with the model. The release adds one run, so the configuration of
+release 2.2 has twelve, which simulate in about 9 s together.
+
+========  ====================================================================
+Run       Content
+========  ====================================================================
+aborted   an ISO write while IDLE is 1 (no set), and ISO landing one edge
+          before and at the rise of IDLE; aborts by ISO, by RAIL_LOST and by
+          the tiles leaving the ready state, each in pass 1, in pass 2 and in
+          a flush, with the read on either side of the set edge; the clear at
+          both read lags; a set and a clear at the same edge from 0 and from
+          1; writes without strobe 0 or with bit 5 at 0, and one write that
+          clears bits 2 and 5; reads of CTRL, BAND, TILE_COUNT and unmapped
+          addresses with ABORTED at 1; core_rst_n alone in pass 2 and
+          cfg_rst_n alone in pass 1, each followed by a read in the first
+          cycle after it
+========  ====================================================================
+
+A rail loss with ISO at 0 sets RAIL_LOST and clears READY at the same edge,
+so the READY cause is run as a rail that stays off, with RAIL_LOST cleared
+while READY is still 0. On the release 2.1 RTL the aborted run fails, as do
+power and idle_power, since those abort an open screen tile.
+
+10.1 Mutants of the ABORTED Logic
+---------------------------------
+
+``make check-aborted-mutants`` applies each mutant to a copy of the patched
+RTL and runs the aborted run, after the unmutated copy has passed. All 19
+are caught: the set ignoring IDLE, dropped, without the ISO or the rail
+term, or on any clamp rise; the clear ignored, winning over a set, taken
+twice, one edge late, also taken on bit 2 or without strobe 0; a reset
+value of 1, a reset that loses to a set and a clear by cfg_rst_n; bit 5
+reading RAIL_LOST or CLAMPED, moved to bit 6, or also read at CTRL or
+TILE_COUNT. ``make check-aborted-bench`` runs the twelve runs on the
+patched RTL and prints each verdict.
+
+10.2 ECO Netlist
+----------------
+
+The ECO netlist of release 2.2 is proved equal to the patched RTL by the
+flow's own equivalence run (``make aborted-equiv``, which also proves the
+patched synthesis) and by the sign-off's equiv and rtl checks. The shift
+and capture simulations, the X-after-reset and isolation runs, the SLVT
+share, flat timing in every mode and the view check run on the ECO
+netlist with its chain report (chains 32 and 35 one longer).

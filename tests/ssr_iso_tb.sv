@@ -122,6 +122,11 @@ module ssr_iso_tb;
       return CONTROL;
     if (starts(label, "u_input.") || starts(label, "u_spine."))
       return INPUT;
+
+    // Spare flip-flops load their tied 0 on the free-running clocks, as the
+    // control registers load theirs.
+    if (starts(label, "spare_"))
+      return CONTROL;
     return UNGROUPED;
   endfunction
 

@@ -413,13 +413,13 @@ handoff-files: $(handoff_files) scripts/manifest.py scripts/upf_check.py
 	    $(foreach level,ssr_tile ssr_top,--build $(level) '$(HANDOFF_BUILD_$(level))') \
 	    $(foreach entry,$(handoff_list),--file $(subst |, ,$(entry)))
 
-# make handoff delivers release 2.1 from its own folder, and
+# make handoff delivers release 2.2 (the 2.1 tile and the ECO top), and
 # handoff-release-1.2 the release 1.2 views from this one.
 ifneq ($(filter 2.0 2.1 2.2,$(RELEASE)),)
 handoff: handoff-files
 else
 handoff:
-	$(MAKE) $(spares_vars) handoff
+	$(MAKE) $(aborted_vars) handoff
 
 handoff-release-1.2: handoff-files
 endif
@@ -473,6 +473,9 @@ TILE_POWER_IN_2.0 := signoff/ssr_top_gated.toml
 TILE_CONFIG_2.1   := signoff/ssr_tile_spares.toml
 TILE_POWER_IN_2.1 := signoff/ssr_top_spares.toml
 TILE_DESIGN_2.1   := designs/ssr_tile_spares.json
+TILE_CONFIG_2.2   := signoff/ssr_tile_spares.toml
+TILE_POWER_IN_2.2 := signoff/ssr_top_aborted.toml
+TILE_DESIGN_2.2   := designs/ssr_tile_spares.json
 TILE_CONFIG       := $(or $(TILE_CONFIG_$(RELEASE)),signoff/ssr_tile.toml)
 TILE_DESIGN       := $(or $(TILE_DESIGN_$(RELEASE)),designs/ssr_tile.json)
 TILE_POWER_IN     := $(or $(TILE_POWER_IN_$(RELEASE)),signoff/ssr_top_tile_1_0.toml)
@@ -500,7 +503,7 @@ spares_vars = BUILD=$(SPARES) RELEASE=2.1 FLAT_MODES="$(FLAT_MODES) scan_enable"
 .PHONY: signoff layout-2.0 layout-2.1 release-2.0 release-2.1 signoff-release-1.0 signoff-release-1.1 \
         signoff-release-1.2 signoff-release-2.0
 signoff:
-	$(MAKE) $(spares_vars) release-2.1
+	$(MAKE) $(aborted_vars) release-2.2
 
 layout-2.0:
 	$(MAKE) $(gated_vars) layout-tile layout-top
@@ -541,8 +544,10 @@ aborted_check_vars = CHECKS=$(ABORTED)/checks ssr_top_CHECK_NETLIST=$(ABORTED_TO
 release-2.2: layout-tile layout-top aborted-src aborted-synth aborted-layout
 	signoff run signoff/ssr_tile_spares.toml  --out $(SIGNOFF_OUT_ssr_tile)
 	signoff run signoff/ssr_top_aborted.toml --out $(SIGNOFF_OUT_ssr_top_aborted)
-	$(MAKE) -j4 checks check-flat check-views check-spares $(aborted_check_vars)
-	$(MAKE) aborted-equiv check-aborted-bench check-aborted-mutants check-spares-fault $(aborted_check_vars)
+	$(MAKE) -j4 checks check-flat check-views check-spares check-place-tile check-tile check-top power-rows \
+	    $(aborted_check_vars)
+	$(MAKE) equiv-tile aborted-equiv check-aborted-bench check-aborted-mutants check-spares-fault check-gates \
+	    $(aborted_check_vars)
 	$(MAKE) check-capture check-capture-fault $(aborted_check_vars)
 	$(MAKE) handoff
 endif

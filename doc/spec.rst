@@ -1055,9 +1055,10 @@ and detailed routing. No cell is added, moved or removed, so the fill
 stays. The global router is held to M2 to M4, but the detailed router
 keeps the release's top layer, because below it every net with wire above
 is routed anew, and it takes the two long nets (the clear and the flag, over
-70 um each) and some changed nets to M5 to M7. The change therefore opens
-V1 to V6 and M2 to M7, and keeps the base layers, V0 and M1, and the supply
-layers V7, M8, V8 and M9. Holding M5 to M7 would need the held nets made
+70 um each) and some changed nets to M5 to M7. Each new V1 on a cell pin
+has its lower enclosure on M1. The change therefore opens M1 to M7 and V1
+to V6, and keeps the base layers, V0 and the supply layers V7, M8, V8 and
+M9. Holding M5 to M7 would need the held nets made
 special in a session of their own and the new wiring spliced back, which
 was not done.
 
@@ -1067,8 +1068,8 @@ was not done.
 The configuration of release 2.2 includes the top's locked limits and every
 mode of release 2.1, with the 2.1 tile's views. Its ``[frozen]`` table
 starts from the release 2.1 top's final DEF and keeps ports, pins, pin
-order, outline, placement and base layers, and the layers V0, M1, V7, M8,
-V8 and M9. Its goals are derived as follows:
+order, outline, placement and base layers, and the layers V0, V7, M8, V8
+and M9. Its goals are derived as follows:
 
 * cells added, removed and moved: 0, since only spares are reconnected;
 * nets rerouted: at most 36, the 32 nets that gain or lose a pin (13 new,

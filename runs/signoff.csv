@@ -116,3 +116,21 @@ ssr_top_scan,setup_slack_ns,0.040832
 ssr_top_scan,synth_cells,13484
 ssr_top_scan,timed_endpoints,33221
 ssr_top_scan,wire_length_um,205881
+ssr_top_spares,bench_cycles,8016
+ssr_top_spares,bench_pass2_from_ns,3698.5
+ssr_top_spares,bench_pass2_to_ns,5742.5
+ssr_top_spares,bench_throughput_pct,100
+ssr_top_spares,cell_area_um2,2953.28
+ssr_top_spares,core_area_um2,45726
+ssr_top_spares,die_area_um2,46289.3
+ssr_top_spares,excepted_endpoints,3222
+ssr_top_spares,exceptions,12
+ssr_top_spares,hold_slack_ns,0.010189
+ssr_top_spares,max_delays_ns,9
+ssr_top_spares,own_power_mw,4.03841
+ssr_top_spares,period_ns,1
+ssr_top_spares,power_mw,51.3824
+ssr_top_spares,setup_slack_ns,0.044146
+ssr_top_spares,synth_cells,13811
+ssr_top_spares,timed_endpoints,33316
+ssr_top_spares,wire_length_um,198462

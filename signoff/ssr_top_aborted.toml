@@ -27,12 +27,13 @@ gds   = "build/spares/aborted/ssr_top/final.gds"
 
 # The start is the release 2.1 top's routed database as its DEF. The change
 # reconnects spare cells only, so the cells, their places and the fill stay
-# (base layers). The new nets are routed on M2 to M7 with vias V1 to V6, so
-# M1, V0 and the supply layers M8, M9, V7 and V8 are kept too.
+# (base layers). The new nets are routed on M2 to M7 with vias V1 to V6, and
+# each new V1 on a cell pin has its enclosure on M1, so V0 and the supply
+# layers V7, M8, V8 and M9 are kept too.
 [frozen]
 start  = "build/spares/ssr_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["V0", "M1", "V7", "M8", "V8", "M9"]
+layers = ["V0", "V7", "M8", "V8", "M9"]
 
 [[goal]]
 figure = "cells_added"

@@ -563,7 +563,7 @@ release-2.1: layout-tile layout-top
 endif
 
 # The README pictures, the routed top beside one routed tile.
-.PHONY: readme-picture-2.0 readme-picture-2.1
+.PHONY: readme-picture-2.0 readme-picture-2.1 readme-picture-2.2
 readme-picture-2.0: layout-2.0 scripts/readme_picture.py
 	$(PYTHON) scripts/readme_picture.py --top $(GATED)/ssr_top/final.png --tile $(GATED)/ssr_tile/final.png \
 	    --out runs/img/release-2.0-layout.png
@@ -571,6 +571,11 @@ readme-picture-2.0: layout-2.0 scripts/readme_picture.py
 readme-picture-2.1: layout-2.1 scripts/readme_picture.py
 	$(PYTHON) scripts/readme_picture.py --top $(SPARES)/ssr_top/final.png --tile $(SPARES)/ssr_tile/final.png \
 	    --out runs/img/release-2.1-layout.png
+
+readme-picture-2.2: scripts/readme_picture.py
+	$(MAKE) $(aborted_vars) aborted-layout
+	$(PYTHON) scripts/readme_picture.py --top $(SPARES)/aborted/ssr_top/final.png --tile $(SPARES)/ssr_tile/final.png \
+	    --out runs/img/release-2.2-layout.png
 
 # Release 1.2: both levels of release 1.0, the patched sources and their
 # synthesis, and both ECOs on the routed top, then the sign-off of the tile

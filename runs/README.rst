@@ -46,6 +46,9 @@ tile-2.0            tile   SIGNOFF PASS   +31.4       0     +9.6   0      0 (jud
 top-2.0             top    SIGNOFF PASS   +39.6       0     +10.8  0      0 (judged)      2,954 own
 release-2.0         tile   release PASS   +31.4       0     +9.6   0      0 / 10,467      2,949
 release-2.0         top    release PASS   +39.6       0     +10.8  0      0 / 128,117     2,954 own
+spares-2.1          tile   SIGNOFF PASS   +30.3       0     +5.2   0      0 / 10,436      2,975
+top-2.1             top    SIGNOFF PASS   +44.1       0     +10.2  0      0 / 124,269     2,953 own
+eco-aborted         top    SIGNOFF PASS   +44.3       0     +10.2  0      0 / 124,278     2,953 own
 ==================  =====  =============  ==========  ====  =====  =====  ==============  ==========
 
 The rows from own-checks to views read the layouts of top-signoff and
@@ -69,6 +72,12 @@ and group. tile-2.0 and top-2.0 are the layout trials of release 2.0 in
 again from a clean checkout, byte for byte the same, and ran the release
 bars on both. The stock DRC markers of tile-2.0 and top-2.0 were not
 counted.
+spares-2.1 and top-2.1 are the layouts of release 2.1 in ``build/spares``
+of the working build, and eco-aborted the STATUS.ABORTED ECO on that top,
+signed off in its own configuration. The top-2.1 row is that of its whole
+sign-off, which passed every check but levels, since the tile report that
+it read came from a run whose record check still lacked its row; the
+tile's next run passed whole.
 Flat rows give the worst of every mode, the hold of own-checks leaving out
 the tiles in shift (run record capture-timing).
 

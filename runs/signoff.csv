@@ -64,6 +64,24 @@ ssr_top,setup_slack_ns,0.041015
 ssr_top,synth_cells,13505
 ssr_top,timed_endpoints,24267
 ssr_top,wire_length_um,205695
+ssr_top_aborted,bench_cycles,8016
+ssr_top_aborted,bench_pass2_from_ns,3698.5
+ssr_top_aborted,bench_pass2_to_ns,5742.5
+ssr_top_aborted,bench_throughput_pct,100
+ssr_top_aborted,cell_area_um2,2953.28
+ssr_top_aborted,core_area_um2,45726
+ssr_top_aborted,die_area_um2,46289.3
+ssr_top_aborted,excepted_endpoints,3234
+ssr_top_aborted,exceptions,12
+ssr_top_aborted,hold_slack_ns,0.0102
+ssr_top_aborted,max_delays_ns,9
+ssr_top_aborted,own_power_mw,4.04033
+ssr_top_aborted,period_ns,1
+ssr_top_aborted,power_mw,51.3843
+ssr_top_aborted,setup_slack_ns,0.044271
+ssr_top_aborted,synth_cells,13580
+ssr_top_aborted,timed_endpoints,33338
+ssr_top_aborted,wire_length_um,198732
 ssr_top_eco,bench_cycles,8016
 ssr_top_eco,bench_pass2_from_ns,3698.5
 ssr_top_eco,bench_pass2_to_ns,5742.5

@@ -411,7 +411,9 @@ clamps open again, the surfel input discards beats until one is marked
 
 A receiver that sees TUSER before the TLAST of the previous screen tile must
 drop that screen tile as aborted. A binner must restart the screen tile after
-an abort, because its earlier beats were lost.
+an abort, because its earlier beats were lost. From release 2.2, STATUS.ABORTED
+records an abort by the clamp enable that lost a screen tile (section 7.2).
+An abort by core_rst_n is not recorded.
 
 6 Pixel Output
 ==============
@@ -519,8 +521,8 @@ IDLE is loaded with 1 at every edge at which the flush sequencer is cleared:
 
 When the clamps open again IDLE stays 1 until the next processed beat. After
 an abort IDLE = 1 does not mean that the screen tile in progress was sent:
-its remaining pixels are lost (section 5.5), and RAIL_LOST or TILE_COUNT tell
-software so. Beats that were in the trunk and spine at the abort reach tiles
+its remaining pixels are lost (section 5.5), and ABORTED (from release 2.2),
+RAIL_LOST or TILE_COUNT tell software so. Beats that were in the trunk and spine at the abort reach tiles
 held in reset and have no effect. cfg_rst_n does not change IDLE.
 
 A read returns IDLE as it stood in the last clk_core cycle before the clk_cfg

@@ -233,3 +233,29 @@ normalizer leads the undetected faults (62 excited and not observed, 23 on
 its gated clock net, which leave its flip-flops unknown). The top's two
 gates are open in test mode, so faults of their enable OR are not observed.
 
+
+7 Release 2.1
+=============
+
+The release 2.1 netlists of the working build of commit ``a42d855`` were
+sampled with ``make BUILD=build/spares RELEASE=2.1 fault-sample`` (five
+runs at a time, beside a sign-off), 1,000 faults a level with seed 1. A
+fault on a spare cell cannot be detected, since the spare's inputs are
+tied and its outputs open, so the summary now counts those faults apart
+and gives the fraction without them. The estimates are listed below.
+
+=======  ======  ===========  =========  ==========  ==================  ============  ==================
+Release  Level   On spares    Detected   Fraction    95% interval        Without       95% interval
+                                                                         spares        without spares
+=======  ======  ===========  =========  ==========  ==================  ============  ==================
+2.1      tile    6            761        76.1%       73.4% to 78.6%      76.6%         73.8% to 79.1%
+2.1      top     9            830        83.0%       80.5% to 85.2%      83.8%         81.3% to 85.9%
+=======  ======  ===========  =========  ==========  ==================  ============  ==================
+
+The tile's estimate lies below release 2.0's (81.5%, 79.0% to 83.8%), and
+the intervals do not overlap. Its undetected faults lie mostly in the
+accumulators (116, 84 of them excited and not observed) and the lanes
+(65). The cause was not traced. The draw changes with the netlist, and the
+tile's cells, placement and hold buffers changed in release 2.1, so part of
+the difference may be the draw. The top's estimate is release 2.0's within
+the interval.

@@ -106,3 +106,33 @@ abort_clear_q (spare_control, clk_cfg)     +672.1    +872.7    +115.5   +46.6
 aborted (spare_west_north, clk_core)       +485.3    +736.1    +71.1    +37.0
 s_axil_rdata[5]                            +410.8    +741.3    +113.5   +37.6
 =========================================  ========  ========  =======  =======
+
+4 Before and After
+==================
+
+The top's sign-off figures before the ECO (release 2.1 configuration) and
+after it (release 2.2 configuration) are listed below, from the working
+build.
+
+==============================  ==================  ==================
+Figure                          Release 2.1 top     Release 2.2 top
+==============================  ==================  ==================
+Sign-off                        28 checks passed    SIGNOFF PASS, 30
+                                (levels: see        checks
+                                top-2.1)
+Frozen check                    n/a                 11 of 11 items, 0
+                                                    changes
+Cells added, removed, moved     n/a                 0, 0, 0
+Nets rerouted                   n/a                 33 (goal 36)
+Power with tiles / own          51.382 / 4.038 mW   51.384 / 4.040 mW
+Setup at SS / hold at FF        +44.1 / +10.2 ps    +44.3 / +10.2 ps
+Lines / branches covered        98.98% / 97.84%     98.99% / 97.91%
+DRC markers judged / stock      0 / 124,269         0 / 124,278
+==============================  ==================  ==================
+
+5 Not Checked
+=============
+
+The wiring of M2 to M7 was not held to its release state by splicing, so
+the change opens those masks. The ECO's own timing report uses the
+router's extraction, and the sign-off's extraction gave the figures above.

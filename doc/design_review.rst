@@ -515,28 +515,28 @@ The following cases were worked through and held.
 
 The findings were answered before the release build as listed below.
 
-====  ==================================================================  ===============================
+====  ==================================================================  ===================================
 No.   Action                                                              Covered by
-====  ==================================================================  ===============================
-52    Section 13.3 states that the 170 ps allowance holds for the         not covered (a documented
-      control, flush and register slave paths only, and that the         limit, also in the
-      tile's band and write flags and outputs take no metal-only         integration notes, section 11)
-      change without a margin. The sign-off times any ECO in full.
-53    Synthesis opens the constraints folder to the release 2.1 mode     synthesis summary of every
-      files, and its summary fails on a constraint line that it could    level; 2.1 tile sign-off
-      not run. The rebuilt 2.1 tile has 290 clock gates and reads        ``goals`` (5.90 mW)
-      5.90 mW, and both 2.1 synthesized netlists have their clocks.
-54    Section 13.3 names the slew at the changed pin as left out of      ECO sign-off ``slack`` in every
-      the model.                                                          mode and corner
-55    Section 13.5 gives the window of both register cells. SDFHx1's     ``make check-gates`` slew at SS,
-      grows by 3.2 ps to 80 ps (the larger setup plus the larger hold),  TT and FF; sign-off ``clocks``
+====  ==================================================================  ===================================
+52    Section 13.3 states that the 170 ps allowance holds for the         not covered (a documented limit,
+      control, flush and register slave paths only, and that the tile's   also in the integration notes,
+      band and write flags and outputs take no metal-only change without  section 11)
+      a margin. The sign-off times any ECO in full.
+53    Synthesis opens the constraints folder to the release 2.1 mode      synthesis summary of every level;
+      files, and its summary fails on a constraint line that it could     2.1 tile sign-off ``goals`` (5.90
+      not run. The rebuilt 2.1 tile has 290 clock gates and reads 5.90    mW)
+      mW, and both 2.1 synthesized netlists have their clocks.
+54    Section 13.3 names the slew at the changed pin as left out of the   ECO sign-off ``slack`` in every
+      model.                                                              mode and corner
+55    Section 13.5 gives the window of both register cells. SDFHx1's      ``make check-gates`` slew at SS, TT
+      grows by 3.2 ps to 80 ps (the larger setup plus the larger hold),   and FF; sign-off ``clocks``
       DFFHQNx1's by 9.9 ps, and the target stands.
-56    Section 13.1 lists the XNOR2x1, and section 14 the 13 cells of     ECO script log (spares used)
-      the mapping as built. No hold buffer was needed.
-57    The chain test is removed. A spare on a chain shows as an input    ``make check-spares-fault``
-      off its tie net or a loaded output, and the fault check plants     (loaded spare output)
-      a loaded spare output.
-58    Section 13.3 states that the spine sets leave no margin.           ``make check-spares``
-59    Section 13.4 states that a register added in a gated group needs   not covered
+56    Section 13.1 lists the XNOR2x1, and section 14 the 13 cells of the  ECO script log (spares used)
+      mapping as built. No hold buffer was needed.
+57    The chain test is removed. A spare on a chain shows as an input     ``make check-spares-fault`` (loaded
+      off its tie net or a loaded output, and the fault check plants a    spare output)
+      loaded spare output.
+58    Section 13.3 states that the spine sets leave no margin.            ``make check-spares``
+59    Section 13.4 states that a register added in a gated group needs    not covered
       the hold select and its delay.
-====  ==================================================================  ===============================
+====  ==================================================================  ===================================

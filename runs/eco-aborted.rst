@@ -38,23 +38,23 @@ structure.
 Each new gate takes the spare listed below. No cell was added, moved or
 removed, and no hold buffer was needed.
 
-==============================  ===========  ==========================================
-Spare                           Kit cell     Function
-==============================  ===========  ==========================================
-spare_control_clk_cfg_flop_0    SDFHx1       abort_clear_q (clk_cfg)
-spare_control_nor3x1_0          NOR3x1       data[5], strobe[0] and address[3] term
-spare_control_and4x1_0          AND4x1       write request of bit 5
-spare_control_xnor2x1_0         XNOR2x1      cfg_edge_next
-spare_control_nor2x1_0          NOR2x1       clear
-spare_control_invx1_0           INVx1        aborted for the read
-spare_control_ao21x1_0          AO21x1       read bit 5
-spare_west_north_clk_core_flop_0  SDFHx1     aborted (clk_core)
-spare_west_north_nand2x1_0      NAND2x1      ~(clamp_next and not IDLE)
-spare_west_north_invx1_0        INVx1        set
-spare_west_north_nor2x1_0       NOR2x1       hold (aborted and not clear)
-spare_west_north_oai21x1_0      OAI21x1      ~next state
-spare_west_north_invx1_1        INVx1        next state
-==============================  ===========  ==========================================
+==================================  ===========  ==========================================
+Spare                               Kit cell     Function
+==================================  ===========  ==========================================
+spare_control_clk_cfg_flop_0        SDFHx1       abort_clear_q (clk_cfg)
+spare_control_nor3x1_0              NOR3x1       data[5], strobe[0] and address[3] term
+spare_control_and4x1_0              AND4x1       write request of bit 5
+spare_control_xnor2x1_0             XNOR2x1      cfg_edge_next
+spare_control_nor2x1_0              NOR2x1       clear
+spare_control_invx1_0               INVx1        aborted for the read
+spare_control_ao21x1_0              AO21x1       read bit 5
+spare_west_north_clk_core_flop_0    SDFHx1       aborted (clk_core)
+spare_west_north_nand2x1_0          NAND2x1      ~(clamp_next and not IDLE)
+spare_west_north_invx1_0            INVx1        set
+spare_west_north_nor2x1_0           NOR2x1       hold (aborted and not clear)
+spare_west_north_oai21x1_0          OAI21x1      ~next state
+spare_west_north_invx1_1            INVx1        next state
+==================================  ===========  ==========================================
 
 The clk_cfg flip-flop joins chain 35 ahead of ``u_control.cfg_phase_q``,
 and the clk_core flip-flop chain 32 ahead of ``u_flush.first_line_q[1]``,

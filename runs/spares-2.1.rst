@@ -77,7 +77,7 @@ Placed standard cells         19,566          19,731          21,931          22
 Of them spares                0               200             0               427
 Placed cells without spares   19,566          19,531          21,931          21,845
 Spare cell area               0               24.85 um2       0               53.53 um2
-Cell area (sign-off)          2,949.4 um2     2,975.0 um2     see release-2.1
+Cell area (sign-off)          2,949.4 um2     2,975.0 um2     2,954.2 um2     2,953.3 um2
 Hold buffers                  536             485             1,446           1,828
 ============================  ==============  ==============  ==============  ==============
 

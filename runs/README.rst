@@ -49,6 +49,9 @@ release-2.0         top    release PASS   +39.6       0     +10.8  0      0 / 12
 spares-2.1          tile   SIGNOFF PASS   +30.3       0     +5.2   0      0 / 10,436      2,975
 top-2.1             top    SIGNOFF PASS   +44.1       0     +10.2  0      0 / 124,269     2,953 own
 eco-aborted         top    SIGNOFF PASS   +44.3       0     +10.2  0      0 / 124,278     2,953 own
+release-2.2         tile   release PASS   +30.3       0     +5.2   0      0 / 10,436      2,975
+release-2.2         top    release PASS   +44.3       0     +10.2  0      0 / 124,278     2,953 own
+release-2.1         top    release PASS   +44.1       0     +10.2  0      0 / 124,269     2,953 own
 ==================  =====  =============  ==========  ====  =====  =====  ==============  ==========
 
 The rows from own-checks to views read the layouts of top-signoff and
@@ -77,7 +80,10 @@ of the working build, and eco-aborted the STATUS.ABORTED ECO on that top,
 signed off in its own configuration. The top-2.1 row is that of its whole
 sign-off, which passed every check but levels, since the tile report that
 it read came from a run whose record check still lacked its row; the
-tile's next run passed whole.
+tile's next run passed whole. release-2.2 rebuilt both levels and the ECO
+from a clean checkout, byte for byte the same, and ran the release bars on
+the tile and the 2.2 top; release-2.1 ran the 2.1 top's configuration on
+that build.
 Flat rows give the worst of every mode, the hold of own-checks leaving out
 the tiles in shift (run record capture-timing).
 

@@ -13,9 +13,8 @@ buffers, the rise of its SLVT share since release 1.2, and trial 8 of run
 record top-2.0, in which tile views without the joint-input term gave a
 worse top. The layouts compared are the release 1.2 top (test mode ECO),
 the release 2.0 top (top ``final.def`` ``0961940d4e500467``), a
-reproduction of trial 8 and the release 2.1 top of the working build at
-commit ``a42d855``, which the release build repeats (run record
-release-2.1). The trials of sections 1.3 and 2.3 start from the release
+reproduction of trial 8 and the release 2.1 top of commit ``a4bbfd4``
+(run record release-2.1). The trials of sections 1.3 and 2.3 start from the release
 2.0 placement, each in a folder of its own with copies of the top's clock
 tree and global route scripts, and left the project's flow unchanged. The
 last trial of section 2.3 ran in the release 2.1 flow.

@@ -76,9 +76,10 @@ Tile IR                         0.266%              0.235%
 
 Release 2.1 has no clean ``make signoff`` of its own, and
 ``make signoff-release-2.1`` did not run whole. ``make
-signoff-release-2.0`` did not run this session: the release 2.0 layouts
-were rebuilt after every flow change of release 2.1 and came out equal to
-those of run record release-2.0 byte for byte, but neither 2.0 sign-off
-ran. The 2.1 tile's sampled stuck-at estimate fell from 81.5% to 76.1%,
+signoff-release-2.0`` did not run whole: the release 2.0 layouts were
+rebuilt after every flow change of release 2.1 and came out equal to those
+of run record release-2.0 byte for byte, and the 2.0 tile's and top's
+configurations gave SIGNOFF PASS on them again (28 and 30 checks), but the
+own checks and hand-off of release 2.0 did not run again. The 2.1 tile's sampled stuck-at estimate fell from 81.5% to 76.1%,
 and the cause was not traced (run record fault-sample). The DRC deck ran on
 a sample of windows.

@@ -95,17 +95,18 @@ on those layouts, unless the Run column names another record.
 | Coverage, lines and branches | >= 90% | 98.99% and 97.91% (2.2 top), 99.5% and 98.6% (tile) | eco-aborted | met |
 | Mutants | 85% all, 70% control | 2.2 top 100% and 90%, tile 100% and 95% | eco-aborted | met |
 | DRC, LVS, routing | clean | clean at both levels and on the ECO top | spares-2.1, eco-aborted | met |
-| Clean-checkout record of 2.1 and 2.2 | `make signoff`, `--release`, `make signoff-release-2.0` and `-2.1` | one clean build of `a4bbfd4` for both releases; `make signoff-release-2.0` and a whole `make signoff-release-2.1` not run | release-2.1, release-2.2 | open |
+| Clean-checkout record of 2.1 and 2.2 | `make signoff`, `--release`, `make signoff-release-2.0` and `-2.1` | one clean build of `a4bbfd4` for both releases; 2.0 sign-offs passed on the working build; whole `make signoff-release-2.0` and `-2.1` not run | release-2.1, release-2.2 | open |
 
 ## Open
 
 Of the issue's release steps, these did not run:
 
-- `make signoff-release-2.0` was not run this session. The release 2.0
-  layouts were rebuilt in the working build after every flow change of
-  release 2.1 and came out byte for byte equal to those of run record
-  release-2.0, and the 2.0 configurations read the same files as before
-  (their mode folder is now a variable), but neither 2.0 sign-off ran.
+- `make signoff-release-2.0` was not run whole. The release 2.0 layouts
+  were rebuilt in the working build after every flow change of release 2.1
+  and came out byte for byte equal to those of run record release-2.0, and
+  on them the 2.0 tile's and top's configurations, whose mode folder is now
+  a variable, gave SIGNOFF PASS again (28 and 30 checks). The own checks
+  and hand-off of release 2.0 did not run again.
 - Release 2.1 was not recorded on its own before the ECO: it has no clean
   `make signoff` of its own, and `make signoff-release-2.1` did not run
   whole. Its tile is release 2.2's tile, its top's configuration ran on the

@@ -414,14 +414,21 @@ handoff-files: $(handoff_files) scripts/manifest.py scripts/upf_check.py
 	    $(foreach entry,$(handoff_list),--file $(subst |, ,$(entry)))
 
 # make handoff delivers release 2.2 (the 2.1 tile and the ECO top), and
-# handoff-release-1.2 the release 1.2 views from this one.
+# handoff-release-1.2 the release 1.2 views from this one. Each starts from
+# an empty hand-off folder: releases 2.1 and 2.2 share a build folder, and
+# the copies are made by date, so a file made for one release must never
+# stand in the other's hand-off.
 ifneq ($(filter 2.0 2.1 2.2,$(RELEASE)),)
-handoff: handoff-files
+handoff:
+	rm -rf $(HANDOFF)
+	$(MAKE) handoff-files
 else
 handoff:
 	$(MAKE) $(aborted_vars) handoff
 
-handoff-release-1.2: handoff-files
+handoff-release-1.2:
+	rm -rf $(HANDOFF)
+	$(MAKE) handoff-files
 endif
 
 # ------------------------------------------------------------------------------

@@ -436,16 +436,16 @@ endif
 # ------------------------------------------------------------------------------
 
 # The top's SS and FF views are read at the slews and loads of the flat run
-# of their corner in func_on, arc by arc, and must agree with it within
-# VIEWS_BOUND ps. The first session of each corner only records the slews
-# that the input drivers give.
+# of their corner in the release's func_on mode file, arc by arc, and must
+# agree with it within VIEWS_BOUND ps. The first session of each corner only
+# records the slews that the input drivers give.
 VIEWS         ?= $(BUILD)/views
 VIEWS_BOUND   := 5
 VIEWS_CORNERS := SS FF
 SS_VIEW_LIB   := $(FLAT_TOP)/ssr_top.lib
 FF_VIEW_LIB   := $(FLAT_TOP)/ssr_top_ff.lib
 
-views_env = FLOW_HOME=$(FLOW_HOME) CORNER=$(1) MODE=func_on TILE_RESULTS=$(BUILD)/ssr_tile \
+views_env = FLOW_HOME=$(FLOW_HOME) CORNER=$(1) MODE=func_on SDC=$(SDC_DIR)/ssr_top_func_on.sdc TILE_RESULTS=$(BUILD)/ssr_tile \
             TOP_RESULTS=$(FLAT_TOP) SLEWS=$(VIEWS)/$(1)/slews.tcl ARCS=$(VIEWS)/$(1)/flat_arcs.tsv
 
 define views_corner

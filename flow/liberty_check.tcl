@@ -12,6 +12,7 @@ if {$step ni {slews arcs}} {
 }
 set corner   $::env(CORNER)
 set mode     $::env(MODE)
+set sdc      $::env(SDC)
 set tile     $::env(TILE_RESULTS)
 set top      $::env(TOP_RESULTS)
 set slews    $::env(SLEWS)
@@ -57,7 +58,7 @@ proc set_timing_derate {args} {
     }
     sdc_timing_derate {*}$args
 }
-read_sdc constraints/ssr_top_$mode.sdc
+read_sdc $sdc
 rename set_timing_derate {}
 rename sdc_timing_derate set_timing_derate
 set_propagated_clock [all_clocks]

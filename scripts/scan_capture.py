@@ -400,10 +400,16 @@ class Capture:
                 entry = (f"{path}/{bit}", net)
                 (self.stimulus if direction == "output" else self.strobes).append(entry)
 
-        # Patterns 0 and 1 load every chain flop with 0 and with 1
+        # Patterns 0 and 1 load every chain flop with 0 and with 1. The
+        # other bits follow the chain order, or, with --loads-by-name, each
+        # flop's name, so that two layouts of one netlist load the same state
+        by_name = getattr(setup.args, "loads_by_name", False)
         self.loads = {}
         for flop in self.chain_flops:
-            self.loads[flop] = (generator.getrandbits(patterns) & ~3 | 2) & mask
+            bits = generator.getrandbits(patterns)
+            if by_name:
+                bits = random.Random(f"{seed}:{flop.name}").getrandbits(patterns)
+            self.loads[flop] = (bits & ~3 | 2) & mask
         weights = dict(setup.args.weights)
         self.stimulus_values = {}
         for name, net in self.stimulus:
@@ -999,6 +1005,7 @@ def arguments(argv=None):
     parser.add_argument("--patterns", type=int, default=32)
     parser.add_argument("--double-every", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--loads-by-name", action="store_true")
     parser.add_argument("--weight", action="append", default=[])
     parser.add_argument("--uncontrolled", action="append", default=[])
     parser.add_argument("--mode-check", action="store_true")

@@ -119,9 +119,28 @@ def prepare(args):
                 box_pins[net] = re.sub(r"\d+$", "", path) + " pins"
 
     faults = universe(setup)
-    if args.sample > len(faults):
-        raise ScanError(f"sample of {args.sample} from {len(faults)} faults")
-    sample = random.Random(args.fault_seed).sample(faults, args.sample)
+    if args.fault_list:
+        # The faults of a list, which must all lie in this netlist
+        index = {(cell.name, pin, value): (cell, pin, value) for cell, pin, value in faults}
+        sample = []
+        for row in read_table(args.fault_list):
+            key = (row["cell"], row["pin"], int(row["value"]))
+            if key not in index:
+                raise ScanError(f"fault {row['cell']}/{row['pin']} stuck at {row['value']} of "
+                                f"{args.fault_list} is not in this netlist")
+            sample.append(index[key])
+        if not sample:
+            raise ScanError(f"{args.fault_list} lists no fault")
+        report.append(f"note faults: {len(sample)} faults from {args.fault_list}")
+    elif args.sample == 0:
+        # Every fault, in netlist order
+        sample = faults
+    else:
+        if args.sample > len(faults):
+            raise ScanError(f"sample of {args.sample} from {len(faults)} faults")
+        sample = random.Random(args.fault_seed).sample(faults, args.sample)
+    if args.loads_by_name:
+        report.append("note faults: chain loads drawn by flop name, not by chain position")
     rows = []
     modules = {}
     for number, (cell, pin, value) in enumerate(sample):
@@ -142,8 +161,9 @@ def prepare(args):
     with open(os.path.join(args.out, "faults.tsv"), "w") as handle:
         handle.write("number\tcell\ttype\tpin\tdirection\tvalue\tnet\tmodule\texcited\treason\n")
         handle.write("\n".join(rows) + "\n")
-    report.append(f"FIGURE faults {len(faults)} pin faults in {len(setup.design.cells)} cells, "
-                  f"{args.sample} sampled with seed {args.fault_seed}")
+    how = (f"{len(sample)} listed" if args.fault_list else "all listed" if args.sample == 0
+           else f"{args.sample} sampled with seed {args.fault_seed}")
+    report.append(f"FIGURE faults {len(faults)} pin faults in {len(setup.design.cells)} cells, {how}")
     print("\n".join(report))
 
 
@@ -334,6 +354,59 @@ def report(args):
 
 
 # ----------------------------------------------------------------------------
+# Two layouts of one netlist
+# ----------------------------------------------------------------------------
+
+def fault_key(row):
+    # A fault site: cell name, pin and stuck value, and the cell's kind
+    # without its drive strength
+    return row["cell"], row["pin"], row["value"], re.sub(r"x[0-9p]+f?(_.*)?$", "", row["type"])
+
+
+def common(args):
+    # A sample of the faults that both lists hold, spares and clock pins
+    # left out, since those are counted apart in every sample
+    def sites(path):
+        rows = read_table(path)
+        if not rows:
+            fail(f"faults: {path} lists no fault")
+        return {fault_key(row): row for row in rows
+                if row["reason"] != SPARE_REASON and row["excited"] != "clock" and row["pin"] not in ("CLK", "GCLK")}
+    first, second = sites(args.a), sites(args.b)
+    shared = sorted(key for key in first if key in second)
+    if args.sample > len(shared):
+        fail(f"faults: sample of {args.sample} from {len(shared)} shared faults")
+    picked = random.Random(args.seed).sample(shared, args.sample)
+    with open(args.out, "w") as handle:
+        handle.write("cell\tpin\tvalue\n")
+        for cell, pin, value, _ in picked:
+            handle.write(f"{cell}\t{pin}\t{value}\n")
+    print(f"FIGURE faults common: {len(first)} and {len(shared)} of {len(second)} sites, "
+          f"{args.sample} sampled with seed {args.seed}")
+
+
+def compare(args):
+    # The same faults in two runs, fault by fault
+    def outcomes(folder):
+        faults = read_table(os.path.join(folder, "faults.tsv"))
+        results = {row["number"]: row["outcome"] for row in read_table(os.path.join(folder, "results.tsv"))}
+        if not faults or len(results) != len(faults):
+            fail(f"faults compare: {folder} has {len(faults)} faults and {len(results)} results")
+        return [((fault["cell"], fault["pin"], fault["value"]), results[fault["number"]]) for fault in faults]
+    first, second = outcomes(args.a), outcomes(args.b)
+    if [key for key, _ in first] != [key for key, _ in second]:
+        fail(f"faults compare {args.name}: {args.a} and {args.b} do not list the same faults in the same order")
+    total = len(first)
+    detected_a = sum(outcome == "detected" for _, outcome in first)
+    detected_b = sum(outcome == "detected" for _, outcome in second)
+    only_a = sum(a == "detected" and b != "detected" for (_, a), (_, b) in zip(first, second))
+    only_b = sum(b == "detected" and a != "detected" for (_, a), (_, b) in zip(first, second))
+    print(f"FIGURE faults compare {args.name}: {total} faults, detected {detected_a} "
+          f"({100 * detected_a / total:.1f}%) and {detected_b} ({100 * detected_b / total:.1f}%), "
+          f"first only {only_a}, second only {only_b}")
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -363,16 +436,34 @@ def main():
             fail("faults: no simulator command after --")
         run(args, command)
         return
+    if argv and argv[0] == "common":
+        parser = argparse.ArgumentParser(description="Faults that two fault lists share")
+        parser.add_argument("--a", required=True)
+        parser.add_argument("--b", required=True)
+        parser.add_argument("--sample", type=int, required=True)
+        parser.add_argument("--seed", type=int, required=True)
+        parser.add_argument("--out", required=True)
+        common(parser.parse_args(argv[1:]))
+        return
+    if argv and argv[0] == "compare":
+        parser = argparse.ArgumentParser(description="Outcomes of the same faults in two netlists")
+        parser.add_argument("--a", required=True)
+        parser.add_argument("--b", required=True)
+        parser.add_argument("--name", required=True)
+        compare(parser.parse_args(argv[1:]))
+        return
     if not argv or argv[0] != "prepare":
-        fail("faults: give prepare, run or report")
+        fail("faults: give prepare, run, report, common or compare")
     sys.argv = [sys.argv[0]] + argv[1:]
     extra = argparse.ArgumentParser(add_help=False)
     extra.add_argument("--sample", type=int, required=True)
     extra.add_argument("--fault-seed", type=int, required=True)
+    extra.add_argument("--fault-list")
     known, rest = extra.parse_known_args(argv[1:])
     args = capture_script.arguments(rest)
     args.sample = known.sample
     args.fault_seed = known.fault_seed
+    args.fault_list = known.fault_list
     try:
         prepare(args)
     except ScanError as error:

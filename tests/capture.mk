@@ -31,7 +31,7 @@ CAPTURE_TILE_WEIGHTS := rst_n=0.75
 CAPTURE_MODE_CHECK := tests/ssr_test_mode_check.sv
 
 .PHONY: check-capture check-capture-tile check-capture-top check-capture-full check-capture-short \
-        check-capture-fault fault-sample
+        check-capture-fault fault-sample fault-population fault-trace
 
 check-capture: check-capture-tile check-capture-top check-capture-full
 
@@ -169,6 +169,11 @@ FAULT_JOBS    ?= 5
 FAULT_SECONDS ?= 120
 FAULT_LEVELS  := tile top
 
+# FAULT_OPTIONS adds options to the preparation: --loads-by-name draws each
+# chain flop's load from its name, not its place in the chain, and
+# --fault-list FILE takes the faults of FILE in place of a sample.
+FAULT_OPTIONS ?=
+
 fault_netlist_tile = $(CAPTURE_TILE)/final.v
 fault_netlist_top  = $(CAPTURE_TOP)/final.v
 fault_top_tile     := ssr_tile
@@ -185,7 +190,7 @@ define fault_level
 	@rm -rf $(FAULT)/$(1)/runs $(FAULT)/$(1)/summary.txt
 	$(PYTHON) scripts/scan_faults.py prepare $(capture_args_$(1)) --liberty $(CAPTURE_LIBERTY) \
 	    --patterns $(CAPTURE_PATTERNS) --seed $(CAPTURE_SEED) --sample $(FAULT_SAMPLE) --fault-seed $(FAULT_SEED) \
-	    --out $(FAULT)/$(1) > $(FAULT)/$(1)/prepare.log 2>&1 \
+	    $(FAULT_OPTIONS) --out $(FAULT)/$(1) > $(FAULT)/$(1)/prepare.log 2>&1 \
 	    || { tail -5 $(FAULT)/$(1)/prepare.log; echo "CHECK FAIL faults $(1): log $(FAULT)/$(1)/prepare.log"; exit 1; }
 	$(call file_list,$(FAULT)/$(1)/sim.f,$(capture_netlists_$(1)) $(capture_checker_$(1)) $(FAULT)/$(1)/harness.sv \
 	    tests/ssr_capture_tb.sv)
@@ -195,6 +200,48 @@ define fault_level
 	    test -s $(FAULT)/$(1)/summary.txt
 
 endef
+
+# Every fault of the tile netlist, prepared and not run, for fault-trace.
+fault-population: $(CHECKS)/cells/cells.f
+	@mkdir -p $(FAULT)/tile
+	$(PYTHON) scripts/scan_faults.py prepare $(capture_args_tile) --liberty $(CAPTURE_LIBERTY) \
+	    --patterns $(CAPTURE_PATTERNS) --seed $(CAPTURE_SEED) --sample 0 --fault-seed 1 \
+	    --out $(FAULT)/tile > $(FAULT)/tile/prepare.log 2>&1 \
+	    || { tail -5 $(FAULT)/tile/prepare.log; echo "CHECK FAIL faults population: log $(FAULT)/tile/prepare.log"; exit 1; }
+	@tail -1 $(FAULT)/tile/prepare.log
+
+# ------------------------------------------------------------------------------
+# Trace of a coverage change between two layouts of the tile
+# ------------------------------------------------------------------------------
+
+# make fault-trace (outside CI and the sign-off targets) runs the same
+# FAULT_TRACE_SAMPLE faults on the release 2.0 and release 2.1 tiles, whose
+# synthesized netlists are one file: faults that both final netlists hold
+# (same cell, pin, stuck value and cell kind; spares and clock pins left
+# out). Each run loads the chains from seed 1, 2 or 3 by chain position, as
+# fault-sample does, or from seed 1 or 2 by flop name, so that both tiles
+# then load the same state. The compare lines give each run's counts.
+FAULT_TRACE        := $(BUILD)/fault_trace
+FAULT_TRACE_2.0    := $(BUILD)/gated/ssr_tile
+FAULT_TRACE_2.1    := $(BUILD)/spares/ssr_tile
+FAULT_TRACE_SAMPLE ?= 600
+FAULT_TRACE_RUNS   := position-1 position-2 position-3 name-1 name-2
+FAULT_TRACE_JOBS   ?= 4
+
+fault_trace_seed    = $(lastword $(subst -, ,$(1)))
+fault_trace_options = --fault-list $(FAULT_TRACE)/common.tsv $(if $(filter name-%,$(1)),--loads-by-name)
+
+fault-trace: $(CHECKS)/cells/cells.f
+	$(foreach release,2.0 2.1,$(MAKE) fault-population CAPTURE_TILE=$(FAULT_TRACE_$(release)) \
+	    FAULT=$(FAULT_TRACE)/$(release)/population &&) true
+	$(PYTHON) scripts/scan_faults.py common --a $(FAULT_TRACE)/2.0/population/tile/faults.tsv \
+	    --b $(FAULT_TRACE)/2.1/population/tile/faults.tsv --sample $(FAULT_TRACE_SAMPLE) --seed 7 \
+	    --out $(FAULT_TRACE)/common.tsv
+	$(foreach run,$(FAULT_TRACE_RUNS),$(foreach release,2.0 2.1,$(MAKE) fault-sample FAULT_LEVELS=tile \
+	    CAPTURE_TILE=$(FAULT_TRACE_$(release)) FAULT=$(FAULT_TRACE)/$(release)/$(run) FAULT_JOBS=$(FAULT_TRACE_JOBS) \
+	    CAPTURE_SEED=$(call fault_trace_seed,$(run)) FAULT_OPTIONS="$(call fault_trace_options,$(run))" &&)) true
+	$(foreach run,$(FAULT_TRACE_RUNS),$(PYTHON) scripts/scan_faults.py compare --name $(run) \
+	    --a $(FAULT_TRACE)/2.0/$(run)/tile --b $(FAULT_TRACE)/2.1/$(run)/tile &&) true
 
 # A clk_cfg root mux whose select takes scan_en in place of test_mode still
 # shifts, but gives chain 35 no capture edge. The evaluator must refuse it.

@@ -108,6 +108,9 @@ rule               ``test_mode`` change with test_clk high and a reset low in
                    test mode
 fault-sample       1,000 sampled stuck-at faults a level under the capture
                    patterns, outside CI (section 7)
+fault-trace        the same 600 faults on the release 2.0 and 2.1 tiles,
+                   chains loaded by position and by flop name, outside CI
+                   (section 7)
 check-slvt         SLVT share of cells at each level, at most 32%
 check-place-tile   placed tile: no unconstrained endpoint, no SDC name that
                    matches nothing, no illegal macro, no open supply pin
@@ -382,6 +385,15 @@ counts as undetected. The figures are estimates from random patterns, with
 their 95% Wilson intervals, and no target is set (run record
 fault-sample). The top's faults run with tile stand-ins, so a tile clock
 stuck at 0 is not seen there.
+
+``make fault-trace`` runs the same 600 faults, which both final netlists
+hold, on the release 2.0 and 2.1 tiles, once with the chains loaded by
+chain position as above (pattern seeds 1 to 3) and once by flop name
+(``--loads-by-name``, seeds 1 and 2), so that both tiles then load the same
+state. Its compare lines count each tile's detected faults and those that
+one tile detects alone; a compare of two runs over different faults fails.
+It showed that the 2.1 tile's lower estimate comes from the draw of faults
+and patterns (run record fault-sample, section 8).
 
 
 8 Clock Gating

@@ -255,7 +255,75 @@ Release  Level   On spares    Detected   Fraction    95% interval        Without
 The tile's estimate lies below release 2.0's (81.5%, 79.0% to 83.8%), and
 the intervals do not overlap. Its undetected faults lie mostly in the
 accumulators (116, 84 of them excited and not observed) and the lanes
-(65). The cause was not traced. The draw changes with the netlist, and the
-tile's cells, placement and hold buffers changed in release 2.1, so part of
-the difference may be the draw. The top's estimate is release 2.0's within
-the interval.
+(65). Section 8 traces the fall to the draw of the faults and of the
+patterns, not to a loss of testability. The top's estimate is release
+2.0's within the interval.
+
+
+8 Trace of the 2.1 Tile's Fall
+==============================
+
+The release 2.0 and 2.1 tiles are one synthesized netlist (the same
+SHA-256); their final netlists differ by the layout alone: spares, repair
+and hold buffers, the clock tree and the chain order, which the stitch
+takes from the placement. The runs below are on the working build, whose
+tile DEFs and netlists equal those of run records release-2.0 and
+release-2.1 byte for byte: the second samples at commit ``8098543`` and
+``make fault-trace`` at commit ``1b79d0a``, which adds it.
+
+The fall has two parts.
+
+* The fault draw. A fault on a clock pin or a clock net is never counted
+  as detected (section 4). Such faults are 4.41% of the 2.0 tile's fault
+  list and 4.32% of the 2.1 tile's (``make fault-population`` on both), but
+  the seed 1 samples drew 32 of them from 2.0 and 59 from 2.1. A second
+  sample of each (``make fault-sample FAULT_SEED=2``, patterns unchanged)
+  drew 47 and 32.
+* The pattern draw. Without clock and spare faults the detected share was
+  84.2% and 84.6% on the two 2.0 samples, against 81.4% and 79.7% on the
+  2.1 samples, all with the capture patterns of seed 1. The chain loads are
+  drawn bit by bit in chain order, so one seed loads other values into the
+  2.1 tile's flip-flops than into the 2.0 tile's. The loaded state also
+  decides which of the tile's 290 clock gates open in capture: in the runs
+  below the closed gates held 41.8%, 41.9% and 33.9% of the gated
+  flop-pulses of the 2.0 tile with seeds 1 to 3, 42.9%, 48.1% and 38.1% of
+  the 2.1 tile's, and 46.1% and 41.6% of both with loads by flop name.
+
+``make fault-trace`` runs the same 600 faults on both tiles: faults that
+both final netlists hold (149,268 sites of 153,864 and 153,950; spares and
+clock pins left out), drawn with seed 7. Each run loads the chains by chain
+position from pattern seed 1, 2 or 3, as ``make fault-sample`` does, or by
+flop name from seed 1 or 2 (``--loads-by-name``), so that both tiles then
+load the same state into each flip-flop. Its compare lines are listed
+below (first is release 2.0, second release 2.1).
+
+.. code-block:: text
+
+   FIGURE faults compare position-1: 600 faults, detected 500 (83.3%) and 484 (80.7%), first only 39, second only 23
+   FIGURE faults compare position-2: 600 faults, detected 496 (82.7%) and 480 (80.0%), first only 35, second only 19
+   FIGURE faults compare position-3: 600 faults, detected 483 (80.5%) and 489 (81.5%), first only 36, second only 42
+   FIGURE faults compare name-1: 600 faults, detected 495 (82.5%) and 495 (82.5%), first only 0, second only 0
+   FIGURE faults compare name-2: 600 faults, detected 471 (78.5%) and 470 (78.3%), first only 1, second only 0
+
+With the same state in every flip-flop the two tiles give the same
+outcome for 1,199 of the 1,200 faults and seeds. The one that differs is
+not the same fault: ``input875`` is a port buffer that the flow named alike
+in both layouts for two ports (``cfg_band[10]`` in release 2.0,
+``cfg_band[1]`` in 2.1), and the common list matches a fault by cell name,
+pin, stuck value and cell kind, not by net. With loads by chain position
+the difference follows the seed and changes sign with seed 3, and most
+faults that one tile detects alone change with the seed: two seeds on the
+2.0 tile alone differ on 58 of the 600 faults as well (31 and 27). The
+fall from 81.5% to 76.1% is therefore the draw of faults and of patterns:
+on these faults, with the same loaded state, the release 2.1 layout lost
+no detection. It also shows that a 34-pattern random estimate moves by
+about 3 points between two layouts of one netlist, beside the sampling
+interval; patterns kept by flop name, or ATPG, would remove that part.
+
+The trace (``make fault-trace FAULT_TRACE_JOBS=3``, commit ``1b79d0a``)
+ran three simulator runs at a time beside the release runs of run record
+release-2.1 and took 65 minutes. It was run on the tile alone, since the
+top's estimates agree within their intervals. The common list does not
+compare nets, so a flow-made cell whose name stands for another net in the
+other layout can enter it, as ``input875`` did; that was not changed and
+the trace was not run again.

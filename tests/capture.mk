@@ -220,7 +220,8 @@ fault-population: $(CHECKS)/cells/cells.f
 # (same cell, pin, stuck value and cell kind; spares and clock pins left
 # out). Each run loads the chains from seed 1, 2 or 3 by chain position, as
 # fault-sample does, or from seed 1 or 2 by flop name, so that both tiles
-# then load the same state. The compare lines give each run's counts.
+# then load the same state. The compare lines give each run's counts. The
+# tiles come from make layout-2.0 and make layout-2.1.
 FAULT_TRACE        := $(BUILD)/fault_trace
 FAULT_TRACE_2.0    := $(BUILD)/gated/ssr_tile
 FAULT_TRACE_2.1    := $(BUILD)/spares/ssr_tile

@@ -51,6 +51,7 @@ top-2.1             top    SIGNOFF PASS   +44.1       0     +10.2  0      0 / 12
 eco-aborted         top    SIGNOFF PASS   +44.3       0     +10.2  0      0 / 124,278     2,953 own
 release-2.2         tile   release PASS   +30.3       0     +5.2   0      0 / 10,436      2,975
 release-2.2         top    release PASS   +44.3       0     +10.2  0      0 / 124,278     2,953 own
+release-2.1         tile   release PASS   +30.3       0     +5.2   0      0 / 10,436      2,975
 release-2.1         top    release PASS   +44.1       0     +10.2  0      0 / 124,269     2,953 own
 ==================  =====  =============  ==========  ====  =====  =====  ==============  ==========
 
@@ -82,8 +83,10 @@ sign-off, which passed every check but levels, since the tile report that
 it read came from a run whose record check still lacked its row; the
 tile's next run passed whole. release-2.2 rebuilt both levels and the ECO
 from a clean checkout, byte for byte the same, and ran the release bars on
-the tile and the 2.2 top; release-2.1 ran the 2.1 top's configuration on
-that build.
+the tile and the 2.2 top; release-2.1 rebuilt release 2.1 alone from a
+clean checkout of ``8098543``, byte for byte the same, and ran the release
+bars on the tile and the 2.1 top. fault-sample section 8 traces the 2.1
+tile's lower estimate.
 Flat rows give the worst of every mode, the hold of own-checks leaving out
 the tiles in shift (run record capture-timing).
 

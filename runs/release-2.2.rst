@@ -53,6 +53,29 @@ CI (``.ci/run``) passed 13 of 13 steps on a fresh clone of ``a4bbfd4``
 with an empty HOME, in 24 minutes 38 seconds beside the sign-off of the
 clean build.
 
+``make signoff-release-2.1`` then ran once on the same build, after the
+release runs above. It gave SIGNOFF PASS on the 2.1 tile and the 2.1 top
+(28 and 30 checks), and every own check of release 2.1 passed, among them
+flat timing of the 2.1 top in five modes, its views (1.52 and 0.63 ps), the
+gating proof and the gate mutants (38 of 42, every survivor held open). Its
+hand-off stopped, and the make exited 2 after 111 minutes:
+
+.. code-block:: text
+
+   FAIL ir_handoff: the sign-off run in build/spares/so_top did not read build/spares/handoff/ssr_top/ssr_top.gds
+
+Releases 2.1 and 2.2 share the build folder and its hand-off folder. The
+hand-off copies are made by date, and the 2.2 top's GDS copy, made by the
+release 2.2 hand-off, was newer than the 2.1 top's routed GDS, so the copy
+was kept, and the IR map step found that the 2.1 top's sign-off had not
+read it. ``make handoff`` now empties the hand-off folder before it starts
+(commit ``4ddad7f``). With that commit checked out in the same clone, the
+2.1 hand-off (``make BUILD=build/spares RELEASE=2.1 handoff`` with the
+release's variables) and then the 2.2 hand-off (``make handoff``) were made
+again on the same build, and both passed: 42 files each, the 2.1 manifest
+naming both levels release 2.1, the 2.2 manifest naming the top's GDS and
+netlist of ``build/spares/aborted/ssr_top``.
+
 2 Before and After
 ==================
 
@@ -81,8 +104,10 @@ STATUS bit 5                    reads 0             ABORTED
 3 Not Checked
 =============
 
-``make signoff-release-2.1`` did not run whole on this build, and
-``make signoff-release-2.0`` and ``make signoff-release-1.2`` did not run
-this session (README, Open). The ECO's masks M2 to M7 were not held by
+``make signoff-release-2.1`` on this build passed every step but the
+hand-off, which passed after the fix above; the whole target was not run
+again with the fix. ``make signoff-release-2.0`` and ``make
+signoff-release-1.2`` ran on the clean build of release 2.1 (run record
+release-2.1), not on this one. The ECO's masks M2 to M7 were not held by
 splicing. The DRC deck ran on a sample of windows, and the stuck-at
 figures are sampled estimates (run record fault-sample).

@@ -1,8 +1,10 @@
 # Pitcairn-SSR
 
 Pitcairn-SSR is the surfel splat renderer partition of a 3D-mapping SoC, in
-ASAP7 at 1.0 GHz. Release 2.2 is the newest release, and releases 2.1 and
-2.2 are the build of commit `a4bbfd4`. Release 2.2 adds STATUS bit 5,
+ASAP7 at 1.0 GHz. Release 2.2 is the newest release and is the build of
+commit `a4bbfd4`; release 2.1 is the build of commit `8098543`, whose
+layouts equal those of `a4bbfd4` byte for byte (the commits between them
+change documents and run records only). Release 2.2 adds STATUS bit 5,
 ABORTED, which tells software that an abort lost a screen tile (Interface
 Specification, section 7.2), to the release 2.1 top as a metal-only ECO:
 13 spare cells of the base layers are rewired and no cell is added, moved or
@@ -12,19 +14,31 @@ the base layers of both levels, 8 sets a tile and 17 at the top, with a
 clock transition target of 80 ps (specification, section 13). Both levels
 keep the outlines, pins, pin order and floorplan of release 2.0.
 
-A fresh clone of commit `a4bbfd4` with `build/` linked to an empty folder
-ran `make signoff`, which now builds release 2.2: the 2.1 tile and top in
-`build/spares`, the patched sources, the ECO, the sign-off of the 2.1 tile
-(SIGNOFF PASS, 28 checks) and of the 2.2 top (SIGNOFF PASS, 31 checks,
-frozen, goals and record included), every own check of release 2.2 and the
-hand-off, and exited 0 (run record release-2.2). `signoff run --release`
-then gave SIGNOFF PASS on the tile and the 2.2 top of that build, each with
-its own `--out`. The release 2.1 top's configuration then gave SIGNOFF PASS
-(30 checks) on the same build, and so did its `--release` run (run record
-release-2.1). The routed DEFs and netlists of that build equal those of the
-working build byte for byte. Releases 2.1 and 2.2 are signed off; what the
-issue's release steps left open is listed under Open. The power at the
-workload is listed below against release 2.0 and the bounds.
+Release 2.1 was recorded from a fresh clone of `8098543` with `build/`
+linked to an empty folder: `make signoff-release-2.1` synthesized and laid
+out the 2.1 tile and top, gave SIGNOFF PASS on the tile (28 checks) and the
+top (30 checks), ran every own check of release 2.1 and the hand-off, and
+exited 0 in 116 minutes. `signoff run --release` then gave SIGNOFF PASS on
+both, each with its own `--out`, and `make signoff-release-2.0` then
+rebuilt release 2.0 on the same build and gave SIGNOFF PASS on its tile and
+top (28 and 30 checks) with every own check and its hand-off, its layouts
+byte for byte those of run record release-2.0 (run record release-2.1).
+
+Release 2.2 was recorded from a fresh clone of `a4bbfd4`: `make signoff`,
+which builds release 2.2, gave SIGNOFF PASS on the 2.1 tile (28 checks)
+and the 2.2 top (31 checks, frozen, goals and record included), ran every
+own check of release 2.2 and the hand-off, and exited 0 in 92 minutes;
+`signoff run --release` gave SIGNOFF PASS on both. `make
+signoff-release-2.1` then ran once on the same build: SIGNOFF PASS on both
+2.1 levels and every own check passed, but its hand-off stopped, since the
+hand-off folder, which releases 2.1 and 2.2 share, still held the 2.2 top's
+GDS copy, newer by date than the 2.1 top's GDS, and the IR map step refused
+it. `make handoff` now empties the folder first (commit `4ddad7f`); with it
+the 2.1 hand-off and then the 2.2 hand-off were made again on that build
+and passed (run record release-2.2). The routed DEFs and netlists of both
+clean builds equal those of the working build byte for byte. Releases 2.1
+and 2.2 are signed off. The power at the workload is listed below against
+release 2.0 and the bounds.
 
 | Figure | Release 2.0 | Release 2.1 | Release 2.2 | Bound |
 |---|---|---|---|---|
@@ -36,8 +50,9 @@ Release 2.0 is the build of commit `d6ed4a1` (run record release-2.0),
 release 1.2 that of `1e3e257`, release 1.1 that of `7a1111d` and release
 1.0 that of `82c7f8d`. Each keeps its own target (`make
 signoff-release-2.0`, `make signoff-release-1.2`). Their layouts rebuild
-byte for byte: the 2.0 tile and top DEFs and netlists of this session's
-build equal those of run record release-2.0.
+byte for byte: on the clean build of `8098543` the release 2.0, 1.0, 1.1
+and 1.2 DEFs equal those of their run records. `make signoff-release-1.2`
+gave SIGNOFF PASS on that build, but its own checks did not finish (Open).
 
 The block renders 8x8-pixel screen tiles in two passes over a
 surfel list. Pass 1 keeps each pixel's nearest covered depth, pass 2 adds
@@ -62,16 +77,16 @@ the run records are in `runs/`.
 ## Status
 
 The figures below come from the working build of commit `a4bbfd4` in
-`build/spares`, whose DEFs and netlists the clean build of that commit
-repeats byte for byte: the sign-off configurations `signoff/ssr_tile_spares.toml`
+`build/spares`, whose DEFs and netlists the clean builds of `a4bbfd4` and
+`8098543` repeat byte for byte: the sign-off configurations `signoff/ssr_tile_spares.toml`
 (release 2.1 tile), `signoff/ssr_top_spares.toml` (release 2.1 top) and
 `signoff/ssr_top_aborted.toml` (release 2.2 top), and the project's checks
 on those layouts, unless the Run column names another record.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off, release 2.1 tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the clean build | release-2.2 | met |
-| Sign-off, release 2.1 top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, and release bars, on the clean build | release-2.1 | met |
+| Sign-off, release 2.1 tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and release bars, on the clean builds of `8098543` and `a4bbfd4` | release-2.1, release-2.2 | met |
+| Sign-off, release 2.1 top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, and release bars, on the clean builds of `8098543` and `a4bbfd4` | release-2.1 | met |
 | Sign-off, release 2.2 top | SIGNOFF PASS | SIGNOFF PASS, 31 checks, frozen, goals and record included, on the clean build; release bars passed on tile and top | release-2.2 | met |
 | Power at the workload | 6.25 mW tile, 6.35 mW top own, 56.5 mW top | tile 5.90; 2.1 top 4.04 own and 51.38; 2.2 top 4.04 own and 51.38 mW | spares-2.1, eco-aborted | met |
 | Setup at SS, every mode | >= 0 | tile +30.3 ps, 2.1 top +44.1 ps, 2.2 top +44.3 ps | spares-2.1, eco-aborted | met |
@@ -91,30 +106,26 @@ on those layouts, unless the Run column names another record.
 | SLVT share | <= 32% a level | 17.3% tile, 20.1% top | spares-2.1, top-2.1 | met |
 | Isolation, final netlist | no unknown | 5 runs pass on the 2.1 and the 2.2 top | spares-2.1, eco-aborted | met |
 | Scan shift and capture | 36 chains, no wrong or unknown bit | longest 821 (2.1 and 2.2); capture of tile, top and top with tiles passes on both | spares-2.1, eco-aborted | met |
-| Stuck-at coverage, sampled | none set | tile 76.1% (73.4% to 78.6%), 6 of 1,000 faults on spares; top in fault-sample | fault-sample | recorded |
+| Stuck-at coverage, sampled | none set | tile 76.1% (73.4% to 78.6%), 6 of 1,000 faults on spares; top in fault-sample; the fall from 81.5% is the draw of faults and patterns (same faults with the same loaded state: same outcome on both tiles) | fault-sample | recorded |
 | Coverage, lines and branches | >= 90% | 98.99% and 97.91% (2.2 top), 99.5% and 98.6% (tile) | eco-aborted | met |
 | Mutants | 85% all, 70% control | 2.2 top 100% and 90%, tile 100% and 95% | eco-aborted | met |
 | DRC, LVS, routing | clean | clean at both levels and on the ECO top | spares-2.1, eco-aborted | met |
-| Clean-checkout record of 2.1 and 2.2 | `make signoff`, `--release`, `make signoff-release-2.0` and `-2.1` | one clean build of `a4bbfd4` for both releases; 2.0 sign-offs passed on the working build; whole `make signoff-release-2.0` and `-2.1` not run | release-2.1, release-2.2 | open |
+| Clean-checkout record of 2.1 and 2.2 | `make signoff`, `--release`, `make signoff-release-2.0` and `-2.1` | 2.1: clean build of `8098543`, `make signoff-release-2.1`, `--release` on both and `make signoff-release-2.0` passed; 2.2: clean build of `a4bbfd4`, `make signoff` and `--release` on both passed, `make signoff-release-2.1` passed but for its hand-off, fixed in `4ddad7f` | release-2.1, release-2.2 | met, one step after a fix |
 
 ## Open
 
-Of the issue's release steps, these did not run:
+Of the issue's release steps:
 
-- `make signoff-release-2.0` was not run whole. The release 2.0 layouts
-  were rebuilt in the working build after every flow change of release 2.1
-  and came out byte for byte equal to those of run record release-2.0, and
-  on them the 2.0 tile's and top's configurations, whose mode folder is now
-  a variable, gave SIGNOFF PASS again (28 and 30 checks). The own checks
-  and hand-off of release 2.0 did not run again.
-- Release 2.1 was not recorded on its own before the ECO: it has no clean
-  `make signoff` of its own, and `make signoff-release-2.1` did not run
-  whole. Its tile is release 2.2's tile, its top's configuration ran on the
-  clean build of release 2.2 as stated above, and its own checks that
-  release 2.2 does not repeat (flat timing and views of the 2.1 top, the
-  gating proof and the gate mutants) ran on the working build.
-- `make signoff-release-1.2` was not run this session.
-
+- `make signoff-release-2.1` on the clean build of release 2.2 passed every
+  step but the hand-off, which stopped on the shared hand-off folder; the
+  hand-off passed after the fix, but the whole target was not run again
+  with it (run record release-2.2).
+- Release 2.1 was recorded after release 2.2 was built, on a clean build
+  of its own, since the order of the issue could no longer be kept.
+- `make signoff-release-1.2` ran on the clean build of release 2.1 and
+  gave SIGNOFF PASS on the release 1.0 tile and the release 1.2 top, but
+  its own checks and hand-off were stopped at the end of the session and
+  did not run whole (run record release-2.1).
 
 What was not checked, or rests on an estimate, is written in the run
 records, the verification plan and the integration notes:
@@ -136,11 +147,11 @@ records, the verification plan and the integration notes:
 - The tile's timing views and those of releases 1.0 to 1.2 carry the
   router's joint-input term, pessimistic by up to 12.4 ps at the level
   above (integration notes, section 10.3).
-- The view check of releases 2.1 and 2.2 times flat paths with the release
-  2.0 func_on mode file, which differs from 2.1's only by the clock
-  transition limit and gives the same delays.
-- The 2.1 tile's sampled stuck-at estimate fell from 81.5% to 76.1%, and
-  the cause was not traced (run record fault-sample).
+- The sampled stuck-at estimates depend on the chain order: the chain
+  loads are drawn in chain order, so two layouts of one netlist get other
+  patterns: on the same 600 faults the 2.0 and 2.1 tiles differed by
+  -2.6, -2.7 and +1.0 points with pattern seeds 1 to 3, and by none with
+  loads by flop name (run record fault-sample, section 8).
 - `test_mode` stays held by case analysis, so its own transitions are not
   timed. The rtl check rests some compare points on random cycles, and DRC
   runs on a sample of windows.
@@ -164,6 +175,7 @@ patches (SBY and Yosys).
     make handoff        # release 2.2 views (2.1 tile, ECO top), IR maps, isolation runs, manifest
     make readme-picture-2.2   # the picture above, from the final pictures
     make fault-sample   # sampled stuck-at coverage of tile and top (outside CI)
+    make fault-trace    # the same faults on the 2.0 and 2.1 tiles (outside CI, after layout-2.0 and layout-2.1)
     bash .ci/run        # the checks of every landing
 
 A target of release 2.1 or 2.2 that is not listed runs in its folder as

@@ -85,9 +85,12 @@ signoff-release-1.2``, started once the 2.0 top's sign-off had ended,
 found every stage's inputs unchanged and gave SIGNOFF PASS on the release
 1.0 tile (28 checks) and the release 1.2 top (31 checks, frozen, goals and
 record included). Its own checks were still running when the session had
-to end and were stopped, so the release 1.2 own checks and hand-off did not
-run whole this session; they last passed by that target on the clean build
-of run record release-2.0. Stopping the first sequencing script left the
+to end and were stopped at 23:04: the first group (X after reset,
+isolation, shift, SLVT, flat timing and views of the 1.1 top, placement and
+floorplan checks, power by row) had passed, and the proofs of the ECO
+netlists were EQUIVALENT, but the flat timing of the 1.2 top, the ECO
+mutants, the capture runs and the hand-off did not run. The target last
+passed whole on the clean build of run record release-2.0. Stopping the first sequencing script left the
 release 2.0 make above running on its own.
 
 .. code-block:: text

@@ -86,7 +86,7 @@ found every stage's inputs unchanged and gave SIGNOFF PASS on the release
 1.0 tile (28 checks) and the release 1.2 top (31 checks, frozen, goals and
 record included). Its own checks were still running when the session had
 to end and were stopped at 23:04: the first group (X after reset,
-isolation, shift, SLVT, flat timing and views of the 1.1 top, placement and
+isolation, shift, SLVT, flat timing and views of the 1.0 top, placement and
 floorplan checks, power by row) had passed, and the proofs of the ECO
 netlists were EQUIVALENT, but the flat timing of the 1.2 top, the ECO
 mutants, the capture runs and the hand-off did not run. The target last

@@ -80,18 +80,28 @@ the release 1.0 tile and top and the two ECOs in ``build/`` at the same
 time, and its sign-offs then ran beside those of release 2.0. That run was
 stopped. The layouts it left are those of run record release-1.2 byte for
 byte (tile ``1753c2c7e61785bf``, 1.0 top ``cd3459fe669d8fb0``, 1.1 top
-``891d7a8a65bc112e``, 1.2 top ``a30a21f742e8fa19``), and a new ``make
-signoff-release-1.2``, started once the 2.0 top's sign-off had ended,
-found every stage's inputs unchanged and gave SIGNOFF PASS on the release
-1.0 tile (28 checks) and the release 1.2 top (31 checks, frozen, goals and
-record included). Its own checks were still running when the session had
-to end and were stopped at 23:04: the first group (X after reset,
-isolation, shift, SLVT, flat timing and views of the 1.0 top, placement and
-floorplan checks, power by row) had passed, and the proofs of the ECO
-netlists were EQUIVALENT, but the flat timing of the 1.2 top, the ECO
-mutants, the capture runs and the hand-off did not run. The target last
-passed whole on the clean build of run record release-2.0. Stopping the first sequencing script left the
-release 2.0 make above running on its own.
+``891d7a8a65bc112e``, 1.2 top ``a30a21f742e8fa19``). A second ``make
+signoff-release-1.2``, started once the 2.0 top's sign-off had ended, gave
+SIGNOFF PASS on both levels, but its own checks were still running when
+that session had to end and were stopped at 23:04. Stopping the first
+sequencing script left the release 2.0 make above running on its own.
+
+In the next session the same clone was brought to commit ``4bae548``
+(documents, run records, the views check's mode file and the fault trace
+scripts; no input of a layout stage changed) and ``make
+signoff-release-1.2`` ran whole on the same build. It found every stage's
+inputs unchanged (no stamp changed, the four DEFs above again), gave
+SIGNOFF PASS on the release 1.0 tile (28 checks) and the release 1.2 top
+(31 checks, frozen, goals and record included), ran every own check of
+release 1.2 and its hand-off (42 files, the top named release 1.2), and
+exited 0 after 116 minutes. Its checks' figures are those of run record
+release-1.2: flat timing of the 1.2 top +23.3 ps setup (func_on, SS) and
++7.3 ps hold (shift and capture, FF), views against flat timing 1.38 and
+0.74 ps, ECO proofs EQUIVALENT, ECO mutants 10 of 10 caught, capture of
+the tile, the top and the top with tiles with 0 wrong and 0 unknown bits,
+tile rows up to 7.825 mW (u_tile3). Its two sign-offs ran alone; the
+release 2.1 target on the clean build of release 2.2 (run record
+release-2.2) started after them, beside this target's own checks.
 
 .. code-block:: text
 
@@ -137,8 +147,7 @@ Tile IR                         0.266%              0.235%
 =============
 
 Release 2.1 was recorded on its own after release 2.2 had been built, not
-before. Release 2.0 passed by its own target on this build. ``make
-signoff-release-1.2`` passed its two sign-offs, but its own checks and
-hand-off were stopped before the end. The DRC deck ran on a sample of
-windows. The 2.1 tile's lower stuck-at estimate is traced in run record
-fault-sample, section 8.
+before. Releases 2.0 and 1.2 passed by their own targets on this build,
+release 1.2 in a second session after its first whole run had been
+stopped. The DRC deck ran on a sample of windows. The 2.1 tile's lower
+stuck-at estimate is traced in run record fault-sample, section 8.

@@ -52,7 +52,10 @@ release 1.2 that of `1e3e257`, release 1.1 that of `7a1111d` and release
 signoff-release-2.0`, `make signoff-release-1.2`). Their layouts rebuild
 byte for byte: on the clean build of `8098543` the release 2.0, 1.0, 1.1
 and 1.2 DEFs equal those of their run records. `make signoff-release-1.2`
-gave SIGNOFF PASS on that build, but its own checks did not finish (Open).
+ran whole on that build at commit `4bae548` and exited 0 in 116 minutes:
+SIGNOFF PASS on the release 1.0 tile (28 checks) and the release 1.2 top
+(31 checks), every own check of release 1.2 and its hand-off (run record
+release-2.1).
 
 The block renders 8x8-pixel screen tiles in two passes over a
 surfel list. Pass 1 keeps each pixel's nearest covered depth, pass 2 adds
@@ -122,10 +125,6 @@ Of the issue's release steps:
   with it (run record release-2.2).
 - Release 2.1 was recorded after release 2.2 was built, on a clean build
   of its own, since the order of the issue could no longer be kept.
-- `make signoff-release-1.2` ran on the clean build of release 2.1 and
-  gave SIGNOFF PASS on the release 1.0 tile and the release 1.2 top, but
-  its own checks and hand-off were stopped at the end of the session and
-  did not run whole (run record release-2.1).
 
 What was not checked, or rests on an estimate, is written in the run
 records, the verification plan and the integration notes:

@@ -111,6 +111,8 @@ fault-sample       1,000 sampled stuck-at faults a level under the capture
 fault-trace        the same 600 faults on the release 2.0 and 2.1 tiles,
                    chains loaded by position and by flop name, outside CI
                    (section 7)
+check-fault-       fault-trace's common list takes a shared synthesized
+common             gate and refuses a port buffer named alike in both lists
 check-slvt         SLVT share of cells at each level, at most 32%
 check-place-tile   placed tile: no unconstrained endpoint, no SDC name that
                    matches nothing, no illegal macro, no open supply pin
@@ -387,7 +389,10 @@ fault-sample). The top's faults run with tile stand-ins, so a tile clock
 stuck at 0 is not seen there.
 
 ``make fault-trace`` runs the same 600 faults, which both final netlists
-hold, on the release 2.0 and 2.1 tiles, once with the chains loaded by
+hold, on the release 2.0 and 2.1 tiles (cells that the layout flow made and
+numbered are left out, since one such name can stand for other nets in two
+layouts; ``make check-fault-common`` shows a shared synthesized gate taken
+and a port buffer alone refused), once with the chains loaded by
 chain position as above (pattern seeds 1 to 3) and once by flop name
 (``--loads-by-name``, seeds 1 and 2), so that both tiles then load the same
 state. Its compare lines count each tile's detected faults and those that

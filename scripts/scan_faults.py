@@ -363,15 +363,25 @@ def fault_key(row):
     return row["cell"], row["pin"], row["value"], re.sub(r"x[0-9p]+f?(_.*)?$", "", row["type"])
 
 
+def synthesized(name):
+    # A cell that synthesis named: a numbered gate (_123_) or a register or
+    # cell under a module path. The layout flow numbers its port, hold,
+    # repair and tree buffers in the order that it makes them, so one such
+    # name can stand for other nets in two layouts of one netlist.
+    return re.fullmatch(r"_[0-9]+_", name) is not None or "." in name or "$" in name
+
+
 def common(args):
-    # A sample of the faults that both lists hold, spares and clock pins
-    # left out, since those are counted apart in every sample
+    # A sample of the faults that both lists hold: spares and clock pins are
+    # left out, since those are counted apart in every sample, and so are
+    # the cells that the layout flow made, whose names do not follow a net
     def sites(path):
         rows = read_table(path)
         if not rows:
             fail(f"faults: {path} lists no fault")
         return {fault_key(row): row for row in rows
-                if row["reason"] != SPARE_REASON and row["excited"] != "clock" and row["pin"] not in ("CLK", "GCLK")}
+                if row["reason"] != SPARE_REASON and row["excited"] != "clock" and row["pin"] not in ("CLK", "GCLK")
+                and synthesized(row["cell"])}
     first, second = sites(args.a), sites(args.b)
     shared = sorted(key for key in first if key in second)
     if args.sample > len(shared):

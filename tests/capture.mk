@@ -31,7 +31,8 @@ CAPTURE_TILE_WEIGHTS := rst_n=0.75
 CAPTURE_MODE_CHECK := tests/ssr_test_mode_check.sv
 
 .PHONY: check-capture check-capture-tile check-capture-top check-capture-full check-capture-short \
-        check-capture-fault fault-sample fault-population fault-trace
+        check-capture-fault fault-sample fault-population fault-trace \
+        check-fault-common
 
 check-capture: check-capture-tile check-capture-top check-capture-full
 
@@ -217,8 +218,8 @@ fault-population: $(CHECKS)/cells/cells.f
 # make fault-trace (outside CI and the sign-off targets) runs the same
 # FAULT_TRACE_SAMPLE faults on the release 2.0 and release 2.1 tiles, whose
 # synthesized netlists are one file: faults that both final netlists hold
-# (same cell, pin, stuck value and cell kind; spares and clock pins left
-# out). Each run loads the chains from seed 1, 2 or 3 by chain position, as
+# (same cell, pin, stuck value and cell kind; spares, clock pins and the
+# cells that the layout flow made and numbered left out). Each run loads the chains from seed 1, 2 or 3 by chain position, as
 # fault-sample does, or from seed 1 or 2 by flop name, so that both tiles
 # then load the same state. The compare lines give each run's counts. The
 # tiles come from make layout-2.0 and make layout-2.1.
@@ -232,7 +233,7 @@ FAULT_TRACE_JOBS   ?= 4
 fault_trace_seed    = $(lastword $(subst -, ,$(1)))
 fault_trace_options = --fault-list $(FAULT_TRACE)/common.tsv $(if $(filter name-%,$(1)),--loads-by-name)
 
-fault-trace: $(CHECKS)/cells/cells.f
+fault-trace: $(CHECKS)/cells/cells.f check-fault-common
 	$(foreach release,2.0 2.1,$(MAKE) fault-population CAPTURE_TILE=$(FAULT_TRACE_$(release)) \
 	    FAULT=$(FAULT_TRACE)/$(release)/population &&) true
 	$(PYTHON) scripts/scan_faults.py common --a $(FAULT_TRACE)/2.0/population/tile/faults.tsv \
@@ -243,6 +244,27 @@ fault-trace: $(CHECKS)/cells/cells.f
 	    CAPTURE_SEED=$(call fault_trace_seed,$(run)) FAULT_OPTIONS="$(call fault_trace_options,$(run))" &&)) true
 	$(foreach run,$(FAULT_TRACE_RUNS),$(PYTHON) scripts/scan_faults.py compare --name $(run) \
 	    --a $(FAULT_TRACE)/2.0/$(run)/tile --b $(FAULT_TRACE)/2.1/$(run)/tile &&) true
+
+# The common list of fault-trace must leave out cells that the layout flow
+# made. Two lists that share a synthesized gate give it; two that share only
+# a port buffer, named alike for different ports, must give no sample.
+fault_common_head = number\tcell\ttype\tpin\tdirection\tvalue\tnet\tmodule\texcited\treason
+check-fault-common: scripts/scan_faults.py
+	@mkdir -p $(CHECKS)/fault_common
+	@printf '$(fault_common_head)\n0\t_10_\tNAND2xp33_ASAP7_75t_R\tA\tinput\t0\t_05_\tu_input\tyes\t\n1\tinput5\tBUFx2_ASAP7_75t_R\tA\tinput\t1\tin_data[3]\tu_input\tyes\t\n' \
+	    > $(CHECKS)/fault_common/a.tsv
+	@printf '$(fault_common_head)\n0\t_10_\tNAND2xp5_ASAP7_75t_R\tA\tinput\t0\t_05_\tu_input\tyes\t\n1\tinput5\tBUFx2_ASAP7_75t_R\tA\tinput\t1\tin_data[9]\tu_input\tyes\t\n' \
+	    > $(CHECKS)/fault_common/b.tsv
+	@grep -v '^0' $(CHECKS)/fault_common/a.tsv > $(CHECKS)/fault_common/a_flow.tsv
+	@grep -v '^0' $(CHECKS)/fault_common/b.tsv > $(CHECKS)/fault_common/b_flow.tsv
+	@$(PYTHON) scripts/scan_faults.py common --a $(CHECKS)/fault_common/a.tsv --b $(CHECKS)/fault_common/b.tsv \
+	    --sample 1 --seed 1 --out $(CHECKS)/fault_common/common.tsv
+	@grep -q '^_10_	A	0$$' $(CHECKS)/fault_common/common.tsv \
+	    || { echo "CHECK FAIL fault-common: the shared synthesized gate is not in the list"; exit 1; }
+	@if $(PYTHON) scripts/scan_faults.py common --a $(CHECKS)/fault_common/a_flow.tsv \
+	        --b $(CHECKS)/fault_common/b_flow.tsv --sample 1 --seed 1 --out $(CHECKS)/fault_common/flow.tsv; then \
+	    echo "CHECK FAIL fault-common: a port buffer was taken as a common site"; exit 1; fi
+	@echo "CHECK PASS fault-common: the synthesized gate is common, the port buffer alone gives no sample"
 
 # A clk_cfg root mux whose select takes scan_en in place of test_mode still
 # shifts, but gives chain 35 no capture edge. The evaluator must refuse it.

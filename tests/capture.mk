@@ -262,8 +262,10 @@ check-fault-common: scripts/scan_faults.py
 	@grep -q '^_10_	A	0$$' $(CHECKS)/fault_common/common.tsv \
 	    || { echo "CHECK FAIL fault-common: the shared synthesized gate is not in the list"; exit 1; }
 	@if $(PYTHON) scripts/scan_faults.py common --a $(CHECKS)/fault_common/a_flow.tsv \
-	        --b $(CHECKS)/fault_common/b_flow.tsv --sample 1 --seed 1 --out $(CHECKS)/fault_common/flow.tsv; then \
+	        --b $(CHECKS)/fault_common/b_flow.tsv --sample 1 --seed 1 --out $(CHECKS)/fault_common/flow.tsv \
+	        > $(CHECKS)/fault_common/flow.log 2>&1; then \
 	    echo "CHECK FAIL fault-common: a port buffer was taken as a common site"; exit 1; fi
+	@echo "refused as it must be: $$(tail -1 $(CHECKS)/fault_common/flow.log)"
 	@echo "CHECK PASS fault-common: the synthesized gate is common, the port buffer alone gives no sample"
 
 # A clk_cfg root mux whose select takes scan_en in place of test_mode still

@@ -323,7 +323,30 @@ interval; patterns kept by flop name, or ATPG, would remove that part.
 The trace (``make fault-trace FAULT_TRACE_JOBS=3``, commit ``1b79d0a``)
 ran three simulator runs at a time beside the release runs of run record
 release-2.1 and took 65 minutes. It was run on the tile alone, since the
-top's estimates agree within their intervals. The common list does not
-compare nets, so a flow-made cell whose name stands for another net in the
-other layout can enter it, as ``input875`` did; that was not changed and
-the trace was not run again.
+top's estimates agree within their intervals.
+
+Since commit ``7f6e562`` the common list leaves out the cells that the
+layout flow made and numbered (port, hold, repair and clock tree buffers,
+whose names follow the order in which the flow made them), so that a name
+in the list stands for the same gate in both tiles; ``make
+check-fault-common`` takes a shared synthesized gate and refuses a port
+buffer alone, and failed with the earlier rule. ``make fault-trace
+FAULT_TRACE_JOBS=4`` then ran again on the same working build (commit
+``34318d6``, 58 minutes, beside the release 2.1 target of run record
+release-2.2). Its common list holds 143,976 sites of 144,896 and 144,970,
+and its 600 faults, drawn with seed 7 from that list, are another sample
+than the first trace's.
+
+.. code-block:: text
+
+   FIGURE faults common: 144896 and 143976 of 144970 sites, 600 sampled with seed 7
+   FIGURE faults compare position-1: 600 faults, detected 499 (83.2%) and 486 (81.0%), first only 37, second only 24
+   FIGURE faults compare position-2: 600 faults, detected 498 (83.0%) and 480 (80.0%), first only 38, second only 20
+   FIGURE faults compare position-3: 600 faults, detected 488 (81.3%) and 492 (82.0%), first only 35, second only 39
+   FIGURE faults compare name-1: 600 faults, detected 498 (83.0%) and 498 (83.0%), first only 0, second only 0
+   FIGURE faults compare name-2: 600 faults, detected 471 (78.5%) and 471 (78.5%), first only 0, second only 0
+
+With loads by flop name the two tiles now give the same outcome for all
+1,200 faults and seeds; with loads by chain position they differ by -2.2,
+-3.0 and +0.7 points, as in the first trace. The conclusion above holds on
+a second sample of faults.

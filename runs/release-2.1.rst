@@ -97,11 +97,15 @@ release 1.2 and its hand-off (42 files, the top named release 1.2), and
 exited 0 after 116 minutes. Its checks' figures are those of run record
 release-1.2: flat timing of the 1.2 top +23.3 ps setup (func_on, SS) and
 +7.3 ps hold (shift and capture, FF), views against flat timing 1.38 and
-0.74 ps, ECO proofs EQUIVALENT, ECO mutants 10 of 10 caught, capture of
+0.74 ps, ECO mutants 10 of 10 caught, capture of
 the tile, the top and the top with tiles with 0 wrong and 0 unknown bits,
-tile rows up to 7.825 mW (u_tile3). Its two sign-offs ran alone; the
-release 2.1 target on the clean build of release 2.2 (run record
-release-2.2) started after them, beside this target's own checks.
+tile rows up to 7.825 mW (u_tile3). Its simulations and flat timing ran
+again; the proofs of the ECO netlists did not, since their inputs were
+those of the stopped run on the same build, where they were EQUIVALENT, and
+make redoes a step only when its inputs' content changes. Its two
+sign-offs ran alone; the release 2.1 target on the clean build of release
+2.2 (run record release-2.2) started after them, beside this target's own
+checks.
 
 .. code-block:: text
 

@@ -76,6 +76,32 @@ again on the same build, and both passed: 42 files each, the 2.1 manifest
 naming both levels release 2.1, the 2.2 manifest naming the top's GDS and
 netlist of ``build/spares/aborted/ssr_top``.
 
+In the next session the same clone was brought to commit ``4bae548``
+(documents, run records, the views check's mode file and the fault trace
+scripts; no input of a layout stage changed), and ``make
+signoff-release-2.1`` ran whole again on the same build, with the fix. It
+exited 0 after 108 minutes: SIGNOFF PASS on the 2.1 tile and top (28 and
+30 checks), every own check of release 2.1 (flat timing of the 2.1 top in
+five modes, +24.5 ps setup at SS and +7.9 ps hold at FF; views 1.52 and
+0.63 ps; SLVT 17.3% and 20.1%; spare check and its bad inputs; gating
+proof; gate mutants 38 of 42 with every survivor held open; clock gates at
+SS, TT and FF; tile rows up to 5.918 mW; shift, capture, X after reset and
+isolation) and the hand-off, 42 files, all named release 2.1. The
+equivalence proofs of the 2.1 tile and top netlists did not run again:
+their inputs were those of the earlier run on this build, where they were
+EQUIVALENT. The DEFs were those above (tile ``55f9745d9b39b46c``, 2.1 top
+``88178f0bdf530c6b``, 2.2 top ``11fd92e961ddedd5``). Its two sign-offs ran
+after those of the release 1.2 target on the clean build of release 2.1
+(run record release-2.1), beside that target's own checks and a fault
+trace (run record fault-sample, section 8). ``make handoff`` then made the
+release 2.2 hand-off again on that build (42 files, exit 0), so that the
+build's hand-off folder is release 2.2's.
+
+.. code-block:: text
+
+   SIGNOFF PASS ssr_tile_spares: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ssr_top_spares: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 2 Before and After
 ==================
 
@@ -104,10 +130,9 @@ STATUS bit 5                    reads 0             ABORTED
 3 Not Checked
 =============
 
-``make signoff-release-2.1`` on this build passed every step but the
-hand-off, which passed after the fix above; the whole target was not run
-again with the fix. ``make signoff-release-2.0`` and ``make
-signoff-release-1.2`` ran on the clean build of release 2.1 (run record
-release-2.1), not on this one. The ECO's masks M2 to M7 were not held by
+``make signoff-release-2.1`` on this build passed whole in a second
+session, after the hand-off fix; its first run had stopped at the hand-off.
+``make signoff-release-2.0`` and ``make signoff-release-1.2`` ran on the
+clean build of release 2.1 (run record release-2.1), not on this one. The ECO's masks M2 to M7 were not held by
 splicing. The DRC deck ran on a sample of windows, and the stuck-at
 figures are sampled estimates (run record fault-sample).

@@ -34,8 +34,10 @@ signoff-release-2.1` then ran once on the same build: SIGNOFF PASS on both
 hand-off folder, which releases 2.1 and 2.2 share, still held the 2.2 top's
 GDS copy, newer by date than the 2.1 top's GDS, and the IR map step refused
 it. `make handoff` now empties the folder first (commit `4ddad7f`); with it
-the 2.1 hand-off and then the 2.2 hand-off were made again on that build
-and passed (run record release-2.2). The routed DEFs and netlists of both
+`make signoff-release-2.1` ran whole again on that build at commit
+`4bae548` and exited 0 in 108 minutes (SIGNOFF PASS 28 and 30 checks, every
+own check and the hand-off), and the 2.2 hand-off was made again after it
+(run record release-2.2). The routed DEFs and netlists of both
 clean builds equal those of the working build byte for byte. Releases 2.1
 and 2.2 are signed off. The power at the workload is listed below against
 release 2.0 and the bounds.
@@ -113,18 +115,21 @@ on those layouts, unless the Run column names another record.
 | Coverage, lines and branches | >= 90% | 98.99% and 97.91% (2.2 top), 99.5% and 98.6% (tile) | eco-aborted | met |
 | Mutants | 85% all, 70% control | 2.2 top 100% and 90%, tile 100% and 95% | eco-aborted | met |
 | DRC, LVS, routing | clean | clean at both levels and on the ECO top | spares-2.1, eco-aborted | met |
-| Clean-checkout record of 2.1 and 2.2 | `make signoff`, `--release`, `make signoff-release-2.0` and `-2.1` | 2.1: clean build of `8098543`, `make signoff-release-2.1`, `--release` on both and `make signoff-release-2.0` passed; 2.2: clean build of `a4bbfd4`, `make signoff` and `--release` on both passed, `make signoff-release-2.1` passed but for its hand-off, fixed in `4ddad7f` | release-2.1, release-2.2 | met, one step after a fix |
+| Clean-checkout record of 2.1 and 2.2 | `make signoff`, `--release`, `make signoff-release-2.0` and `-2.1` | 2.1: clean build of `8098543`, `make signoff-release-2.1`, `--release` on both, `make signoff-release-2.0` and `make signoff-release-1.2` passed; 2.2: clean build of `a4bbfd4`, `make signoff` and `--release` on both passed, `make signoff-release-2.1` passed whole at `4bae548` after the hand-off fix `4ddad7f` | release-2.1, release-2.2 | met (2.1 recorded after 2.2 was built) |
 
 ## Open
 
 Of the issue's release steps:
 
-- `make signoff-release-2.1` on the clean build of release 2.2 passed every
-  step but the hand-off, which stopped on the shared hand-off folder; the
-  hand-off passed after the fix, but the whole target was not run again
-  with it (run record release-2.2).
 - Release 2.1 was recorded after release 2.2 was built, on a clean build
   of its own, since the order of the issue could no longer be kept.
+- `make signoff-release-2.1` on the clean build of release 2.2 and `make
+  signoff-release-1.2` on that of release 2.1 each passed whole in a
+  second run: the first run of the former stopped at the shared hand-off
+  folder (fixed in `4ddad7f`), that of the latter at the end of a
+  session. In those second runs
+  make did not prove the netlists again, since the proofs' inputs were
+  those of the first runs, where they were EQUIVALENT.
 
 What was not checked, or rests on an estimate, is written in the run
 records, the verification plan and the integration notes:

@@ -756,6 +756,15 @@ release 2.0 and the views of releases 1.0 to 1.2 are pessimistic at the
 level above by up to those figures, never optimistic (Pitcairn-SSR Tools,
 section 6.5, gives the runs).
 
+Each corner's view is written in a timer session of its own, with only
+that corner's libraries loaded. With several corners loaded in one
+session, a fast view can take the slow corner's clock to output delays,
+which would hide hold misses at the level above. The release 2.1 tile's
+views of the working build of ``a4bbfd4`` read 232.3 ps (SS), 171.1 ps
+(TT) and 136.5 ps (FF) for the first entry of the first clock to output
+arc, and the top's FF view agrees with flat timing at FF within 0.63 ps
+(run record release-2.1).
+
 10.4 Power Intent
 -----------------
 

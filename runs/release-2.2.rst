@@ -95,7 +95,9 @@ after those of the release 1.2 target on the clean build of release 2.1
 (run record release-2.1), beside that target's own checks and a fault
 trace (run record fault-sample, section 8). ``make handoff`` then made the
 release 2.2 hand-off again on that build (42 files, exit 0), so that the
-build's hand-off folder is release 2.2's.
+build's hand-off folder is release 2.2's. CI (``.ci/run``, 14 steps with
+``check-fault-common``) then passed 14 of 14 on a fresh clone of
+``8565502`` with an empty HOME, in 23 minutes 20 seconds.
 
 .. code-block:: text
 

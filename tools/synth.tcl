@@ -7,9 +7,11 @@
 # ------------------------------------------------------------------------------
 
 set usage "gatesyn tools/synth.tcl -top NAME -sdc FILE -out DIR -files {RTL..}\
- \[-resets {PORT..}\] \[-blackbox MODULE\] \[-macro_lib LIB\] \[-macro_lef LEF\] \[-threads N\] \[-clock_gate CELL\]"
+ \[-resets {PORT..}\] \[-blackbox MODULE\] \[-macro_lib LIB\] \[-macro_lef LEF\] \[-threads N\] \[-clock_gate CELL\]\
+ \[-effort LEVEL\] \[-tries N\]"
 
-set options [dict create -blackbox {} -macro_lib {} -macro_lef {} -resets {} -threads 8 -clock_gate {}]
+set options [dict create -blackbox {} -macro_lib {} -macro_lef {} -resets {} -threads 8 -clock_gate {} \
+                 -effort {} -tries {}]
 foreach {key value} $argv {
     if {![dict exists $options $key] && $key ni {-top -sdc -out -files}} {
         error "unknown option $key\nusage: $usage"
@@ -115,7 +117,16 @@ if {$gating} {
     set_clock_gating -cells [dict get $options -clock_gate]
 }
 
-synthesize -stages $out/stages
+# Release 2.3 searches further, which brings both levels under their
+# starting utilization targets. Earlier releases keep the default search.
+set search {}
+foreach key {-effort -tries} {
+    if {[dict get $options $key] ne ""} {
+        lappend search $key [dict get $options $key]
+    }
+}
+
+synthesize {*}$search -stages $out/stages
 
 # ------------------------------------------------------------------------------
 # Reports

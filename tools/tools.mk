@@ -17,6 +17,10 @@ SYNTH_VERSION  = $(shell $(SYNTH) --version)
 SYNTH_GATING := -clock_gate ICGx1_ASAP7_75t_R
 SYNTH_HINTS  := hints
 
+# Release 2.3 takes the best of four builds at high effort, about 2% less
+# area at the same clock.
+SYNTH_SEARCH := -effort high -tries 4
+
 # synthesize(top, sdc, out, files, extra) and its summary of out/synth.log
 synthesize    = $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_FLAGS) -top $(1) -sdc $(2) -out $(3) -files "$(4)" $(5)
 # An SDC line that synthesis cannot run is only a warning (SDC-002), which

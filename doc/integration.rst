@@ -487,11 +487,13 @@ tile reset  8 enabled tile clock edges  lanes, accumulators (NEAR to 0xFFFF, the
 ==========  ==========================  ===============================================
 
 A port reset clears both stages of its synchronizer at once and reaches the
-logic through two plain stages, so the logic is in reset from the second
-edge after the fall to the fourth edge after the rise. A pulse of the
+logic through two plain stages, so the logic takes its reset values at
+every edge from the third after the fall to the fourth after the rise. The
+ready registers of its ports take the earlier tap and are loaded with 0 at
+every edge from the second after the fall to the third after the rise, so
+they are 0 in every cycle in which the logic is in reset. A pulse of the
 minimum length therefore holds the logic of its domain in reset for at
-least six edges, and the ready signals of its ports, which take the earlier
-tap, are 0 in each of them. The tile reset is made in the top and is not a
+least six edges. The tile reset is made in the top and is not a
 port. It lasts 8 edges with the tile clock running, so that all
 synchronously reset tile flip-flops see it after the rail comes up, and an
 assertion in the control RTL checks that length. While ``test_mode`` is 1

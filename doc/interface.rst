@@ -84,8 +84,11 @@ clk_cfg is divided by two from clk_core outside the block. Its rising edges
 coincide with every other rising edge of clk_core, so transfers between the
 two domains are timed as synchronous and need no synchronizer. When
 ``test_mode`` is 1, test_clk replaces both clocks through clock muxes at the
-roots. The tile clock is clk_core behind one clock gate, enabled while the
-synchronized ``rail_pgood`` is 1, or while ``test_mode`` is 1.
+roots. While test_mode is 0, test_clk may run or stay low, and has no
+effect. The tile clock is clk_core behind one clock gate, enabled while the
+synchronized ``rail_pgood`` is 1, or while ``test_mode`` is 1. clk_core and
+clk_cfg may be stopped together while low, keeping their phase relation,
+and the block then holds its state.
 
 The operating modes are listed below.
 
@@ -125,9 +128,10 @@ core_rst_n  4 clk_core cycles (4 ns)        TREADY falls, the input pipeline, th
                                             sequencer and the output pipeline are cleared,
                                             the tiles are reset, the clamps engage, the band
                                             in use returns to its default and TILE_COUNT
-                                            and RAIL_LOST clear. A flush in progress ends
-                                            without another valid pixel. Registers in the
-                                            clk_cfg domain keep their values.
+                                            and RAIL_LOST clear. A flush in progress sends
+                                            no pixel after the edge at which the core
+                                            logic enters reset, and no TLAST. Registers in
+                                            the clk_cfg domain keep their values.
 cfg_rst_n   4 clk_cfg cycles (8 ns)         CTRL and BAND return to their defaults and the
                                             AXI4-Lite channels drop every transfer in
                                             progress. The core domain is not disturbed: the
@@ -135,14 +139,25 @@ cfg_rst_n   4 clk_cfg cycles (8 ns)         CTRL and BAND return to their defaul
                                             returns to 0.
 ==========  ==============================  ==================================================
 
-A port accepts no transfer while the logic behind it is in reset. The logic
-of a domain sees its reset from the second edge after the port reset falls
-and leaves it at the fourth edge after the port reset rises. The port's ready
-signals fall one edge earlier than the logic enters reset, so that they are 0
-in every cycle in which it is in reset. A transfer at the edge before that is
-dropped by the reset. ``s_axis_surfel_tready`` then stays 0 until the tiles
-are ready (section 3.3). A request presented in the first cycle in which a
+A port accepts no transfer while the logic behind it is in reset. Counted in
+edges of its domain's clock, the ready registers of a port are loaded with 0
+at every edge from the second after the port reset falls to the third after it
+rises. The logic takes its reset values at every edge from the third after the
+fall to the fourth after the rise, and works normally from the fifth, so the
+ready signals are 0 in every cycle in which it is in reset. A transfer at the
+second edge after the fall takes effect, and only its response is dropped. A
+write there holds CTRL or BAND at the written value for one clk_cfg cycle
+before the reset restores it. BVALID, RVALID and TVALID fall at the edge at
+which the logic of their domain enters reset. ``s_axis_surfel_tready`` then
+stays 0 until the tiles are ready (section 3.3). A request presented during a
+reset waits for its ready, and one presented in the first cycle in which a
 ready signal is 1 again is served normally.
+
+The AXI4-Lite master must be reset with cfg_rst_n, because cfg_rst_n drops
+every AXI4-Lite response in progress. The binner and the receiver need not
+be reset with core_rst_n. The surfel input discards beats until a first or
+empty beat (section 4.3), and a screen tile cut short by the reset ends
+without TLAST, which the receiver drops as aborted (section 5.5).
 
 After the release of core_rst_n, the surfel input discards beats until it
 accepts one that is marked first or empty (section 4.3).
@@ -189,12 +204,13 @@ The power-up sequence is:
 
 1. The PMIC switches VDD_SPLAT on and raises ``rail_pgood``. The tile clock
    starts within 3 clk_core cycles and the tile reset is held.
-2. Software writes CTRL.ISO = 0 (it may do so before step 1). Eight enabled
-   edges later the tiles are ready, the clamps open and TREADY can rise.
-   STATUS.READY shows the state.
+2. Software writes CTRL.ISO = 0 (it may do so before step 1). Nine enabled
+   edges later the tiles are ready, and one edge after that the clamps open
+   and TREADY can rise. STATUS.READY shows the state.
 
-On a cold boot ISO is 0, and the tiles become ready 8 enabled edges after both
-``pgood`` is 1 and core_rst_n is released.
+On a cold boot ISO is 0, and the tiles become ready 9 enabled edges after both
+``pgood`` is 1 and the core reset is released, with the clamps opening one
+edge later.
 
 When ``rail_pgood`` falls while ISO is 0, RAIL_LOST is set, the clamps engage
 within 6 clk_core cycles of the fall, and the tiles stay in reset until
@@ -401,19 +417,19 @@ component ``clamp(v(Nj), -128, 127)`` and each color component
 ----------
 
 An abort happens when the clamp enable register is set (ISO written to 1,
-RAIL_LOST set or the tiles leaving the ready state), and at core_rst_n. While
-the clamp enable register is 1, the slot timer, the flush window, the flush
-sequencer and the output valid pipeline are held clear, so no
-further pixel of the screen tile in progress leaves, and TLAST is not sent for
-it. Tile accumulators are cleared by the tile reset that follows. When the
-clamps open again, the surfel input discards beats until one is marked
-``first`` or ``empty``.
+RAIL_LOST set or the tiles leaving the ready state), and at core_rst_n. At
+every edge at which the clamp enable register is loaded with 1, and while it
+is 1, the slot timer, the flush window, the flush sequencer and the output
+valid pipeline are held clear, so no further pixel of the screen tile in
+progress leaves, and TLAST is not sent for it. Tile accumulators are cleared
+by the tile reset that follows. When the clamps open again, the surfel input
+discards beats until one is marked ``first`` or ``empty``.
 
 A receiver that sees TUSER before the TLAST of the previous screen tile must
 drop that screen tile as aborted. A binner must restart the screen tile after
 an abort, because its earlier beats were lost. From release 2.2, STATUS.ABORTED
-records an abort by the clamp enable that lost a screen tile (section 7.2).
-An abort by core_rst_n is not recorded.
+records an abort by the clamp enable that found a screen tile open or a
+flush in flight (section 7.2). An abort by core_rst_n is not recorded.
 
 6 Pixel Output
 ==============
@@ -460,15 +476,23 @@ Address   Name        Access  Reset         Fields
 
 STATUS shows the synchronized power-good, the tiles' ready state, RAIL_LOST,
 the clamp enable register, IDLE (section 7.1) and ABORTED (section 7.2).
-PGOOD, READY, RAIL_LOST, CLAMPED, IDLE and ABORTED follow the core domain, and
-TILE_COUNT counts each flush whose 64th pixel left; both are reset only by
-core_rst_n. Unwritten bits read 0. Release 1.0 has no IDLE and reads bit 4 as
-0. Releases before 2.2 have no ABORTED and read bit 5 as 0.
+PGOOD, READY, RAIL_LOST, CLAMPED, IDLE and ABORTED follow the core domain.
+PGOOD is the synchronizer output and shows the synchronized ``rail_pgood`` in
+every cycle, in core reset too. The other STATUS bits and TILE_COUNT are reset
+only by core_rst_n. TILE_COUNT is incremented at the edge at which the 64th
+pixel of a flush enters the port register (f + 2S + 80, section 7.1). Every
+read returns the STATUS bits and TILE_COUNT as they stood in the last clk_core
+cycle before the clk_cfg edge at which its address transfers, so a change at
+clk_core edge e is seen by every read whose address transfers at a clk_cfg
+edge after e. Unwritten bits read 0. Release 1.0 has no IDLE and reads bit 4
+as 0. Releases before 2.2 have no ABORTED and read bit 5 as 0.
 
-The write channel accepts an address and its data together: AWREADY and
-WREADY are 1 together in one cycle when AWVALID and WVALID are both 1 and no
-response is pending. BVALID follows one cycle later. The read channel sets
-ARREADY when no read response is pending and RVALID one cycle later. A read
+The write channel accepts an address and its data together. AWREADY and
+WREADY are loaded with 1 for one cycle at a clk_cfg edge at which AWVALID and
+WVALID are both 1 and BVALID is 0, so the write transfers at the next clk_cfg
+edge, and BVALID is 1 from that edge. ARREADY is loaded with 1 for one cycle
+at a clk_cfg edge at which ARVALID is 1 and RVALID is 0, so the read
+transfers at the next clk_cfg edge, and RVALID is 1 from that edge. A read
 and a write accepted in the same cycle on the same register return the value
 before the write. A write lands at the clk_cfg edge of its transfer, and the
 core domain acts on it from the next clk_core edge, so a first beat
@@ -513,23 +537,24 @@ between screen tiles that the binner sends back to back.
 IDLE is loaded with 1 at every edge at which the flush sequencer is cleared:
 
 * in core reset, from the first edge at which the core logic is in reset,
-  the second clk_core edge after core_rst_n falls (section 3.2), and after it
+  the third clk_core edge after core_rst_n falls (section 3.2), and after it
   until the next processed beat;
 * at every edge at which the clamp enable register is loaded with 1 (section
   3.3), so that IDLE is 1 whenever CLAMPED is 1: with ISO set, with the tiles
   off or not ready, and after a rail loss.
 
 When the clamps open again IDLE stays 1 until the next processed beat. After
-an abort IDLE = 1 does not mean that the screen tile in progress was sent:
-its remaining pixels are lost (section 5.5), and ABORTED (from release 2.2),
-RAIL_LOST or TILE_COUNT tell software so. Beats that were in the trunk and spine at the abort reach tiles
-held in reset and have no effect. cfg_rst_n does not change IDLE.
+an abort IDLE = 1 does not mean that the screen tile in progress was sent: its
+remaining pixels are lost (section 5.5), and ABORTED (from release 2.2),
+RAIL_LOST or TILE_COUNT tell software so. Beats that were in the trunk and
+spine at the abort reach tiles held in reset and have no effect. cfg_rst_n
+does not change IDLE.
 
-A read returns IDLE as it stood in the last clk_core cycle before the clk_cfg
-edge at which the read address transfers. A change at clk_core edge e is
-therefore seen by every read whose address transfers at a clk_cfg edge after
-e. A beat that transfers at edge n makes IDLE 0 from edge n + 1, so only
-reads whose address transfers at edge n + 2 or later see it. When such a read
+A read returns IDLE by the read rule of section 7. A beat that transfers at
+edge n makes IDLE 0 from edge n + 1, so only reads whose address transfers
+at edge n + 2 or later see it. A read whose address transfers at the third
+clk_core edge after core_rst_n falls still returns IDLE as it stood before
+the reset. When such a read
 returns IDLE = 1 with CLAMPED = 0, every pixel of every screen tile processed
 up to edge n has left the block and TILE_COUNT includes it. A read that
 overlaps the binner's last transfers can still return 1, which is why the
@@ -542,13 +567,13 @@ is asserted after ``test_mode`` returns to 0.
 7.2 STATUS.ABORTED
 ------------------
 
-ABORTED tells software that an abort lost a screen tile. It is a clk_core
-register, set at every edge at which the clamp enable register is loaded with
-1 while IDLE is 0 in the cycle that ends at that edge, that is while a screen
-tile is open or a flush is in flight (section 7.1). IDLE is loaded with 1 at
-the same edge, so ABORTED can be set only at the edge at which CLAMPED rises,
-and once for each abort. ABORTED then stays set until software clears it or
-core_rst_n is asserted.
+ABORTED tells software that an abort found a screen tile open or a flush in
+flight. It is a clk_core register, set at every edge at which the clamp enable
+register is loaded with 1 while IDLE is 0 in the cycle that ends at that edge,
+that is while a screen tile is open or a flush is in flight (section 7.1).
+IDLE is loaded with 1 at the same edge, so ABORTED can be set only at the edge
+at which CLAMPED rises, and once for each abort. ABORTED then stays set until
+software clears it or core_rst_n is asserted.
 
 The set edge for each cause of an abort (sections 3.3 and 5.5) is listed
 below. The same event while IDLE is 1 leaves ABORTED unchanged.
@@ -565,6 +590,18 @@ A rail loss sets RAIL_LOST and clears READY at the same edge, so both give
 one set edge. An abort by ISO needs ISO to change from 0 to 1, because the
 clamps are already engaged while ISO is 1.
 
+Because IDLE falls one edge after a processed beat, the rule has two limits:
+
+* A screen tile whose first or empty beat transfers at the edge that sets
+  the clamp enable, or at the edge before it, is lost and ABORTED stays 0.
+  For an abort by ISO these are first beats at the write's edge W or at
+  W + 1. This needs a binner still running when ISO is written, which the
+  power-down sequence rules out (section 3.3), or a rail loss, which sets
+  RAIL_LOST.
+* When the edge that sets the clamp enable is f + 2S + 81, the edge at
+  which the receiver takes the 64th pixel, ABORTED is set although that
+  screen tile arrived whole, and TILE_COUNT counts it.
+
 Software clears ABORTED by writing 1 to STATUS bit 5 with byte strobe 0 set.
 As for RAIL_LOST, the clear is taken once, at clk_core edge W + 1 for a write
 that transfers at clk_cfg edge W. Writing 0 to bit 5 has no effect, and a
@@ -572,13 +609,10 @@ write with bits 2 and 5 set clears RAIL_LOST and ABORTED at the same edge. If
 ABORTED is set at the edge at which a clear is taken, it stays set, so no
 abort goes unreported.
 
-A read returns ABORTED as it stood in the last clk_core cycle before the
-clk_cfg edge at which the read address transfers, as for IDLE. A set at edge e
-is seen by every read whose address transfers at a clk_cfg edge after e. After
-an abort by ISO written at W, reads from edge W + 2 on return ABORTED = 1 with
-CLAMPED = 1. A read whose address transfers at the edge W of a clear still
-returns 1, and reads from W + 2 on return 0 unless a later abort set it
-again.
+A read returns ABORTED by the read rule of section 7. After an abort by ISO
+written at W, reads from edge W + 2 on return ABORTED = 1 with CLAMPED = 1. A
+read whose address transfers at the edge W of a clear still returns 1, and
+reads from W + 2 on return 0 unless a later abort set it again.
 
 The resets act on ABORTED as follows:
 

@@ -4,8 +4,10 @@
 
 set level    $::env(LEVEL)
 set results  $::env(RESULTS)
+set mode     $::env(MODE)
 set corner   $::env(CORNER)
 set parts    $::env(PARTS)
+set needs_clock_limit $::env(REQUIRE_CLOCK_LIMIT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(THREADS)
 source $::env(FLOW_DIR)/$level.cfg.tcl
@@ -24,7 +26,7 @@ proc stop {message} {
 
 foreach file [list $results/final.odb $results/final.spef $results/synth.v $::env(SDC)] {
     if {![file readable $file] || [file size $file] == 0} {
-        stop "$level $corner: $file is missing or empty"
+        stop "$level $mode $corner: $file is missing or empty"
     }
 }
 
@@ -113,7 +115,8 @@ read_spef $results/final.spef
 # Each max transition that the constraints set on the design or on clock
 # paths is kept beside the timer's own copy, because the timer gives no
 # limit by pin. A limit on one clock is applied to every clock pin.
-set sdc_limits {}
+set sdc_limits        {}
+set clock_path_limits {}
 rename set_max_transition sdc_set_max_transition
 proc set_max_transition {args} {
     sdc_set_max_transition {*}$args
@@ -130,11 +133,20 @@ proc set_max_transition {args} {
         }
     }
     lappend ::sdc_limits $value
+    if {"-clock_path" in $args} {
+        lappend ::clock_path_limits $value
+    }
 }
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# A mode file without a clock path limit fails, because the libraries' 320 ps
+# would then pass every clock pin.
+if {$needs_clock_limit && [llength $clock_path_limits] == 0} {
+    stop "slew $level $mode $corner: $::env(SDC) sets no clock path limit (set_max_transition -clock_path)"
+}
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -511,16 +523,31 @@ if {"leaves" in $parts} {
 # ----------------------------------------------------------------------------
 
 if {"slew" in $parts} {
+    set failures_before $failures
+
     # The timer returns seconds.
-    puts [format "timing %s %s: worst setup slack %.1f ps" $level $corner [expr {[sta::worst_slack_cmd max] * 1e12}]]
+    puts [format "timing %s %s %s: worst setup slack %.1f ps" $level $mode $corner [expr {[sta::worst_slack_cmd max] * 1e12}]]
 
     # The tighter of the constraints' and the library's limit applies.
     set design_limit [expr {[llength $sdc_limits] ? [tcl::mathfunc::min {*}$sdc_limits] : ""}]
 
+    # Every pin that the mode's clocks reach: buffers, inverters, gates,
+    # root muxes and the clock pins of registers and tiles
     set clock_pins [lmap pin [get_pins -hierarchical *] { expr {[sta::is_clock $pin] ? $pin : [continue]} }]
-    set worst_slack ""
-    set over 0
+    set slews [dict create]
+    set held  [dict create]
+    set worst ""
+    set over  0
     foreach pin $clock_pins {
+        set name [get_full_name $pin]
+
+        # A branch that the mode holds constant, such as the tiles' clock in
+        # func_off, carries no clock, and the timer's slew there is meaningless.
+        if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+            dict set held $name 1
+            continue
+        }
+
         set cell [get_property [get_cells -of_objects $pin] ref_name]
         set port [get_property $pin lib_pin_name]
         if {[dict exists $limits $cell/$port]} {
@@ -528,7 +555,7 @@ if {"slew" in $parts} {
         } elseif {[dict exists $default_limit $cell]} {
             set limit [dict get $default_limit $cell]
         } else {
-            fail "slew $level $corner: no Liberty limit for [get_full_name $pin] ($cell)"
+            fail "slew $level $mode $corner: no Liberty limit for $name ($cell)"
             continue
         }
         if {$design_limit ne "" && $design_limit < $limit} {
@@ -536,41 +563,115 @@ if {"slew" in $parts} {
         }
         set slew [get_property $pin slew_max]
         if {![string is double -strict $slew] || $slew <= 0} {
-            fail "slew $level $corner: no slew at [get_full_name $pin]"
+            fail "slew $level $mode $corner: no slew at $name"
             continue
         }
-        set slack [expr {$limit - $slew}]
-        if {$worst_slack eq "" || $slack < $worst_slack} {
-            set worst_slack $slack
-            set worst [list $slew $limit [get_full_name $pin]]
+        dict set slews $name $slew
+        if {$worst eq "" || $slew > [lindex $worst 0]} {
+            set worst [list $slew $limit $name]
         }
-        if {$slack < 0} {
+        if {$slew > $limit} {
             incr over
             if {$over <= 10} {
-                puts [format "slew %s %s: %.1f ps over the limit of %.1f ps at %s" $level $corner $slew $limit [get_full_name $pin]]
+                puts [format "slew %s %s %s: %.1f ps over the limit of %.1f ps at %s" $level $mode $corner $slew $limit $name]
             }
         }
     }
-    if {$worst_slack eq ""} {
-        stop "slew $level $corner: no clock network pin was measured"
+    if {$worst eq ""} {
+        stop "slew $level $mode $corner: no clock network pin was measured"
     }
 
-    # A register clock pin that the timer leaves off the clock network
-    # would escape the limit.
-    set timed [dict create]
-    foreach pin $clock_pins {
-        dict set timed [get_full_name $pin] 1
+    # Path of each clock port through buffers to its first cells, which at
+    # the top are the root muxes
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {![get_property $source is_port]} {
+                continue
+            }
+            set port_name [get_full_name $source]
+            set bterm [$block findBTerm $port_name]
+            set nets [expr {$bterm eq "NULL" ? {} : [list [$bterm getNet]]}]
+            set path_pins   0
+            set first_cells {}
+            set port_worst  ""
+            while {[llength $nets] > 0} {
+                set nets [lassign $nets net]
+                if {$net eq "NULL"} {
+                    continue
+                }
+                foreach iterm [$net getITerms] {
+                    set name [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+                    if {![$iterm isInputSignal] || ![dict exists $slews $name]} {
+                        continue
+                    }
+                    incr path_pins
+                    set slew [dict get $slews $name]
+                    if {$port_worst eq "" || $slew > [lindex $port_worst 0]} {
+                        set port_worst [list $slew $name]
+                    }
+                    set inst [$iterm getInst]
+                    if {![is_buffer $inst]} {
+                        lappend first_cells $name
+                        continue
+                    }
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal]} {
+                            lappend nets [$output getNet]
+                        }
+                    }
+                }
+            }
+            if {$path_pins == 0} {
+                fail "slew $level $mode $corner: clock port $port_name of [get_name $clock] reaches no measured pin"
+                continue
+            }
+            set reached [expr {[llength $first_cells] <= 4 ? [join $first_cells] : "[llength $first_cells] cell pins"}]
+            puts [format "clock port %s %s %s %s (%s): %d input pins through buffers to %s, worst %.1f ps at %s" $port_name $level $mode $corner \
+                      [get_name $clock] $path_pins $reached {*}$port_worst]
+        }
     }
-    set untimed [lmap iterm $leaves {
-        set name [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-        expr {[dict exists $timed $name] ? [continue] : $name}
-    }]
+
+    # Each clock pin of a cell that the timer leaves off the clock network
+    # would escape the limit, unless the mode holds it constant.
+    set expected [dict create]
+    foreach iterm $leaves {
+        dict set expected [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] 1
+    }
+    set clock_ports [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $clock_ports $master]} {
+            dict set clock_ports $master [lmap lib_pin [get_lib_pins -quiet */$master/*] {
+                expr {[get_property $lib_pin is_clock] && [get_property $lib_pin direction] eq "input" ? [get_property $lib_pin name] : [continue]}
+            }]
+        }
+        foreach port [dict get $clock_ports $master] {
+            set iterm [$inst findITerm $port]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                dict set expected [plain [$inst getName]]/$port 1
+            }
+        }
+    }
+    set untimed {}
+    foreach name [dict keys $expected] {
+        if {[dict exists $slews $name] || [dict exists $held $name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 1 && [sta::pin_sim_logic_value $pin] in {0 1}} {
+            dict set held $name 1
+        } else {
+            lappend untimed $name
+        }
+    }
     if {[llength $untimed] > 0} {
-        fail "slew $level $corner: [llength $untimed] register or macro clock pins are off the clock network, first [lindex $untimed 0]"
+        fail "slew $level $mode $corner: [llength $untimed] clock pins of cells are off the clock network, first [lindex $untimed 0]"
     }
+
     lassign $worst slew limit name
-    puts [format "%s: slew %s %s, worst %.1f ps against a limit of %.1f ps at %s, %d of %d clock pins over" \
-              [expr {$over == 0 ? "PASS" : "FAIL"}] $level $corner $slew $limit $name $over [llength $clock_pins]]
+    set clean [expr {$failures == $failures_before && $over == 0}]
+    puts [format "%s: slew %s %s %s, %d clock pins read, %d held constant, worst %.1f ps at %s, limit %.1f ps, %d over" \
+              [expr {$clean ? "PASS" : "FAIL"}] $level $mode $corner [dict size $slews] [dict size $held] $slew $name $limit $over]
     if {$over > 0} {
         incr failures
     }
@@ -581,7 +682,7 @@ if {"slew" in $parts} {
 # ----------------------------------------------------------------------------
 
 if {$failures > 0} {
-    puts "FAIL: clock gates $level $corner, $failures failures"
+    puts "FAIL: clock gates $level $mode $corner, $failures failures"
     exit 1
 }
-puts "PASS: clock gates $level $corner"
+puts "PASS: clock gates $level $mode $corner"

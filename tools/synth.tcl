@@ -8,10 +8,10 @@
 
 set usage "gatesyn tools/synth.tcl -top NAME -sdc FILE -out DIR -files {RTL..}\
  \[-resets {PORT..}\] \[-blackbox MODULE\] \[-macro_lib LIB\] \[-macro_lef LEF\] \[-threads N\] \[-clock_gate CELL\]\
- \[-effort LEVEL\] \[-tries N\]"
+ \[-effort LEVEL\] \[-tries N\] \[-aim SHARE\]"
 
 set options [dict create -blackbox {} -macro_lib {} -macro_lef {} -resets {} -threads 8 -clock_gate {} \
-                 -effort {} -tries {}]
+                 -effort {} -tries {} -aim {}]
 foreach {key value} $argv {
     if {![dict exists $options $key] && $key ni {-top -sdc -out -files}} {
         error "unknown option $key\nusage: $usage"
@@ -105,6 +105,12 @@ if {[llength $gates]} {
 # The mode files of release 2.1 lie a folder below those that they source,
 # so the constraints folder is opened to them too.
 read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] [dict get $options -sdc]
+
+# Aiming under the period leaves room for the wires that layout adds to the
+# normalizer beyond the estimate, which the wider search spends otherwise.
+if {[dict get $options -aim] ne ""} {
+    set_layout_estimate -figures [list aim [dict get $options -aim]]
+}
 
 # ------------------------------------------------------------------------------
 # Synthesis

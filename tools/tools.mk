@@ -17,9 +17,11 @@ SYNTH_VERSION  = $(shell $(SYNTH) --version)
 SYNTH_GATING := -clock_gate ICGx1_ASAP7_75t_R
 SYNTH_HINTS  := hints
 
-# Release 2.3 takes the best of four builds at high effort, about 2% less
-# area at the same clock.
-SYNTH_SEARCH := -effort high -tries 4
+# Release 2.3 searches further for a smaller netlist at the same clock. The
+# top aims 3% under the period, since the search alone left the normalizer's
+# reciprocal 58 ps short after placement.
+ssr_tile_SYNTH_SEARCH := -effort high -tries 4
+ssr_top_SYNTH_SEARCH  := -effort high -tries 4 -aim 0.97
 
 # synthesize(top, sdc, out, files, extra) and its summary of out/synth.log
 synthesize    = $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_FLAGS) -top $(1) -sdc $(2) -out $(3) -files "$(4)" $(5)

@@ -162,7 +162,7 @@ $(BUILD)/ssr_top/7_route_trial.odb: $(BUILD)/ssr_top/7_route_trial.hash
 # Checks and pictures
 # ------------------------------------------------------------------------------
 
-check_floorplan = $(PYTHON) scripts/check_floorplan.py --level $(1) $(FLOORPLAN_CHECK_EXTRA) \
+check_floorplan = $(PYTHON) scripts/check_floorplan.py --level $(1) \
     --cfg flow/$(1).cfg.tcl --floorplan $(BUILD)/$(1)/1_floorplan.def \
     --placed $(BUILD)/$(1)/6_detail_place.def \
     --report $(BUILD)/$(1)/1_floorplan.rpt \

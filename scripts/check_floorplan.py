@@ -36,18 +36,6 @@ def check(condition, message):
         fail(message)
 
 
-# Release 2.0 keeps the frozen outlines of release 1.0, whose utilization
-# targets sized them, so its utilization is recorded as measured.
-measured_utilization = False
-
-
-def check_utilization(condition, message):
-    if condition or not measured_utilization:
-        check(condition, message)
-    else:
-        print(f"note  {message}, recorded as measured in the frozen outline")
-
-
 def layer_index(name):
     match = re.fullmatch(r"M(\d+)", name)
     if not match:
@@ -414,7 +402,7 @@ def check_report(level, settings, floorplan, report):
         shown = f"{value:.3f} um" if unit else f"{100 * value:.1f}%"
         bound = f"{limits[kind]:.1f} um" if unit else f"{100 * limits[kind]:.0f}%"
         if kind == "utilization" and abs(limit - limits[kind]) < 1e-6:
-            check_utilization(value <= limits[kind], f"outline report: {kind} of {name} {shown}, target {bound}")
+            check(value <= limits[kind], f"outline report: {kind} of {name} {shown}, target {bound}")
         else:
             check(abs(limit - limits[kind]) < 1e-6 and value <= limits[kind],
                   f"outline report: {kind} of {name} {shown}, target {bound}")
@@ -459,7 +447,7 @@ def check_common(level, settings, floorplan, placed):
 def check_tile(settings, floorplan, placed, macros, sites):
     names = list(floorplan["components"])
     utilization = cell_area(floorplan, macros, names) / row_area(floorplan, sites)
-    check_utilization(utilization <= TILE_UTILIZATION_MAX,
+    check(utilization <= TILE_UTILIZATION_MAX,
           f"tile utilization at the floorplan {100 * utilization:.1f}%, limit {100 * TILE_UTILIZATION_MAX:.0f}%")
 
     edge = setting(settings, "pin_edge")
@@ -490,7 +478,7 @@ def check_top(settings, floorplan, placed, macros, sites):
         x0, y0, x1, y1 = [value / scale for value in floorplan["regions"][region]]
         members = floorplan["groups"][region]["members"]
         utilization = cell_area(floorplan, macros, members) / ((x1 - x0) * (y1 - y0))
-        check_utilization(utilization <= REGION_UTILIZATION_MAX,
+        check(utilization <= REGION_UTILIZATION_MAX,
               f"{region} block {x1 - x0:.2f} um wide at {100 * utilization:.1f}%, "
               f"limit {100 * REGION_UTILIZATION_MAX:.0f}%")
 
@@ -583,11 +571,7 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--lef", required=True, nargs="+")
-    parser.add_argument("--measured-utilization", action="store_true",
-                        help="note a utilization over its target instead of failing it")
     arguments = parser.parse_args()
-    global measured_utilization
-    measured_utilization = arguments.measured_utilization
     try:
         settings = read_settings(arguments.cfg)
         macros, sites = read_lef(arguments.lef)

@@ -8,9 +8,8 @@ CHECK_SEED    := 1
 SLVT_LIMIT    := 32
 PYTHON        ?= python3
 
-# Netlists under check. The layout flow points these at its final and
-# stitched netlists once it writes them.
-ssr_tile_CHECK_NETLIST ?= $(BUILD)/ssr_tile/synth.v
+# Netlists under check, those of the delivered layouts
+ssr_tile_CHECK_NETLIST ?= $(BUILD)/ssr_tile/final.v
 ssr_top_CHECK_NETLIST  ?= $(BUILD)/ssr_top/final.v
 ssr_tile_SCAN_NETLIST  ?= $(BUILD)/ssr_tile/final.v
 ssr_top_SCAN_NETLIST   ?= $(BUILD)/ssr_top/final.v

@@ -56,11 +56,12 @@ ssr_top_RESETS  := core_rst_n cfg_rst_n
 # The top's views are written with the router's timer set as the sign-off
 # timer reads the arcs (Pitcairn-SSR Tools, section 6.5). The tile's views
 # keep the router's default, with which the top was laid out.
-RELEASE ?= 1.2
+RELEASE ?= 1.0
 GATED   := $(BUILD)/gated
 SPARES  := $(BUILD)/spares
+R23     := $(BUILD)/r23
 
-ifneq ($(filter 2.0 2.1 2.2,$(RELEASE)),)
+ifneq ($(filter 2.0 2.1 2.3,$(RELEASE)),)
 GATING_PATCHES       := $(sort $(wildcard gating/*.patch))
 ssr_top_RTL          := $(addprefix $(BUILD)/eco/src/,$(ssr_top_RTL))
 ssr_tile_GATING      := $(SYNTH_GATING)
@@ -70,7 +71,6 @@ ssr_top_SDC_FILES    += constraints/ssr_top_scan_enable.sdc
 ssr_tile_VIEW_SDC    := constraints/ssr_tile_scan_enable.sdc
 VIEW_HOOK            := $(PNR_VIEW_HOOK)
 ssr_top_FLOW_EXTRA   := REPAIR_TEST_CONTROLS=1
-FLOORPLAN_CHECK_EXTRA := --measured-utilization
 endif
 
 # ------------------------------------------------------------------------------
@@ -80,7 +80,7 @@ endif
 # Release 2.1 is release 2.0 laid out again with spare cells, built by a
 # make with RELEASE=2.1 in its own folder. Its mode files add the clock
 # transition target to those of release 2.0.
-ifneq ($(filter 2.1 2.2,$(RELEASE)),)
+ifneq ($(filter 2.1 2.3,$(RELEASE)),)
 SDC_DIR             := constraints/r2.1
 ssr_tile_SDC        := $(SDC_DIR)/ssr_tile_func.sdc $(SDC_DIR)/ssr_tile_shift.sdc
 ssr_top_SDC         := $(SDC_DIR)/ssr_top_func_on.sdc $(SDC_DIR)/ssr_top_func_off.sdc $(SDC_DIR)/ssr_top_shift.sdc
@@ -99,6 +99,18 @@ endif
 SDC_DIR ?= constraints
 
 # ------------------------------------------------------------------------------
+# Release 2.3
+# ------------------------------------------------------------------------------
+
+# Release 2.3 is release 2.1 with the ABORTED and RAIL_LOST patches in the
+# top's sources, synthesized with a wider search and laid out anew, built by
+# a make with RELEASE=2.3 in its own folder.
+ifeq ($(RELEASE),2.3)
+RELEASE_PATCHES    := $(sort $(wildcard eco/aborted/*.patch)) $(sort $(wildcard eco/rail_lost/*.patch))
+ssr_tile_FLOW_EXTRA := GATE_SLEW_MAX=80
+endif
+
+# ------------------------------------------------------------------------------
 # Tile views at the top
 # ------------------------------------------------------------------------------
 
@@ -114,6 +126,11 @@ ssr_top_SYNTH_EXTRA  := -resets "$(ssr_top_RESETS)" -blackbox ssr_tile \
                         -macro_lib $(TILE_LIB) -macro_lef $(TILE_LEF)
 ssr_tile_VIEWS :=
 ssr_top_VIEWS  := $(TILE_LIB) $(TILE_LEF)
+
+ifeq ($(RELEASE),2.3)
+ssr_tile_SYNTH_EXTRA += $(ssr_tile_SYNTH_SEARCH)
+ssr_top_SYNTH_EXTRA  += $(ssr_top_SYNTH_SEARCH)
+endif
 
 ssr_tile_EQUIV_EXTRA := -stages $(BUILD)/ssr_tile/$(or $(ssr_tile_EQUIV_HINTS),stages)
 ssr_top_EQUIV_EXTRA  := -stages $(BUILD)/ssr_top/stages -blackbox ssr_tile \
@@ -181,13 +198,11 @@ include tests/checks.mk
 include tests/gates.mk
 include tests/capture.mk
 include tests/test_mode.mk
-include flow/eco.mk
-include flow/eco_scan.mk
-include tests/eco.mk
+include flow/sources.mk
 include tests/gate_mutants.mk
 include tests/gating_proof.mk
-include flow/aborted.mk
 include tests/aborted.mk
+include tests/rail_lost.mk
 include tests/spares.mk
 
 layout-tile: $(ssr_tile_LAYOUT)
@@ -276,36 +291,16 @@ ssr_top_SHORT  := top
 # tile's report in $(BUILD)/so_tile.
 SIGNOFF_OUT_ssr_tile     := $(BUILD)/so_tile
 SIGNOFF_OUT_ssr_top      := $(BUILD)/so_top
-SIGNOFF_OUT_ssr_top_eco  := $(BUILD)/so_eco
-SIGNOFF_OUT_ssr_top_scan := $(BUILD)/so_scan
-SIGNOFF_OUT_ssr_top_aborted := $(BUILD)/so_aborted
 
-# Release 1.2 delivers the tile of release 1.0 and the top of the test mode
-# ECO, each with the build folder, sign-off run and checks that made it.
+# Each release delivers both levels from its own folder, with the sign-off
+# runs and the checks that made them.
 HANDOFF_FROM_ssr_tile    := $(BUILD)/ssr_tile
-HANDOFF_FROM_ssr_top     := $(SCAN_TOP)
-HANDOFF_SIGNOFF_ssr_tile := $(SIGNOFF_OUT_ssr_tile)
-HANDOFF_SIGNOFF_ssr_top  := $(SIGNOFF_OUT_ssr_top_scan)
-HANDOFF_CHECKS           := $(SCAN)/checks
-HANDOFF_BUILD_ssr_tile   := release 1.0
-HANDOFF_BUILD_ssr_top    := release 1.2, test mode ECO on release 1.1
-
-# Releases 2.0 and 2.1 deliver both levels from their own folders, and
-# release 2.2 the 2.1 tile with the ECO top from the 2.1 folder.
-ifneq ($(filter 2.0 2.1,$(RELEASE)),)
 HANDOFF_FROM_ssr_top     := $(BUILD)/ssr_top
+HANDOFF_SIGNOFF_ssr_tile := $(SIGNOFF_OUT_ssr_tile)
 HANDOFF_SIGNOFF_ssr_top  := $(SIGNOFF_OUT_ssr_top)
 HANDOFF_CHECKS           := $(CHECKS)
 HANDOFF_BUILD_ssr_tile   := release $(RELEASE)
 HANDOFF_BUILD_ssr_top    := release $(RELEASE)
-endif
-ifeq ($(RELEASE),2.2)
-HANDOFF_FROM_ssr_top     := $(ABORTED_TOP)
-HANDOFF_SIGNOFF_ssr_top  := $(SIGNOFF_OUT_ssr_top_aborted)
-HANDOFF_CHECKS           := $(ABORTED)/checks
-HANDOFF_BUILD_ssr_tile   := release 2.1
-HANDOFF_BUILD_ssr_top    := release 2.2, STATUS.ABORTED ECO on release 2.1
-endif
 
 # The tile's rails are its own supply pins, which the top joins to VDD_SPLAT
 # and VSS.
@@ -397,14 +392,13 @@ $(HANDOFF)/ssr_top/iso/inputs.sha256: $(HANDOFF_CHECKS)/iso/inputs.sha256 $(HAND
 
 # The sign-off runs and the project checks make these. make handoff does not
 # run them, and stops where one is missing.
-$(SIGNOFF_OUT_ssr_tile)/% $(SIGNOFF_OUT_ssr_top)/% $(SIGNOFF_OUT_ssr_top_eco)/% $(SIGNOFF_OUT_ssr_top_scan)/% \
-$(SIGNOFF_OUT_ssr_top_aborted)/%:
+$(SIGNOFF_OUT_ssr_tile)/% $(SIGNOFF_OUT_ssr_top)/%:
 	@echo "FAIL: $@ is missing. It is written by the sign-off run of the level (make signoff)."; exit 1
 
 $(HANDOFF_CHECKS)/iso/%:
 	@echo "FAIL: $@ is missing. It is written by a passing make check-iso on the delivered netlist."; exit 1
 
-.PHONY: handoff handoff-files handoff-release-1.2
+.PHONY: handoff handoff-files
 handoff-files: $(handoff_files) scripts/manifest.py scripts/upf_check.py
 	$(PYTHON) scripts/upf_check.py $(HANDOFF)/ssr_tile/ssr_tile.upf $(HANDOFF)/ssr_tile/ssr_tile.v
 	$(PYTHON) scripts/upf_check.py $(HANDOFF)/ssr_top/ssr_top.upf $(HANDOFF)/ssr_top/ssr_top.v
@@ -413,22 +407,15 @@ handoff-files: $(handoff_files) scripts/manifest.py scripts/upf_check.py
 	    $(foreach level,ssr_tile ssr_top,--build $(level) '$(HANDOFF_BUILD_$(level))') \
 	    $(foreach entry,$(handoff_list),--file $(subst |, ,$(entry)))
 
-# make handoff delivers release 2.2 (the 2.1 tile and the ECO top), and
-# handoff-release-1.2 the release 1.2 views from this one. Each starts from
-# an empty hand-off folder: releases 2.1 and 2.2 share a build folder, and
-# the copies are made by date, so a file made for one release must never
-# stand in the other's hand-off.
-ifneq ($(filter 2.0 2.1 2.2,$(RELEASE)),)
+# make handoff delivers release 2.3. Each release's hand-off starts from an
+# empty folder, because the copies are made by date.
+ifneq ($(filter 2.0 2.1 2.3,$(RELEASE)),)
 handoff:
 	rm -rf $(HANDOFF)
 	$(MAKE) handoff-files
 else
 handoff:
-	$(MAKE) $(aborted_vars) handoff
-
-handoff-release-1.2:
-	rm -rf $(HANDOFF)
-	$(MAKE) handoff-files
+	$(MAKE) $(r23_vars) handoff
 endif
 
 # ------------------------------------------------------------------------------
@@ -480,9 +467,9 @@ TILE_POWER_IN_2.0 := signoff/ssr_top_gated.toml
 TILE_CONFIG_2.1   := signoff/ssr_tile_spares.toml
 TILE_POWER_IN_2.1 := signoff/ssr_top_spares.toml
 TILE_DESIGN_2.1   := designs/ssr_tile_spares.json
-TILE_CONFIG_2.2   := signoff/ssr_tile_spares.toml
-TILE_POWER_IN_2.2 := signoff/ssr_top_aborted.toml
-TILE_DESIGN_2.2   := designs/ssr_tile_spares.json
+TILE_CONFIG_2.3   := signoff/ssr_tile_2_3.toml
+TILE_POWER_IN_2.3 := signoff/ssr_top_2_3.toml
+TILE_DESIGN_2.3   := designs/ssr_tile_spares.json
 TILE_CONFIG       := $(or $(TILE_CONFIG_$(RELEASE)),signoff/ssr_tile.toml)
 TILE_DESIGN       := $(or $(TILE_DESIGN_$(RELEASE)),designs/ssr_tile.json)
 TILE_POWER_IN     := $(or $(TILE_POWER_IN_$(RELEASE)),signoff/ssr_top_tile_1_0.toml)
@@ -498,25 +485,31 @@ power-rows: layout-tile
 # Each release from 2.0 is built and signed off by a second make in its own
 # folder: both levels from the sources to GDS, the sign-off command on the
 # tile and then the top, whose levels check reads the tile's report, the
-# project's own checks, and last the hand-off. The tops of earlier releases
-# keep their own targets, and each reads the release 1.0 tile's report.
+# project's own checks, and last the hand-off. Release 1.0 keeps its own
+# target, which reads the release 1.0 tile's report.
 gated_vars = BUILD=$(GATED) RELEASE=2.0 FLAT_MODES="$(FLAT_MODES) scan_enable" \
              xprop_bench="$(addprefix $(GATED)/eco/src/tests/,ssr_host.sv ssr_xprop_tb.sv)" \
              iso_bench="$(addprefix $(GATED)/eco/src/tests/,cases/ssr_tile_off.sv ssr_host.sv ssr_iso_tb.sv)"
 spares_vars = BUILD=$(SPARES) RELEASE=2.1 FLAT_MODES="$(FLAT_MODES) scan_enable" \
               xprop_bench="$(addprefix $(SPARES)/eco/src/tests/,ssr_host.sv ssr_xprop_tb.sv)" \
               iso_bench="$(addprefix $(SPARES)/eco/src/tests/,cases/ssr_tile_off.sv ssr_host.sv ssr_iso_tb.sv)"
+r23_vars    = BUILD=$(R23) RELEASE=2.3 FLAT_MODES="$(FLAT_MODES) scan_enable" \
+              xprop_bench="$(addprefix $(R23)/eco/src/tests/,ssr_host.sv ssr_xprop_tb.sv)" \
+              iso_bench="$(addprefix $(R23)/eco/src/tests/,cases/ssr_tile_off.sv ssr_host.sv ssr_iso_tb.sv)"
 
-.PHONY: signoff layout-2.0 layout-2.1 release-2.0 release-2.1 signoff-release-1.0 signoff-release-1.1 \
-        signoff-release-1.2 signoff-release-2.0
+.PHONY: signoff layout-2.0 layout-2.1 layout-2.3 release-2.0 release-2.1 release-2.3 signoff-release-1.0 \
+        signoff-release-2.0 signoff-release-2.1
 signoff:
-	$(MAKE) $(aborted_vars) release-2.2
+	$(MAKE) $(r23_vars) release-2.3
 
 layout-2.0:
 	$(MAKE) $(gated_vars) layout-tile layout-top
 
 layout-2.1:
 	$(MAKE) $(spares_vars) layout-tile layout-top
+
+layout-2.3:
+	$(MAKE) $(r23_vars) layout-tile layout-top
 
 signoff-release-2.0:
 	$(MAKE) $(gated_vars) release-2.0
@@ -531,33 +524,8 @@ release-2.0: layout-tile layout-top
 	$(MAKE) handoff
 endif
 
-# Release 2.2 is the STATUS.ABORTED ECO on the release 2.1 top, in the 2.1
-# folder: the 2.1 tile's sign-off, the ECO top's, the release's checks on
-# the ECO netlist and the patched sources, and the hand-off.
-aborted_vars = BUILD=$(SPARES) RELEASE=2.2 FLAT_MODES="$(FLAT_MODES) scan_enable"
-
-.PHONY: release-2.2 signoff-release-2.1
 signoff-release-2.1:
 	$(MAKE) $(spares_vars) release-2.1
-
-ifeq ($(RELEASE),2.2)
-aborted_check_vars = CHECKS=$(ABORTED)/checks ssr_top_CHECK_NETLIST=$(ABORTED_TOP)/final.v \
-                     xprop_bench="$(ABORTED_SRC)/tests/ssr_host.sv $(ABORTED_SRC)/tests/ssr_xprop_tb.sv" \
-                     iso_bench="$(addprefix $(ABORTED_SRC)/tests/,cases/ssr_tile_off.sv ssr_host.sv ssr_iso_tb.sv)" \
-                     ssr_top_SCAN_NETLIST=$(ABORTED_TOP)/final.v ssr_top_SCAN_CHAINS=$(ABORTED_TOP)/scan_chains.txt \
-                     ssr_top_CHECK_RTL="$(ssr_top_ABORTED_RTL)" FLAT_TOP=$(ABORTED_TOP) FLAT_DIR=$(ABORTED)/flat \
-                     VIEWS=$(ABORTED)/views CAPTURE_TOP=$(ABORTED_TOP) CAPTURE_GATED=2.2
-
-release-2.2: layout-tile layout-top aborted-src aborted-synth aborted-layout
-	signoff run signoff/ssr_tile_spares.toml  --out $(SIGNOFF_OUT_ssr_tile)
-	signoff run signoff/ssr_top_aborted.toml --out $(SIGNOFF_OUT_ssr_top_aborted)
-	$(MAKE) -j4 checks check-flat check-views check-spares check-place-tile check-tile check-top power-rows \
-	    $(aborted_check_vars)
-	$(MAKE) equiv-tile aborted-equiv check-aborted-bench check-aborted-mutants check-spares-fault check-gates \
-	    $(aborted_check_vars)
-	$(MAKE) check-capture check-capture-fault $(aborted_check_vars)
-	$(MAKE) handoff
-endif
 
 ifeq ($(RELEASE),2.1)
 release-2.1: layout-tile layout-top
@@ -569,8 +537,21 @@ release-2.1: layout-tile layout-top
 	$(MAKE) handoff
 endif
 
+# Release 2.3 adds the runs of the ABORTED and RAIL_LOST tests, and shows the
+# RAIL_LOST test failing on the release 2.2 RTL.
+ifeq ($(RELEASE),2.3)
+release-2.3: layout-tile layout-top
+	signoff run signoff/ssr_tile_2_3.toml --out $(SIGNOFF_OUT_ssr_tile)
+	signoff run signoff/ssr_top_2_3.toml  --out $(SIGNOFF_OUT_ssr_top)
+	$(MAKE) -j4 checks check-flat check-views check-place-tile check-tile check-top power-rows check-spares
+	$(MAKE) equiv-tile equiv-top check-gating-proof check-gates check-gates-fault check-gate-mutants \
+	    check-spares-fault check-aborted-bench check-aborted-mutants check-rail-bench check-rail-bench-2.2
+	$(MAKE) check-capture check-capture-fault
+	$(MAKE) handoff
+endif
+
 # The README pictures, the routed top beside one routed tile.
-.PHONY: readme-picture-2.0 readme-picture-2.1 readme-picture-2.2
+.PHONY: readme-picture-2.0 readme-picture-2.1 readme-picture-2.3
 readme-picture-2.0: layout-2.0 scripts/readme_picture.py
 	$(PYTHON) scripts/readme_picture.py --top $(GATED)/ssr_top/final.png --tile $(GATED)/ssr_tile/final.png \
 	    --out runs/img/release-2.0-layout.png
@@ -579,27 +560,13 @@ readme-picture-2.1: layout-2.1 scripts/readme_picture.py
 	$(PYTHON) scripts/readme_picture.py --top $(SPARES)/ssr_top/final.png --tile $(SPARES)/ssr_tile/final.png \
 	    --out runs/img/release-2.1-layout.png
 
-readme-picture-2.2: scripts/readme_picture.py
-	$(MAKE) $(aborted_vars) aborted-layout
-	$(PYTHON) scripts/readme_picture.py --top $(SPARES)/aborted/ssr_top/final.png --tile $(SPARES)/ssr_tile/final.png \
-	    --out runs/img/release-2.2-layout.png
-
-# Release 1.2: both levels of release 1.0, the patched sources and their
-# synthesis, and both ECOs on the routed top, then the sign-off of the tile
-# and the release 1.2 top, its own checks and its hand-off.
-signoff-release-1.2: layout-tile layout-top eco-src eco-synth eco-layout scan-layout
-	signoff run signoff/ssr_tile.toml     --out $(SIGNOFF_OUT_ssr_tile)
-	signoff run signoff/ssr_top_scan.toml --out $(SIGNOFF_OUT_ssr_top_scan)
-	$(MAKE) -j4 checks check-flat check-views check-place-tile check-tile check-top power-rows
-	$(MAKE) eco-equiv scan-equiv scan-checks check-eco-mutants
-	$(MAKE) check-capture check-capture-fault
-	$(MAKE) handoff-release-1.2
+readme-picture-2.3: layout-2.3 scripts/readme_picture.py
+	$(PYTHON) scripts/readme_picture.py --top $(R23)/ssr_top/final.png --tile $(R23)/ssr_tile/final.png \
+	    --out runs/img/release-2.3-layout.png
 
 signoff-release-1.0: layout-tile layout-top
-	signoff run signoff/ssr_top.toml     --out $(SIGNOFF_OUT_ssr_top)
-
-signoff-release-1.1: layout-tile layout-top eco-src eco-synth eco-layout
-	signoff run signoff/ssr_top_eco.toml --out $(SIGNOFF_OUT_ssr_top_eco)
+	signoff run signoff/ssr_tile.toml --out $(SIGNOFF_OUT_ssr_tile)
+	signoff run signoff/ssr_top.toml  --out $(SIGNOFF_OUT_ssr_top)
 
 # ------------------------------------------------------------------------------
 # Housekeeping

@@ -2,6 +2,7 @@
 # aborted.mk    STATUS.ABORTED change on the release 2.1 top
 # ==============================================================================
 
+# The Makefile no longer includes this file (README, releases).
 # Release 2.2 is release 2.1 with STATUS.ABORTED. Its patches in eco/aborted
 # apply to a copy of the sources after the IDLE and the gating patches.
 ABORTED         := $(BUILD)/aborted

@@ -83,6 +83,35 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
+# Release 2.3 upsizes each clock gate whose estimated slew at its loads is
+# over GATE_SLEW_MAX ps, because the wire behind some gates that drive their
+# flops directly took them over the clock transition target at SS. The
+# estimate of the placement reads a few ps above the extracted slew.
+if {[info exists ::env(GATE_SLEW_MAX)]} {
+    set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+    set upsized 0
+    foreach cell [get_cells -hierarchical *] {
+        set size [lsearch -exact $gate_sizes [get_property $cell ref_name]]
+        if {$size < 0} {
+            continue
+        }
+        set net   [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+        set loads [get_pins -of_objects $net -filter "direction==input"]
+        while {$size < [llength $gate_sizes] - 1} {
+            set worst [tcl::mathfunc::max 0 {*}[lmap pin $loads { get_property $pin slew_max }]]
+            if {$worst <= $::env(GATE_SLEW_MAX)} {
+                break
+            }
+            incr size
+            replace_cell $cell [lindex $gate_sizes $size]
+            incr upsized
+        }
+    }
+    puts "clock_tree: $upsized clock gate sizes raised for slew"
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

@@ -2,39 +2,13 @@
 # eco.mk    STATUS.IDLE change on the released top
 # ==============================================================================
 
-# The released RTL, model, bench and layout scripts stay as they are, so that
-# make rebuilds release 1.0. The change is a set of patches in eco/, applied
-# to a copy under $(ECO), and a script on the top's routed database.
-ECO         := $(BUILD)/eco
-ECO_SRC     := $(ECO)/src
-ECO_TOP     := $(ECO)/ssr_top
-ECO_PATCHES := $(sort $(wildcard eco/*.patch)) $(GATING_PATCHES)
-
-eco_copy     = $(patsubst %,$(ECO_SRC)/%,$(1))
-eco_sources  = $(wildcard rtl/*.sv model/*.sv tb/*.sv tests/*.sv)
+# The STATUS.IDLE ECO on the release 1.0 top. The Makefile no longer
+# includes this file (README, releases). It reads the patched sources of
+# flow/sources.mk.
+ECO_TOP         := $(ECO)/ssr_top
 ssr_top_ECO_RTL := $(call eco_copy,$(ssr_top_RTL))
 
-.PHONY: eco-src eco-synth eco-equiv eco-layout eco-views eco
-
-# ------------------------------------------------------------------------------
-# Patched sources
-# ------------------------------------------------------------------------------
-
-$(ECO_SRC)/patch.hash: FORCE
-	$(call stamp,eco sources,$(ECO_PATCHES) $(eco_sources))
-
-$(ECO_SRC)/applied: $(ECO_SRC)/patch.hash
-	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests
-	@mkdir -p $(ECO_SRC)
-	cp -r rtl model tb tests $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	    echo "patch $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \
-	done
-	@touch $@
-
-$(call eco_copy,$(eco_sources)): $(ECO_SRC)/applied ;
-
-eco-src: $(ECO_SRC)/applied
+.PHONY: eco-synth eco-equiv eco-layout eco-views eco
 
 # ------------------------------------------------------------------------------
 # Synthesis of the patched RTL

@@ -2,6 +2,7 @@
 # eco_scan.mk    Test mode change on the release 1.1 top
 # ==============================================================================
 
+# The Makefile no longer includes this file (README, releases).
 # Release 1.2 starts from the routed top of the STATUS.IDLE change. The RTL
 # and the patched copy of release 1.1 stay as they are, so the script is the
 # whole change.

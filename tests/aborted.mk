@@ -2,8 +2,9 @@
 # aborted.mk    Bench runs and mutants of STATUS.ABORTED
 # ==============================================================================
 
-# Included after flow/aborted.mk, which sets ABORTED_SRC. The bench takes the
-# top's RTL from the patched copy, whichever release selects the list.
+# The runs take the release's patched copy. The bench takes the top's RTL
+# from it, whichever release selects the list.
+ABORTED_SRC       ?= $(ECO_SRC)
 ABORTED_MUTANTS   := $(sort $(wildcard eco/aborted/mutants/*.patch))
 ABORTED_BENCH_RTL := $(patsubst $(BUILD)/eco/src/%,%,$(ssr_top_RTL))
 ABORTED_CHECKS    := $(CHECKS)/aborted

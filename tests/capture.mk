@@ -7,12 +7,8 @@ CAPTURE         := $(CHECKS)/$(CAPTURE_NAME)
 CAPTURE_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Netlists under check: the tile of release 1.0 and the top of release 1.2.
-# The 1.1 ECO kept the chains of release 1.0, so for that top the chain
-# report is read from the release 1.0 folder. Release 2.0 builds its top
-# from the patched sources with the IDLE registers already on a chain, so
-# its layout is the final one.
 CAPTURE_TILE        ?= $(BUILD)/ssr_tile
-CAPTURE_TOP         ?= $(if $(filter 2.0 2.1,$(RELEASE)),$(BUILD)/ssr_top,$(SCAN_TOP))
+CAPTURE_TOP         ?= $(BUILD)/ssr_top
 CAPTURE_TOP_CHAINS  ?= $(firstword $(wildcard $(CAPTURE_TOP)/scan_chains.txt) $(BUILD)/ssr_top/scan_chains.txt)
 
 CAPTURE_PATTERNS ?= 32
@@ -130,11 +126,11 @@ check-capture-fault: $(CHECKS)/cells/cells.f
 	$(call capture_lost_edge)
 	$(if $(CAPTURE_GATED),$(capture_gate_faults),@echo "note capture fault: the release $(RELEASE) tile has no clock gates, the gate runs are left out")
 
-# Releases 2.0 and 2.1 gate the tile clocks. A tile clock gate with its SE pin tied
+# Releases from 2.0 gate the tile clocks. A tile clock gate with its SE pin tied
 # low still passes the shift clock where its enable is 1, but not elsewhere,
 # so the unload must fail. With every enable tied low the evaluator must
 # refuse the capture, since it would compare only the ungated flops.
-CAPTURE_GATED ?= $(filter 2.0 2.1,$(RELEASE))
+CAPTURE_GATED ?= $(filter 2.0 2.1 2.3,$(RELEASE))
 
 define capture_gate_faults
 	$(call capture_expect,tile,$(CAPTURE_FAULT)/tile_gate_se,--plant gate_se --plant-from $(CAPTURE_TILE)/final.v \

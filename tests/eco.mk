@@ -2,6 +2,7 @@
 # eco.mk    Mutants of the IDLE logic on the patched sources
 # ==============================================================================
 
+# The Makefile no longer includes this file (README, releases).
 # Included after flow/eco.mk, which sets ECO_SRC.
 ECO_MUTANTS := $(sort $(wildcard eco/mutants/*.patch))
 

@@ -2,8 +2,8 @@
 # gate_mutants.mk    Clock gate mutants of the release 2.0 netlists
 # ==============================================================================
 
-# Included after tests/checks.mk and flow/eco.mk, and run on the release 2.0
-# build (make BUILD=build/gated RELEASE=2.0 check-gate-mutants).
+# Included after tests/checks.mk and flow/sources.mk, and run on the build of
+# a gated release (make BUILD=build/gated RELEASE=2.0 check-gate-mutants).
 GATE_WORK         := $(CHECKS)/gate_mutants
 GATE_TILE_NETLIST ?= $(BUILD)/ssr_tile/final.v
 GATE_TOP_NETLIST  ?= $(BUILD)/ssr_top/final.v
@@ -30,7 +30,7 @@ gate_bench      := $(ECO_SRC)/model/ssr_model.sv $(ECO_SRC)/tb/ssr_tb_stim.sv $(
 .PHONY: check-gate-mutants
 
 check-gate-mutants: $(ECO_SRC)/applied $(CHECKS)/cells/cells.f
-	@case "$(RELEASE)" in 2.0|2.1) ;; *) echo "CHECK FAIL gate-mutants: run with RELEASE=2.0 or 2.1 on that release's build"; exit 1;; esac
+	@case "$(RELEASE)" in 2.0|2.1|2.3) ;; *) echo "CHECK FAIL gate-mutants: run with RELEASE=2.0, 2.1 or 2.3 on that release's build"; exit 1;; esac
 	$(PYTHON) scripts/gate_mutants.py --work $(GATE_WORK) --cells $(CHECKS)/cells/cells.f \
 	    --bench "$(gate_bench)" --pulse-check tests/cases/ssr_gate_pulse_check.sv \
 	    --simulate '$(call simulate,bench.f,ssr_tb,$(CHECK_SEED),)' --limit $(CHECK_SECONDS) --jobs $(GATE_JOBS) \

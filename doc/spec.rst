@@ -174,22 +174,24 @@ fixed outline gives. The floorplan check fails when the report exceeds a
 target or the die differs from the fixed one.
 
 The fixed sizes are listed below, with the utilization that the frozen RTL
-gives at the floorplan.
+and release 2.3 give at the floorplan. The clock gates of release 2.0 and
+the ABORTED logic raise the synthesized area, so release 2.3 synthesizes
+both levels with a wider search (section 15.2).
 
-====================  ========================================
-Region                Size (um)
-====================  ========================================
+====================  ========================================  ===========
+Region                Size (um)                                 Release 2.3
+====================  ========================================  ===========
 Tile die              91.206 x 50.760 (core 90.126 x 49.680)
-Tile core             57.9% with taps
-West block            6.804 wide, 32.1%
-East block            20.466 wide, 53.5%
+Tile core             57.9% with taps                           57.1%
+West block            6.804 wide, 32.1%                         32.5%
+East block            20.466 wide, 53.5%                        53.9%
 Spine channel         11.610 high
 Column channels       4.026 wide
 Tile columns          6.804, 102.036, 197.268 and 292.500 from the
                       core's west edge
 Top die               405.300 x 114.210 (46,289 um2)
 Top core              404.220 x 113.130 (45,726 um2)
-====================  ========================================
+====================  ========================================  ===========
 
 The spine carries the broadcast (136 wires with the band) and the return
 (156 wires), about 300 in all with the reset and the clamp enable. A 12 um channel offers
@@ -977,7 +979,8 @@ Specification, section 7.2). Its RTL, model and testbench changes are a
 patch set of their own, applied to the copy after the IDLE and the gating
 patches. The layout is a metal-only ECO on the routed release 2.1 top: it
 reconnects spare cells and changes no base layer. The tile is that of
-release 2.1.
+release 2.1. Release 2.3 lays the same RTL patch out anew (section 15), so
+sections 14.2 to 14.5 describe the release 2.2 ECO only.
 
 14.1 Logic
 ----------
@@ -1075,3 +1078,46 @@ and M9. Its goals are derived as follows:
 * nets rerouted: at most 36, the 32 nets that gain or lose a pin (13 new,
   17 released and the two sets' tie nets) and up to four neighbours that
   the detailed router moves (two in the trials).
+
+15 Release 2.3
+==============
+
+Release 2.3 corrects the rail fall detector, and synthesizes and lays out
+both levels anew from the release 2.1 flow. Its RTL is the copy with the
+IDLE, gating, ABORTED and RAIL_LOST patches. The outlines, pins, pin order,
+floorplan and spare plan are those of release 2.1.
+
+15.1 Rail Fall Detector
+-----------------------
+
+RAIL_LOST is set at the edge after ``pgood`` falls (Interface
+Specification, section 3.3), which the detector finds by comparing
+``pgood`` with its value one edge earlier, ``pgood_prev_q``. That register
+takes ``pgood`` at every edge and has no reset, as the synchronizer stages
+do, so a fall at the fourth edge after core_rst_n rises, the last edge at
+which the core logic takes its reset, sets RAIL_LOST at the fifth. A fall at
+an earlier edge is cleared by the reset, which holds RAIL_LOST at 0 up to
+the fourth edge. No other edge detector of the design takes the reset of
+the logic that it serves.
+
+15.2 Synthesis
+--------------
+
+Under the default search the clock gates and the ABORTED logic take the
+netlists over the starting utilization targets at the floorplan (tile
+58.3%, east block 54.9%). Both levels are therefore synthesized with the
+best of four builds at high effort, which needs less area at the same
+clock. The estimate of synthesis does not hold the wires of the
+normalizer's reciprocal, so the top also aims 5% under the period. The
+figures at the floorplan are those of section 6.1, and the options are
+listed in the tools notes.
+
+15.3 Clock Gates of the Tile
+----------------------------
+
+The tile's clock gates that drive a small group of flip-flops directly keep
+no tree (section 12.5), and the wire behind some of them takes their clock
+pins over the target of section 13.5 at SS. The clock tree stage therefore
+raises the size of each clock gate whose slew at its loads, estimated from
+the placement, is over 80 ps, one size at a time. The estimate reads a few
+ps above the extracted slew, so the target itself serves as the bound.

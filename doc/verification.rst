@@ -113,7 +113,8 @@ fault-trace        the same 600 faults on the release 2.0 and 2.1 tiles,
                    (section 7)
 check-fault-       fault-trace's common list takes a shared synthesized
 common             gate and refuses a port buffer named alike in both lists
-check-slvt         SLVT share of cells at each level, at most 32%
+check-slvt         SLVT share of cells in the final netlist of each level, at
+                   most 32%
 check-place-tile   placed tile: no unconstrained endpoint, no SDC name that
                    matches nothing, no illegal macro, no open supply pin
 check-tile, -top   utilization, pin sides, orientation, chains and layers
@@ -414,8 +415,14 @@ own folder with ``make BUILD=build/gated RELEASE=2.0 TARGET`` and is part of
 Target                      What it checks
 ==========================  ====================================================================
 ``check-gates``             each directly driven gate within 40 um of its flip-flops, the slew at
-                            every clock pin within its limit at SS, TT and FF, and every flip-flop
-                            of a gated group on its own gate, as synthesis grouped them
+                            every pin that the clocks of each mode file reach (buffers, gates,
+                            root muxes with the test_clk path, register and tile clock pins)
+                            within the mode's limit in every mode at SS, TT and FF, on the
+                            database under sign-off, and every flip-flop of a gated group on its
+                            own gate, as synthesis grouped them
+``check-gates-fault``       the slew check must fail a 40 ps limit, a mode without clk_cfg, a
+                            database without parasitics and a mode file without a clock path
+                            limit, each for its own reason
 ``check-gate-mutants``      gates held shut, held open and opened a cycle late in copies of the
                             netlists, run with the locked bench and a pulse check of the top's
                             gates; held-shut and late mutants must be caught
@@ -499,12 +506,30 @@ reading RAIL_LOST or CLAMPED, moved to bit 6, or also read at CTRL or
 TILE_COUNT. ``make check-aborted-bench`` runs the twelve runs on the
 patched RTL and prints each verdict.
 
-10.2 ECO Netlist
-----------------
+11 RAIL_LOST at Core Reset Release
+==================================
 
-The ECO netlist of release 2.2 is proved equal to the patched RTL by the
-flow's own equivalence run (``make aborted-equiv``, which also proves the
-patched synthesis) and by the sign-off's equiv and rtl checks. The shift
-and capture simulations, the X-after-reset and isolation runs, the SLVT
-share, flat timing in every mode and the view check run on the ECO
-netlist with its chain report (chains 32 and 35 one longer).
+Release 2.3 records a ``pgood`` fall at the last edge at which the core
+logic takes its reset (Interface Specification, section 3.3). The bench
+patch adds the run below, written from the specification, and corrects the
+bench's own prediction of RAIL_LOST, which counted a fall inside the reset
+as a loss. The model has no RAIL_LOST logic and is unchanged. The
+configuration of release 2.3 has thirteen runs.
+
+==========  ==================================================================
+Run         Content
+==========  ==================================================================
+rail_reset  core_rst_n held 4 clk_core cycles, with ``pgood`` falling at the
+            third, fourth and fifth edge after its release (R3, R4, R5) in
+            turn; STATUS read at the edge of the set and one edge before,
+            and about ten cycles later; for R4 and R5 the tiles, clamps and
+            TREADY held with a screen tile waiting for 80 cycles, then the
+            clear and the screen tile's pixels; for R3 the recovery without
+            software
+==========  ==================================================================
+
+``make check-rail-bench`` runs it on the release sources. ``make
+check-rail-bench-2.2`` runs it on a copy with the RTL fix taken back, which
+is the release 2.2 RTL, and passes only when the run fails at its RAIL_LOST
+read; a time-out, a build error or another first error fails it.
+

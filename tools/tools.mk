@@ -18,10 +18,10 @@ SYNTH_GATING := -clock_gate ICGx1_ASAP7_75t_R
 SYNTH_HINTS  := hints
 
 # Release 2.3 searches further for a smaller netlist at the same clock. The
-# top aims 5% under the period, since the search alone left the normalizer's
+# top aims 4% under the period, since the search alone left the normalizer's
 # reciprocal 58 ps short after placement.
 ssr_tile_SYNTH_SEARCH := -effort high -tries 4
-ssr_top_SYNTH_SEARCH  := -effort high -tries 4 -aim 0.95
+ssr_top_SYNTH_SEARCH  := -effort high -tries 4 -aim 0.96
 
 # synthesize(top, sdc, out, files, extra) and its summary of out/synth.log
 synthesize    = $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_FLAGS) -top $(1) -sdc $(2) -out $(3) -files "$(4)" $(5)

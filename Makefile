@@ -107,7 +107,7 @@ SDC_DIR ?= constraints
 # a make with RELEASE=2.3 in its own folder.
 ifeq ($(RELEASE),2.3)
 RELEASE_PATCHES    := $(sort $(wildcard eco/aborted/*.patch)) $(sort $(wildcard eco/rail_lost/*.patch))
-ssr_tile_FLOW_EXTRA := GATE_SLEW_MAX=80
+ssr_tile_FLOW_EXTRA := GATE_SLEW_MAX=80 SCAN_ENABLE_HOLD=1
 endif
 
 # ------------------------------------------------------------------------------

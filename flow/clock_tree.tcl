@@ -125,6 +125,14 @@ report_worst_slack -min
 set test_controls [get_ports $test_control_ports]
 unset_case_analysis $test_controls
 repair_timing -setup -setup_margin $setup_margin
+
+# scan_en has no timing in the functional constraints. Release 2.3 repairs
+# its hold against the start of its scan_enable window, the mean clock
+# arrival, as the top does, because two SE pins on the port buffer's net
+# missed hold by 7.9 ps at FF in that mode.
+if {[info exists ::env(SCAN_ENABLE_HOLD)]} {
+    set_input_delay {*}$::spine_outside -min 0 [get_ports scan_en]
+}
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 $test_controls
 

@@ -15,6 +15,22 @@ ssr_tile,setup_slack_ns,0.027714
 ssr_tile,synth_cells,17740
 ssr_tile,timed_endpoints,19359
 ssr_tile,wire_length_um,83750
+ssr_tile_2_3,bench_cycles,8016
+ssr_tile_2_3,bench_pass2_from_ns,3690.5
+ssr_tile_2_3,bench_pass2_to_ns,5734.5
+ssr_tile_2_3,bench_throughput_pct,100
+ssr_tile_2_3,cell_area_um2,2938.48
+ssr_tile_2_3,core_area_um2,4477.46
+ssr_tile_2_3,die_area_um2,4629.62
+ssr_tile_2_3,excepted_endpoints,0
+ssr_tile_2_3,exceptions,2
+ssr_tile_2_3,hold_slack_ns,0.009638
+ssr_tile_2_3,period_ns,1
+ssr_tile_2_3,power_mw,5.94103
+ssr_tile_2_3,setup_slack_ns,0.021717
+ssr_tile_2_3,synth_cells,16923
+ssr_tile_2_3,timed_endpoints,20519
+ssr_tile_2_3,wire_length_um,82327
 ssr_tile_gated,bench_cycles,8016
 ssr_tile_gated,bench_pass2_from_ns,3690.5
 ssr_tile_gated,bench_pass2_to_ns,5734.5
@@ -64,6 +80,24 @@ ssr_top,setup_slack_ns,0.041015
 ssr_top,synth_cells,13505
 ssr_top,timed_endpoints,24267
 ssr_top,wire_length_um,205695
+ssr_top_2_3,bench_cycles,8016
+ssr_top_2_3,bench_pass2_from_ns,3698.5
+ssr_top_2_3,bench_pass2_to_ns,5742.5
+ssr_top_2_3,bench_throughput_pct,100
+ssr_top_2_3,cell_area_um2,2933.53
+ssr_top_2_3,core_area_um2,45726
+ssr_top_2_3,die_area_um2,46289.3
+ssr_top_2_3,excepted_endpoints,3228
+ssr_top_2_3,exceptions,12
+ssr_top_2_3,hold_slack_ns,0.008698
+ssr_top_2_3,max_delays_ns,9
+ssr_top_2_3,own_power_mw,4.1096
+ssr_top_2_3,period_ns,1
+ssr_top_2_3,power_mw,51.8056
+ssr_top_2_3,setup_slack_ns,0.03693
+ssr_top_2_3,synth_cells,13450
+ssr_top_2_3,timed_endpoints,33338
+ssr_top_2_3,wire_length_um,208322
 ssr_top_aborted,bench_cycles,8016
 ssr_top_aborted,bench_pass2_from_ns,3698.5
 ssr_top_aborted,bench_pass2_to_ns,5742.5

@@ -40,11 +40,11 @@ fast    = "build/r23/ssr_tile/ssr_tile_ff.lib"
 # ------------------------------------------------------------------------------
 
 # Each tile counts with the workload power of the most active row of the
-# release 2.3 tile, u_tile3 at 5.962 mW, from the tile's power check run
-# once for each row by make power-rows (rows 0 to 7 lie between 5.938 and
-# 5.962 mW).
+# release 2.3 tile, u_tile3 at 5.960 mW, from the tile's power check run
+# once for each row by make power-rows (rows 0 to 7 lie between 5.936 and
+# 5.960 mW).
 [power]
-macro_mw.ssr_tile = 5.962
+macro_mw.ssr_tile = 5.960
 
 # Release 1.2 took 71.07 mW with its tiles and 8.47 mW of its own.
 [[goal]]

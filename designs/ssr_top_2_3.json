@@ -76,8 +76,7 @@
       "+test=random +seed=2",
       "+test=idle",
       "+test=idle_power",
-      "+test=aborted",
-      "+test=rail_reset"
+      "+test=aborted"
     ]
   },
   "spec": "doc/interface.rst",

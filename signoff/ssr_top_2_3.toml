@@ -66,3 +66,12 @@ files     = ["build/r23/eco/src/model/ssr_model.sv", "build/r23/eco/src/tb/ssr_t
              "build/r23/eco/src/tb/ssr_tb.sv", "build/r23/eco/src/tb/ssr_tb_boundary.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=boundary"]
+
+# The design file holds the twelve runs that the design check allows, so
+# the RAIL_LOST run of release 2.3 is a bench of its own.
+[[extra_bench]]
+top       = "ssr_tb"
+files     = ["build/r23/eco/src/model/ssr_model.sv", "build/r23/eco/src/tb/ssr_tb_stim.sv",
+             "build/r23/eco/src/tb/ssr_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=rail_reset"]

@@ -15,7 +15,13 @@ source $::env(FLOW_DIR)/global_route_ssr_top.tcl
 # is clk_core's, and not from clk_cfg's. The first release 2.1 top missed
 # hold there by 0.8 ps at FF (s_axil_wdata[8]). The repair takes that start
 # beside the functional one.
-set_input_delay {*}$core_outside -min 0 -add_delay $axil_in
+#
+# Flat timing takes the mean over the tiles' registers too, which lies up to
+# 35 ps before the top's at FF, and the release 2.3 top missed flat hold by
+# 7.5 ps there on 29 AXI4-Lite inputs. Release 2.3 therefore repairs against
+# a start AXIL_HOLD_LEAD ps earlier.
+set axil_lead [expr {[info exists ::env(AXIL_HOLD_LEAD)] ? -$::env(AXIL_HOLD_LEAD) : 0}]
+set_input_delay {*}$core_outside -min $axil_lead -add_delay $axil_in
 
 set existing [instance_names $block]
 global_route -start_incremental

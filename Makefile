@@ -108,7 +108,7 @@ SDC_DIR ?= constraints
 ifeq ($(RELEASE),2.3)
 RELEASE_PATCHES    := $(sort $(wildcard eco/aborted/*.patch)) $(sort $(wildcard eco/rail_lost/*.patch))
 ssr_tile_FLOW_EXTRA := GATE_SLEW_MAX=80 SCAN_ENABLE_HOLD=1
-ssr_top_FLOW_EXTRA  += AXIL_HOLD_LEAD=25
+ssr_top_FLOW_EXTRA  += AXIL_HOLD_LEAD=25 SPARE_CENTRE=2
 endif
 
 # ------------------------------------------------------------------------------

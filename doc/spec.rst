@@ -901,9 +901,10 @@ east0..3      east    394.527, 14.681 +    normalizer and pixel output
 ============  ======  ===================  ===================================
 
 The spine sets stand 38.4 um apart, so the spine's edge rows lie up to
-19.2 + 5.8 = 25.0 um from a set, with no margin (24.99 um measured in the
-release 2.1 top). A later layout that moves a clamp row must move the sets
-closer (finding 58).
+19.2 + 5.8 = 25.0 um from a set's site, with no margin. A set whose centre
+legalization moves off its site can leave them beyond it, so release 2.3
+holds the sets to their sites (section 15.4) and measures 24.39 um. A later
+layout that moves a clamp row must move the sets closer (finding 58).
 
 The plan files ``flow/spares_ssr_tile.csv``, ``flow/spares_ssr_top.csv``
 and ``flow/spare_cells.csv`` hold these sites and the set contents, and
@@ -1121,3 +1122,16 @@ pins over the target of section 13.5 at SS. The clock tree stage therefore
 raises the size of each clock gate whose slew at its loads, estimated from
 the placement, is over 80 ps, one size at a time. The estimate reads a few
 ps above the extracted slew, so the target itself serves as the bound.
+
+15.4 Spare Set Sites
+--------------------
+
+The detailed placement stage moves the cells of each spare set of the top
+by the offset of the set's centre from its site, places them again, and
+repeats this twice, and then holds them for the later stages. A set that
+legalization pushes more than 2 um off its site found no room there, so it
+stays where legalization put it. In release 2.3 that is spine9, 3.5 um off
+its site, which the east sets and spine8 cover. Moved back, it filled the
+global route at the tile pins beside it to 138%. The tile's sets stay as
+legalization puts them (23.62 um at most).
+

@@ -408,20 +408,20 @@ states, and the RAIL_LOST clear, which the core takes once by a phase
 marker of clk_cfg, can be missed or taken twice.
 
 The skew that the SoC may leave between the two ports is bounded by the
-slack of the paths between the domains. The flat timing of the routed top
-with the eight routed tiles in func_on (check-flat, run record
-signoff-clean) gives the worst slacks below.
+slack of the paths between the domains. The flat timing of the release 2.3
+top with its eight tiles in func_on (check-flat, run record release-2.3)
+gives the worst slacks below.
 
 ====================  ==========  ==========  ==========  ==========
 Paths                 Setup SS    Setup FF    Hold SS     Hold FF
 ====================  ==========  ==========  ==========  ==========
-clk_cfg to clk_core   +84.7 ps    +533.9 ps   +156.4 ps   +53.4 ps
-clk_core to clk_cfg   +339.7 ps   +578.9 ps   +33.3 ps    +16.7 ps
+clk_cfg to clk_core   +118.0 ps   +491.1 ps   +165.2 ps   +79.6 ps
+clk_core to clk_cfg   +276.0 ps   +531.8 ps   +92.6 ps    +25.1 ps
 ====================  ==========  ==========  ==========  ==========
 
 The margins include the specification's uncertainty of 30 ps for setup
-and 8 ps for hold. clk_cfg may therefore arrive at most 16 ps after the
-coinciding clk_core edge and at most 53 ps before it, both set by hold at
+and 8 ps for hold. clk_cfg may therefore arrive at most 25 ps after the
+coinciding clk_core edge and at most 79 ps before it, both set by hold at
 FF.
 
 6.2 Test Clock and Test Mode
@@ -447,22 +447,22 @@ of test_clk.
 --------------------
 
 The clock arrivals at the registers are listed below as the mean over the
-registers of each clock, from the top sign-off report
-(``build/so_top/report.json``). The port budgets of section 8 count from
-these arrivals.
+registers of each clock, from the release 2.3 top sign-off report (run
+record release-2.3). The port budgets of section 8 count from these
+arrivals.
 
 =========  ========  ========  ========  ========  ===========================
 Clock      Mode      SS (ps)   TT (ps)   FF (ps)   Port register skew SS (ps)
 =========  ========  ========  ========  ========  ===========================
-clk_core   func_on   391.7     299.1     247.2     17.5
-clk_cfg    func_on   406.3     300.2     238.5     4.6
-test_clk   shift     395.6     300.5     246.8     17.9
+clk_core   func_on   459.7     341.4     275.3     22.2
+clk_cfg    func_on   472.0     349.0     277.1     0.8
+test_clk   shift     461.8     342.2     274.8     21.8
 =========  ========  ========  ========  ========  ===========================
 
-The skew over all top registers is 33.9 ps, and the worst clock pin slew at
-TT is 32.4 ps. Within a tile the clock reaches its port registers at a mean
-of 120.1 ps at SS and 70.9 ps at FF after the tile clock pin (run record
-tile-signoff). func_off has the figures of func_on.
+The skew over all top registers is 38.5 ps, and the worst clock pin slew at
+TT is 39.3 ps. Within a tile the clock reaches its registers at a mean of
+157.8 ps at SS and 91.6 ps at FF after the tile clock pin (release 2.3 tile
+sign-off report). func_off has the figures of func_on.
 
 7 Resets
 ========
@@ -883,8 +883,9 @@ nearest link: the link's driver feeds its SI, its QN feeds the link's load,
 and its SE joins that load's SE net. The chain then grows by one, and the
 test program must use the new length. The tile's spares lie on VDD_SPLAT
 and serve the tile only, and the top's on VDD. A spare is never wired
-across a power domain, and no chain crosses one. Release 2.2 is such a
-change (Pitcairn-SSR Specification, section 14).
+across a power domain, and no chain crosses one. Release 2.2 was such a
+change (Pitcairn-SSR Specification, section 14). Release 2.3, laid out
+anew, carries the same logic in its RTL and leaves every spare unused.
 
 A change on a path with less slack than its added delay cannot be made in
 metal alone. In the tile, the lanes' band and write flags and the tile

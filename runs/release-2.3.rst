@@ -143,3 +143,20 @@ tiles' registers in that mean, and its reference pin sits at 240.0 ps at FF
 test mode hold repair in the global route stage now takes a start 25 ps
 earlier than the top's mean (``AXIL_HOLD_LEAD``), and the top was laid out
 again from that stage.
+
+With that repair the own checks then failed the spare check on the top:
+
+.. code-block:: text
+
+   FAIL  every cell within 25.0 um of a full set: 1 beyond, largest 25.15 um (u_clamp4.g_bit[55].u_and to set spine6)
+
+Legalization had moved the spine sets' centres up to 1.8 um off their
+sites (spine6 to 256.311, 57.872 against 256.944, 57.105), and the clamp
+rows lie 25.0 um from a site at most. The detailed placement stage now
+moves each set back to its site and holds it (``SPARE_CENTRE``). Moving
+every set back, spine9 too, which legalization had pushed 4.8 um off,
+failed global routing at 138% of capacity at (379.6, 50.2) um, at the tile
+pins beside it. A set pushed more than 2 um off is therefore left where
+legalization put it. The next layout routed clean, the largest distance
+fell to 24.39 um (spine9 3.5 um off, spine0 to spine8 at most 0.13 um), and
+flat hold at FF rose to +9.3 ps in every test mode and in func_on.

@@ -84,20 +84,20 @@ ssr_top_2_3,bench_cycles,8016
 ssr_top_2_3,bench_pass2_from_ns,3698.5
 ssr_top_2_3,bench_pass2_to_ns,5742.5
 ssr_top_2_3,bench_throughput_pct,100
-ssr_top_2_3,cell_area_um2,2939.97
+ssr_top_2_3,cell_area_um2,2942.8
 ssr_top_2_3,core_area_um2,45726
 ssr_top_2_3,die_area_um2,46289.3
 ssr_top_2_3,excepted_endpoints,3228
 ssr_top_2_3,exceptions,12
-ssr_top_2_3,hold_slack_ns,0.009316
+ssr_top_2_3,hold_slack_ns,0.010174
 ssr_top_2_3,max_delays_ns,9
-ssr_top_2_3,own_power_mw,4.10317
+ssr_top_2_3,own_power_mw,4.12239
 ssr_top_2_3,period_ns,1
-ssr_top_2_3,power_mw,51.7832
-ssr_top_2_3,setup_slack_ns,0.048405
+ssr_top_2_3,power_mw,51.8024
+ssr_top_2_3,setup_slack_ns,0.041065
 ssr_top_2_3,synth_cells,13450
 ssr_top_2_3,timed_endpoints,33338
-ssr_top_2_3,wire_length_um,207922
+ssr_top_2_3,wire_length_um,207264
 ssr_top_aborted,bench_cycles,8016
 ssr_top_aborted,bench_pass2_from_ns,3698.5
 ssr_top_aborted,bench_pass2_to_ns,5742.5

@@ -225,15 +225,15 @@ figures from the tile M6 pins down, so the two add.
 =========  ==========  ==========  =====  ===============  ==========
 Rail       Top         Tile        Sum    At 1.25 x power  Run
 =========  ==========  ==========  =====  ===============  ==========
-VDD        1.61%       n/a         1.61%  2.01%            ir-rows
-VDD_SPLAT  1.15%       0.30%       1.45%  1.81%            ir-rows
-VSS        1.74%       0.35%       2.09%  2.62%            ir-rows
+VDD        1.05%       n/a         1.05%  1.31%            release-2.3
+VDD_SPLAT  0.88%       0.24%       1.12%  1.40%            release-2.3
+VSS        1.33%       0.24%       1.57%  1.96%            release-2.3
 =========  ==========  ==========  =====  ===============  ==========
 
 The specification's target is 3% at 1.25 times the workload power, of which
 the top keeps 2.0% and the tile 0.4% at the workload power. Each tile counts
-at 7.825 mW, the workload power of the most active tile row (``u_tile3``),
-applied at its supply pins. The VDD_SPLAT and VSS figures are therefore
+at 5.960 mW, the workload power of the most active tile row of release 2.3
+(``u_tile3``), applied at its supply pins. The VDD_SPLAT and VSS figures are therefore
 estimates. Both levels take power from activity without cell delays, so
 glitch power is left out. The drop in the bumps, package and board of the
 SoC comes on top of these figures. The IR
@@ -454,13 +454,13 @@ arrivals.
 =========  ========  ========  ========  ========  ===========================
 Clock      Mode      SS (ps)   TT (ps)   FF (ps)   Port register skew SS (ps)
 =========  ========  ========  ========  ========  ===========================
-clk_core   func_on   459.7     341.4     275.3     22.2
-clk_cfg    func_on   472.0     349.0     277.1     0.8
-test_clk   shift     461.8     342.2     274.8     21.8
+clk_core   func_on   475.9     352.3     281.6     11.3
+clk_cfg    func_on   494.9     366.0     290.4     1.3
+test_clk   shift     477.8     352.9     281.0     19.4
 =========  ========  ========  ========  ========  ===========================
 
-The skew over all top registers is 38.5 ps, and the worst clock pin slew at
-TT is 39.3 ps. Within a tile the clock reaches its registers at a mean of
+The skew over all top registers is 32.1 ps, and the worst clock pin slew at
+TT is 40.6 ps. Within a tile the clock reaches its registers at a mean of
 157.8 ps at SS and 91.6 ps at FF after the tile clock pin (release 2.3 tile
 sign-off report). func_off has the figures of func_on.
 
@@ -731,10 +731,10 @@ not its timing view.
 
 The top's SS and FF views were compared arc by arc with flat timing of the
 routed top and its eight routed tiles in func_on at their corner (``make
-check-views``, run records views and signoff-clean). Over 1,848 arcs of 571
-ports the largest difference was 1.38 ps at SS (setup at ``scan_in[24]``,
-whose first register is in tile 6) and 0.74 ps at FF, so the tile's view
-inside the top's view holds as well. The check fails above 5 ps. The top's
+check-views``, run record release-2.3). Over 1,848 arcs of 571 ports the
+largest difference was 1.56 ps at SS (hold at ``s_axil_arvalid``) and
+0.65 ps at FF (``scan_out[32]``), so the tile's view inside the top's view
+holds as well. The check fails above 5 ps. The top's
 TT view, and the tile's views on their own, were not compared. The sign-off compared the Liberty and the model of
 the tile with its LEF and found no difference.
 
@@ -761,11 +761,8 @@ section 6.5, gives the runs).
 Each corner's view is written in a timer session of its own, with only
 that corner's libraries loaded. With several corners loaded in one
 session, a fast view can take the slow corner's clock to output delays,
-which would hide hold misses at the level above. The release 2.1 tile's
-views of the working build of ``a4bbfd4`` read 232.3 ps (SS), 171.1 ps
-(TT) and 136.5 ps (FF) for the first entry of the first clock to output
-arc, and the top's FF view agrees with flat timing at FF within 0.63 ps
-(run record release-2.1).
+which would hide hold misses at the level above. The top's FF view of
+release 2.3 agrees with flat timing at FF within 0.65 ps.
 
 10.4 Power Intent
 -----------------
@@ -897,13 +894,14 @@ outputs are among 687 endpoints with less than 170 ps at SS (release 2.1).
 The following were not checked, or rest on an estimate.
 
 * The VDD_SPLAT and VSS drops and the tile power, which count each tile at
-  the 7.825 mW of the most active tile row at its supply pins (section 4).
+  the 5.960 mW of the most active tile row of release 2.3 at its supply
+  pins (section 4).
 * ``test_mode`` transitions, which no mode times. ``test_mode`` is held by
   case analysis, and the rule that it changes only with every clock low is
   checked in the shift and capture simulations only.
 * Stuck-at fault coverage, which is an estimate from 1,000 sampled faults a
   level under the capture simulation's random patterns (run record
-  fault-sample), with no ATPG.
+  fault-sample), with no ATPG, and was not run on release 2.3.
 * The top's TT view and the tile's own views, which were not compared with
   flat timing (section 10.3).
 * The crossing slacks of section 6.1, which come from flat timing on the

@@ -514,7 +514,8 @@ logic takes its reset (Interface Specification, section 3.3). The bench
 patch adds the run below, written from the specification, and corrects the
 bench's own prediction of RAIL_LOST, which counted a fall inside the reset
 as a loss. The model has no RAIL_LOST logic and is unchanged. The
-configuration of release 2.3 has thirteen runs.
+configuration of release 2.3 runs it as an extra bench beside the twelve
+runs of its design file, which the design check allows at most.
 
 ==========  ==================================================================
 Run         Content

@@ -53,8 +53,8 @@ release-2.2         tile   release PASS   +30.3       0     +5.2   0      0 / 10
 release-2.2         top    release PASS   +44.3       0     +10.2  0      0 / 124,278     2,953 own
 release-2.1         tile   release PASS   +30.3       0     +5.2   0      0 / 10,436      2,975
 release-2.1         top    release PASS   +44.1       0     +10.2  0      0 / 124,269     2,953 own
-release-2.3         tile   release PASS   @T_SETUP@       0     @T_HOLD@   0      0 / @T_DRC@      @T_AREA@
-release-2.3         top    release PASS   @P_SETUP@       0     @P_HOLD@   0      0 / @P_DRC@     @P_AREA@ own
+release-2.3         tile   release PASS   +21.7       0     +9.6   0      0 / 10,398      2,938
+release-2.3         top    SIGNOFF PASS   +41.1       0     +10.2  0      0 / 128,030     2,943 own
 ==================  =====  =============  ==========  ====  =====  =====  ==============  ==========
 
 The rows from own-checks to views read the layouts of top-signoff and
@@ -89,9 +89,9 @@ the tile and the 2.2 top; release-2.1 rebuilt release 2.1 alone from a
 clean checkout of ``8098543``, byte for byte the same, and ran the release
 bars on the tile and the 2.1 top. fault-sample section 8 traces the 2.1
 tile's lower estimate. release-2.3 laid out both levels anew in
-``build/r23`` with the RAIL_LOST fix and ran the release bars on both,
-after the trials of its run record; a clean checkout rebuilt it byte for
-byte.
+``build/r23`` with the RAIL_LOST fix, after the trials of its run record;
+a clean checkout rebuilt it byte for byte, and the release bars ran on its
+tile.
 Flat rows give the worst of every mode, the hold of own-checks leaving out
 the tiles in shift (run record capture-timing).
 

@@ -160,3 +160,97 @@ pins beside it. A set pushed more than 2 um off is therefore left where
 legalization put it. The next layout routed clean, the largest distance
 fell to 24.39 um (spine9 3.5 um off, spine0 to spine8 at most 0.13 um), and
 flat hold at FF rose to +9.3 ps in every test mode and in func_on.
+
+4 Build
+=======
+
+A fresh clone of ``7b11787``, with ``build/`` linked to an empty folder,
+ran ``make layout-2.3`` and then ``make signoff``. The tile and top DEFs
+and netlists equal those of the working build byte for byte:
+
+.. code-block:: text
+
+   69018affb1d8f9b4  build/r23/ssr_tile/final.def
+   8bf2487332066cee  build/r23/ssr_top/final.def
+
+The sign-off command gave the verdicts below.
+
+.. code-block:: text
+
+   SIGNOFF PASS ssr_tile_2_3: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ssr_top_2_3: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make signoff`` then ran every own check of release 2.3 on that build
+and made the hand-off, and exited 0 after 72 minutes (12:36 to 13:48 by the
+machine's clock). The checks and their main lines are listed below.
+
+=====================  ==================================================
+Check                  Result
+=====================  ==================================================
+X after reset, count,  pass; shift 36 chains, longest 821
+accum, shift, iso      (5 isolation runs)
+SLVT, final netlists   tile 16.0% of 19,017 cells, top 7.8% of 22,097
+check-flat             +28.4 ps setup (func_on SS), +9.3 ps hold (func_on,
+                       shift, capture, scan_enable at FF)
+check-views            1.56 ps at SS, 0.65 ps at FF over 1,848 arcs
+check-tile, -top       tile 57.1%, west 32.5%, east 53.9% at the floorplan
+power-rows             u_tile3 highest at 5.960 mW
+check-spares, -fault   largest 23.62 um (tile), 24.39 um (top); 3 of 3 bad
+                       inputs fail
+equiv-tile, -top       EQUIVALENT
+check-gating-proof     every part as expected; the direct miter undecided
+check-gates, -fault    tile 72.9 ps, top 72.8 ps at SS in every mode,
+                       test_clk to the root muxes 16.6 ps; 4 of 4 bad
+                       inputs fail
+check-gate-mutants     38 of 42 caught, every survivor held open
+ABORTED bench, mutants 12 of 12 runs, 19 of 19 mutants
+rail-bench, -2.2       pass on 2.3, fails at the RAIL_LOST read on 2.2
+check-capture, -fault  tile, top and top with tiles pass; every planted
+                       fault fails as it must
+handoff                42 files with the manifest, both levels release 2.3
+=====================  ==================================================
+
+``signoff run --release`` then gave SIGNOFF PASS on the tile of that build
+with its own ``--out`` (28 checks). It was not run on the top.
+
+CI (``.ci/run``, 15 steps) passed 15 of 15 on a fresh clone of
+``7b11787`` with an empty HOME, in 21 minutes 18 seconds, beside the
+sign-off of the clean build.
+
+5 Before and After
+==================
+
+The table below lists the main figures of release 2.1 (run record
+release-2.1) and of release 2.3, from the sign-off reports and the own
+checks of the clean build.
+
+==================================  ==================  ==================
+Figure                              Release 2.1         Release 2.3
+==================================  ==================  ==================
+Tile synthesized cells              17,806              16,923
+Tile utilization at the floorplan   58.3%               57.1%
+Tile power                          5.900 mW            5.941 mW
+Tile setup at SS / hold at FF       +30.3 / +5.2 ps     +21.7 / +9.6 ps
+Tile SLVT, final netlist            13.9%               16.0%
+Tile clock slew at SS               78.9 ps             72.9 ps
+Top synthesized cells               13,811              13,450
+East / west block at the floorplan  54.9% / 32.5%       53.9% / 32.5%
+Top power with tiles / own          51.38 / 4.04 mW     51.80 / 4.12 mW
+Top setup at SS / hold at FF        +44.1 / +10.2 ps    +41.1 / +10.2 ps
+Top SLVT, final netlist             20.1%               7.8%
+Flat setup / hold                   +24.5 / +7.9 ps     +28.4 / +9.3 ps
+Largest distance to a spare set     24.99 um            24.39 um
+IR, VDD / VDD_SPLAT / VSS           1.07 / 0.87 /       1.05 / 0.88 /
+                                    1.31%               1.33%
+STATUS.RAIL_LOST at R4 fall         not set             set at R5
+==================================  ==================  ==================
+
+6 Not Checked
+=============
+
+The stuck-at fault sample and the fault trace were not run on release 2.3.
+The rail_reset run was built and run in Verilator once outside make; the
+sign-off runs it there as an extra bench. The lane flags' ECO margin (687
+endpoints under 170 ps in release 2.1) was not measured again. The release bars did not run on the top. The
+release 2.0 and 2.1 targets were not run again; with the restored floorplan
+check they stop at check-tile.

@@ -640,15 +640,16 @@ logic.
 10.1 Delivered Views
 --------------------
 
-``make handoff`` gathers the views of each level in ``build/handoff/NAME``,
-with ``build/handoff/MANIFEST.tsv``, which gives every file with its size,
-SHA-256, the commit it was built from, the build that it comes from and the
-make target that built it. Release 2.0 delivers both levels from its own
-build folder, ``build/gated``, with the IR maps of its sign-off runs and
-the isolation runs of its checks (``make handoff``). Its tile timing views
-are written in the scan_enable mode, so they carry the arcs of ``scan_en``
-and the chain ports, and the top's sign-off reaches the tile SE pins.
-``make handoff-release-1.2`` still delivers release 1.2 in ``build/handoff``.
+``make handoff`` delivers both levels of release 2.3 from its build folder,
+``build/r23``, with the IR maps of its sign-off runs and the isolation runs
+of its checks: it gathers the views of each level in
+``build/r23/handoff/NAME``, with ``build/r23/handoff/MANIFEST.tsv``, which
+gives every file with its size, SHA-256, the commit it was built from, the
+build that it comes from and the make target that built it. The tile timing
+views are written in the scan_enable mode, so they carry the arcs of
+``scan_en`` and the chain ports, and the top's sign-off reaches the tile SE
+pins. Release 1.2 is delivered in ``build/handoff`` by ``make
+handoff-release-1.2`` at commit ``ed6d5b3``, where the ECO targets run.
 Release 1.2 delivers the tile of release 1.0 and
 the top of the test mode ECO (Pitcairn-SSR Specification, section 11), made
 on the top of the STATUS.IDLE ECO of release 1.1, so the top's views come

@@ -215,7 +215,9 @@ edge later.
 When ``rail_pgood`` falls while ISO is 0, RAIL_LOST is set, the clamps engage
 within 6 clk_core cycles of the fall, and the tiles stay in reset until
 software clears RAIL_LOST. A fall that lasts at least 2 clk_core cycles is
-always seen. The screen tile in progress is aborted (section 5.5).
+always seen. Releases before 2.3 miss a fall of ``pgood`` at the fourth
+clk_core edge after core_rst_n rises. The screen tile in progress is aborted
+(section 5.5).
 
 4 Surfel Input
 ==============

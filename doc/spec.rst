@@ -1109,7 +1109,7 @@ netlists over the starting utilization targets at the floorplan (tile
 58.3%, east block 54.9%). Both levels are therefore synthesized with the
 best of four builds at high effort, which needs less area at the same
 clock. The estimate of synthesis does not hold the wires of the
-normalizer's reciprocal, so the top also aims 5% under the period. The
+normalizer's reciprocal, so the top also aims 4% under the period. The
 figures at the floorplan are those of section 6.1, and the options are
 listed in the tools notes.
 

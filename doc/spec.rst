@@ -187,8 +187,8 @@ West block            6.804 wide, 32.1%                         32.5%
 East block            20.466 wide, 53.5%                        53.9%
 Spine channel         11.610 high
 Column channels       4.026 wide
-Tile columns          6.804, 102.036, 197.268 and 292.500 from the
-                      core's west edge
+Tile columns          6.804, 102.036, 197.268 and
+                      292.500 from the core's west edge
 Top die               405.300 x 114.210 (46,289 um2)
 Top core              404.220 x 113.130 (45,726 um2)
 ====================  ========================================  ===========

@@ -184,31 +184,31 @@ The sign-off command gave the verdicts below.
 and made the hand-off, and exited 0 after 72 minutes (12:36 to 13:48 by the
 machine's clock). The checks and their main lines are listed below.
 
-=====================  ==================================================
-Check                  Result
-=====================  ==================================================
-X after reset, count,  pass; shift 36 chains, longest 821
-accum, shift, iso      (5 isolation runs)
-SLVT, final netlists   tile 16.0% of 19,017 cells, top 7.8% of 22,097
-check-flat             +28.4 ps setup (func_on SS), +9.3 ps hold (func_on,
-                       shift, capture, scan_enable at FF)
-check-views            1.56 ps at SS, 0.65 ps at FF over 1,848 arcs
-check-tile, -top       tile 57.1%, west 32.5%, east 53.9% at the floorplan
-power-rows             u_tile3 highest at 5.960 mW
-check-spares, -fault   largest 23.62 um (tile), 24.39 um (top); 3 of 3 bad
-                       inputs fail
-equiv-tile, -top       EQUIVALENT
-check-gating-proof     every part as expected; the direct miter undecided
-check-gates, -fault    tile 72.9 ps, top 72.8 ps at SS in every mode,
-                       test_clk to the root muxes 16.6 ps; 4 of 4 bad
-                       inputs fail
-check-gate-mutants     38 of 42 caught, every survivor held open
-ABORTED bench, mutants 12 of 12 runs, 19 of 19 mutants
-rail-bench, -2.2       pass on 2.3, fails at the RAIL_LOST read on 2.2
-check-capture, -fault  tile, top and top with tiles pass; every planted
-                       fault fails as it must
-handoff                42 files with the manifest, both levels release 2.3
-=====================  ==================================================
+======================  ==================================================
+Check                   Result
+======================  ==================================================
+X after reset, count,   pass; shift 36 chains, longest 821
+accum, shift, iso       (5 isolation runs)
+SLVT, final netlists    tile 16.0% of 19,017 cells, top 7.8% of 22,097
+check-flat              +28.4 ps setup (func_on SS), +9.3 ps hold (func_on,
+                        shift, capture, scan_enable at FF)
+check-views             1.56 ps at SS, 0.65 ps at FF over 1,848 arcs
+check-tile, -top        tile 57.1%, west 32.5%, east 53.9% at the floorplan
+power-rows              u_tile3 highest at 5.960 mW
+check-spares, -fault    largest 23.62 um (tile), 24.39 um (top); 3 of 3 bad
+                        inputs fail
+equiv-tile, -top        EQUIVALENT
+check-gating-proof      every part as expected; the direct miter undecided
+check-gates, -fault     tile 72.9 ps, top 72.8 ps at SS in every mode,
+                        test_clk to the root muxes 16.6 ps; 4 of 4 bad
+                        inputs fail
+check-gate-mutants      38 of 42 caught, every survivor held open
+ABORTED bench, mutants  12 of 12 runs, 19 of 19 mutants
+rail-bench, -2.2        pass on 2.3, fails at the RAIL_LOST read on 2.2
+check-capture, -fault   tile, top and top with tiles pass; every planted
+                        fault fails as it must
+handoff                 42 files with the manifest, both levels release 2.3
+======================  ==================================================
 
 ``signoff run --release`` then gave SIGNOFF PASS on the tile of that build
 with its own ``--out`` (28 checks). It was not run on the top.
